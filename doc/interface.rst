@@ -1,0 +1,205 @@
+Cianjur-PF interface
+====================
+
+All ports but the register port are synchronous to ``clk``. The register port
+is synchronous to ``reg_clk``. Inputs are sampled at the rising edge; outputs
+change after it. Bus bit 0 is the least significant.
+
+Retire stream (south edge)
+--------------------------
+
+Two slots, ``n`` = 0 and 1, in program order: slot 0 is older. A slot is
+taken in every cycle in which its ``retN_valid`` is high. There is no
+back-pressure.
+
+================ ===== ====== ================================================
+Port             Dir   Width  Meaning
+================ ===== ====== ================================================
+``retN_valid``   in    1      slot holds a retired operation
+``retN_pc``      in    48     operation's PC
+``retN_op``      in    3      operation class (specification, Retire
+                              operation classes); an addition to the
+                              statement of work's field list
+``retN_rd``      in    5      destination register
+``retN_rs1``     in    5      base or first source register
+``retN_imm``     in    12     immediate
+``retN_data``    in    64     load result (read for class LOAD only)
+``retN_pfhit``   in    1      the load hit a prefetched line in the L2; an
+                              addition to the field list
+================ ===== ====== ================================================
+
+Miss allocation (north edge)
+----------------------------
+
+=============== ===== ====== =================================================
+Port            Dir   Width  Meaning
+=============== ===== ====== =================================================
+``miss_valid``  in    1      an L2 MSHR was allocated this cycle
+``miss_mshr``   in    6      its number
+``miss_pc``     in    48     the PC of the load that allocated it
+=============== ===== ====== =================================================
+
+Fill (north edge)
+-----------------
+
+================ ===== ====== ================================================
+Port             Dir   Width  Meaning
+================ ===== ====== ================================================
+``fill_valid``   in    1      a fill of ``fill_mshr`` starts; its beat follows
+                              two cycles later
+``fill_mshr``    in    6      MSHR number
+``fill_data``    in    512    the 64-byte line, in the second cycle after
+                              ``fill_valid``; word k is bits 64k+63:64k
+================ ===== ====== ================================================
+
+One fill can start every cycle. ``fill_data`` is read only in cycles that
+follow a ``fill_valid`` by exactly two cycles. The fill pins are placed
+bit-major on the north edge.
+
+Prefetch request (east edge)
+----------------------------
+
+============= ===== ====== ===================================================
+Port          Dir   Width  Meaning
+============= ===== ====== ===================================================
+``pf_valid``  out   1      a request; high for one cycle per request
+``pf_vline``  out   42     virtual line address, ``VA[47:6]``
+``pf_credit`` in    1      one credit returned per cycle in which it is high
+============= ===== ====== ===================================================
+
+The block holds at most 16 requests without a returned credit. Both outputs
+come straight from flops.
+
+Register port (west edge)
+-------------------------
+
+================ ===== ====== ================================================
+Port             Dir   Width  Meaning
+================ ===== ====== ================================================
+``reg_req``      in    1      request
+``reg_we``       in    1      1 for a write
+``reg_addr``     in    8      byte address; bits 1:0 are ignored
+``reg_wdata``    in    32     write data
+``reg_ack``      out   1      acknowledge
+``reg_rdata``    out   32     read data, valid while ``reg_ack`` is high
+================ ===== ====== ================================================
+
+The handshake has four phases. The requester raises ``reg_req`` with
+``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until
+``reg_ack`` rises. It then lowers ``reg_req``, and the block lowers
+``reg_ack``. A new request may start once ``reg_ack`` is low. The access
+itself is made in the ``clk`` domain, so one access takes a few cycles of
+each clock. An address with no register reads 0 and ignores writes.
+
+Clocks, resets and test (west edge)
+-----------------------------------
+
+================== ===== ====== ==============================================
+Port               Dir   Width  Meaning
+================== ===== ====== ==============================================
+``clk``            in    1      core clock, 1.111 ns
+``reg_clk``        in    1      register port clock, 10 ns, asynchronous
+``rst_n``          in    1      core reset, active low, asynchronous assertion
+``reg_rst_n``      in    1      register port reset, active low
+``test_mode``      in    1      0 in function, 1 in scan shift and capture
+``scan_en``        in    1      scan shift enable
+``scan_in``        in    8      scan chain inputs, ``clk`` domain
+``scan_out``       out   8      scan chain outputs, ``clk`` domain
+``scan_reg_in``    in    1      scan chain input, ``reg_clk`` domain
+``scan_reg_out``   out   1      scan chain output, ``reg_clk`` domain
+================== ===== ====== ==============================================
+
+``rst_n`` is also the reset of the L2's request interface: the L2 must treat
+all outstanding credits as returned when it sees ``rst_n`` low. The block
+starts with 16 credits after every core reset.
+
+Registers
+---------
+
+Registers live in the ``clk`` domain. Reset values apply after ``rst_n``.
+
+======= ================= ====== ========= ===================================
+Address Name              Access Reset     Fields
+======= ================= ====== ========= ===================================
+0x00    ``CTRL``          RW     0x3       [0] ``PF_EN``: fill lookups
+                                           enabled; [1] ``TRAIN_EN``:
+                                           training events enabled
+0x04    ``CONF_THRESH``   RW     0x1       [1:0] least confidence used for
+                                           a request
+0x08    ``HOT_THRESH``    RW     0x4       [6:0] least miss plus prefetch-hit
+                                           count of a hot load
+0x0C    ``EPOCH``         RW     0x40      [15:0] epoch length in units of
+                                           256 cycles; 0 never ends an epoch
+0x10    ``STATUS``        RO/W1C see below [0] ``INIT_DONE`` (RO); [1]
+                                           ``CREDIT_ERR``, sticky, write 1 to
+                                           clear; [2] reserved, reads 0;
+                                           [12:8] ``CREDITS``, the credit
+                                           count (RO); [17:16] ``LANES``
+                                           (RO)
+0x20    ``FILLS``         RC     0         fills started
+0x24    ``FILLS_SKIPPED`` RC     0         fills without a lookup: no pending
+                                           entry, init walk or ``PF_EN`` 0
+0x28    ``LOOKUP_HITS``   RC     0         matches sent to a lane
+0x2C    ``LANE_DROPS``    RC     0         matches beyond ``LANES``
+0x30    ``REQUESTS``      RC     0         requests issued
+0x34    ``DUPLICATES``    RC     0         heads dropped by the filter
+0x38    ``QUEUE_OVFL``    RC     0         line addresses dropped on a full
+                                           queue
+0x3C    ``TRAIN_EVENTS``  RC     0         training events accepted
+0x40    ``TRAIN_DROPS``   RC     0         training events dropped on a full
+                                           queue
+0x44    ``TRAIN_WRITES``  RC     0         correlation entries written by
+                                           training
+======= ================= ====== ========= ===================================
+
+Counters (RC) are 32 bits, wrap, and clear on any write. With ``LANES`` = 2,
+``STATUS`` reads 0x00021000 during the init walk and 0x00021001 after it
+while all 16 credits are free.
+
+Meeting requests
+----------------
+
+=========================================== ==================================
+Case (same cycle, same resource)            Outcome
+=========================================== ==================================
+Miss allocation and fill of one MSHR,       The fill uses the entry that was
+``miss_valid`` and ``fill_valid`` in one    there before: a miss allocation
+cycle                                       takes effect for fills whose
+                                            ``fill_valid`` comes in a later
+                                            cycle. The pending valid bit ends
+                                            set.
+Two miss allocations of one MSHR in         The later one's key stays.
+consecutive cycles
+Filter insert and lookup of one line        The lookup sees the insert through
+                                            the in-flight bypass: the line is
+                                            a duplicate.
+Two lanes of one fill produce one line      Both enter the queue; the second
+                                            is dropped as a duplicate.
+Training write and fill lookup of one set   The lookup takes the cycle and
+                                            reads the old entry; the write
+                                            follows in the next free cycle.
+Init walk and a fill                        The fill skips its lookup and is
+                                            counted in ``FILLS_SKIPPED``.
+Register write to a counter and an          The write wins: the counter reads
+increment of it                             0 afterwards.
+Write of 1 to ``CREDIT_ERR`` and a new      The flag stays set.
+credit error
+Credit returned in an issue cycle           The count is unchanged.
+Credit returned at a count of 16 with no    Count stays 16; ``CREDIT_ERR``
+issue                                       is set.
+Head meets a count of 0                     The head is held and compared
+                                            again each cycle; later entries
+                                            wait behind it.
+Lane results meet a full queue              Those that fit are written, lane
+                                            0 first; the rest are dropped and
+                                            counted.
+Two training events in one cycle with one   Slot 0's event is taken, slot 1's
+free queue entry                            is dropped and counted.
+Both retire slots write one register        Slot 1's result stays.
+Slot 1 reads the register slot 0 writes     Slot 1 sees slot 0's result.
+Register request during ``rst_n`` low       Held; served after the release,
+                                            with reset values.
+``reg_rst_n`` low during an access          ``reg_ack`` goes low; the access
+                                            is carried out if the ``clk``
+                                            side had taken the request.
+=========================================== ==================================

@@ -1,0 +1,358 @@
+Cianjur-PF specification
+========================
+
+Cianjur-PF is the instruction-correlation data prefetcher of one server core's
+L2 partition. It learns which load (the consumer) forms its address from the
+data of an earlier load (the producer). When the producer's line fills, the
+block computes the consumer's address from that line and sends a prefetch
+request for the consumer's line to the L2 TLB. The method follows the paper
+"ICP: Exploiting Instruction Correlation for Prefetching Irregular Memory
+Accesses", sections III and IV.
+
+The block is one flat level, ``cianjur_pf``, on ASAP7 at 900 MHz (1.111 ns)
+at SS, 0.63 V, 100 C. Ports, registers and every case where two requests meet
+on one resource are given in the interface specification (Cianjur-PF
+interface, in this folder). This document gives the function, the pipeline,
+the storage formats and the derivation of the main sizes.
+
+Units
+-----
+
+=================== ===========================================================
+Module              Function
+=================== ===========================================================
+``retire_stage``    Registers both retire slots, hashes the PCs, and looks the
+                    loads up in the sampler and the offset learner one stage
+                    ahead of the tracker
+``pc_sampler``      32 fully associative entries that count misses and
+                    prefetch hits per load PC hash
+``dep_tracker``     One chain record per integer register, updated by two
+                    retired operations a cycle; emits training events
+``offset_learner``  Folded words of the last eight fills that had a pending
+                    entry, matched against retiring load results
+``corr_table``      Eight 128x64 SRAM ways, fill lookup, training
+                    read-modify-write, init walk
+``pending_table``   Producer key by MSHR number in one 64x64 register file,
+                    valid bits in flops
+``fill_stage``      MSHR number pipeline and the 512-bit beat register
+``replay_lane``     One per lane (``LANES``, 1 to 3, default 2); word select
+                    result, three operation stages, line address
+``pf_queue``        16-entry request queue, up to ``LANES`` writes a cycle
+``dup_filter``      Two-way, 64-set filter of issued line addresses in two
+                    64x64 register files
+``pf_issue``        Credit counter, issue and pop, output registers
+``reg_port``        Register port handshake in ``reg_clk``, registers and
+                    counters in ``clk``
+``sram_128x64``     Wrapper of ``fakeram7_128x64`` with its clock gate
+``rf_64x64``        Wrapper of ``fakeregfile_64x64`` with its two clock gates
+``sync_2ff``        Two-flop synchronizer, also used as reset synchronizer
+``clock_gate``      Wrapper of the kit's integrated clock gate
+=================== ===========================================================
+
+Retire operation classes
+------------------------
+
+Each retire slot carries an operation class in ``retN_op``. The class is an
+addition to the statement of work's field list, because the tracker must know
+how the destination register was formed.
+
+===== ========= ===========================================================
+Code  Class     Destination ``rd`` becomes
+===== ========= ===========================================================
+0     NONE      not written (stores, branches)
+1     LOAD      the loaded value, ``retN_data``
+2     ADDI      ``rs1 + sext(imm)``
+3     SH1ADD    ``(rs1 << 1) + sext(imm)``
+4     SH2ADD    ``(rs1 << 2) + sext(imm)``
+5     SH3ADD    ``(rs1 << 3) + sext(imm)``
+6     ANDI      ``rs1 & sext(imm)``
+7     OTHER     any other result (register-register and all other writes)
+===== ========= ===========================================================
+
+``sext(imm)`` is the 12-bit immediate sign-extended. Register ``x0`` is never
+written and never holds a chain. The prefetch-hit flag ``retN_pfhit`` is the
+L2's prefetched-line bit for a load; it is the second addition to the field
+list and feeds the sampler's prefetch-hit counts. It is ignored for other
+classes.
+
+PC hash and keys
+----------------
+
+Every PC is reduced to a 16-bit hash::
+
+    hash(pc) = pc[17:2] ^ pc[33:18] ^ {2'b00, pc[47:34]}
+
+The hash of the load that allocated an MSHR is that miss's *key*. It is
+stored in the pending table and presented by the fill path. The correlation
+set index is ``key[6:0]`` and the producer tag ``key[15:7]``.
+
+The consumer tag is a 5-bit fold of the consumer load's own hash::
+
+    ctag(pc) = h[4:0] ^ h[9:5] ^ h[14:10],  h = hash(pc)
+
+Two different consumers of one producer share a consumer tag with a
+probability of 1/32 (3.1%) for uniformly distributed hashes. Aliased consumers
+train the same entry, which then alternates between their chains and loses
+confidence, so an alias costs coverage, never a wrong request beyond the
+confidence threshold's own error rate.
+
+Correlation entry
+-----------------
+
+One entry is one 64-bit SRAM word.
+
+======= ============ =====================================================
+Bits    Field        Meaning
+======= ============ =====================================================
+63:55   ``ptag``     producer tag, ``key[15:7]``
+54:50   ``ctag``     consumer tag
+49:47   ``offset``   word offset of the producer value in its 64-byte line
+46:44   ``kind0``    first operation kind
+43:32   ``imm0``     first operation immediate
+31:29   ``kind1``    second operation kind
+28:17   ``imm1``     second operation immediate
+16:14   ``kind2``    third operation kind
+13:2    ``imm2``     third operation immediate
+1:0     ``conf``     confidence, 0 to 3
+======= ============ =====================================================
+
+Operation kinds are 0 none, 1 add, 2 shift-1-add, 3 shift-2-add, 4
+shift-3-add and 5 and. Kinds 6 and 7 are never written and read as none.
+An entry is valid when ``kind0`` is 1 to 5, whatever its confidence. The
+all-zero word written by the init walk is therefore invalid. Operations after
+the first none are ignored.
+
+A chain is evaluated on the 64-bit producer word ``w`` selected by
+``offset``. Only bits 47:0 take part, since no operation carries a bit
+downward::
+
+    v = w[47:0]
+    for each operation i until a none:
+        add:          v = v + sext(imm_i)
+        shift-s-add:  v = (v << s) + sext(imm_i)
+        and:          v = v & sext(imm_i)
+    request line address = v[47:6]
+
+All arithmetic is modulo 2^48. The consumer's own immediate is always the
+last operation of its chain, so a valid chain has one to three operations.
+
+Fill-to-request pipeline
+------------------------
+
+Cycle 0 is the cycle in which the beat is at the fill port, and edge N ends
+cycle N-1. ``fill_valid`` and ``fill_mshr`` are at the port in cycle -2.
+
+==== ======================================================================
+Edge Action
+==== ======================================================================
+-1   ``fill_valid`` and ``fill_mshr`` captured; the MSHR's pending valid bit
+     is read in cycle -1
+0    Pending table read address latched when the valid bit was set; the
+     valid bit is cleared
+1    Correlation SRAM address latched (set from the pending data) unless the
+     init walk owns the SRAMs or ``CTRL.PF_EN`` is 0; beat captured
+2    Tag compare over eight ways, the first ``LANES`` matches chosen by
+     confidence (higher first) then way number (lower first), each lane's
+     word selected by its entry's offset; lane input registers; the fill is
+     recorded in the offset learner
+3    Lane operation 0
+4    Lane operation 1
+5    Lane operation 2; each lane holds its line address
+6    Up to ``LANES`` line addresses written to the queue, lane 0 first
+7    Filter read address of the queue head latched
+8    Filter tag compare, in-flight bypass and credit check; ``pf_valid``
+     launched, or the head dropped as a duplicate, or held for a credit
+==== ======================================================================
+
+The first request of a fill is at the port in cycle 8, and the k-th request
+of one fill in cycle 7 + k, since all requests share one issue slot. The
+bound is 9 cycles. A way matches when it is valid, its ``ptag`` equals the
+fill key's tag and its ``conf`` is at least ``CONF_THRESH``. Matches beyond
+``LANES`` are dropped and counted in ``LANE_DROPS``. The block takes one fill
+and issues one request a cycle.
+
+Request queue
+-------------
+
+The queue holds 16 line addresses. At edge 6 it takes the valid lane results
+in lane order. Results that find no free entry are dropped, counted one each
+in ``QUEUE_OVFL``, and reported on the internal ``queue_overflow`` event
+signal. A queue entry is never overwritten.
+
+The filter read of edge N is for the entry that is the head after edge N,
+among entries written at edge N-1 or earlier. When the head is popped at edge
+N, the next entry's read address is latched at the same edge, so the queue
+drains one entry a cycle.
+
+Duplicate filter
+----------------
+
+The filter remembers issued line addresses in two ways of 64 sets. The set
+is ``vline[5:0]`` and the tag ``vline[41:6]``, held in bits 35:0 of the
+register-file word. Valid bits and a victim bit per set are flops. A line is
+inserted only when it is issued: the register file is written at the edge
+after the issue, into the first invalid way, else the victim way, and the
+victim bit then points to the other way. A head is a duplicate when a valid
+way of its set holds its tag, or when it equals a line issued at one of the
+two previous edges, whose insert the register-file read cannot see yet. A
+duplicate is popped without a request and counted in ``DUPLICATES``. A line
+dropped for any reason was never inserted, so a later request for it is
+issued.
+
+Credits and issue
+-----------------
+
+The credit counter starts at 16 when ``rst_n`` is released. ``pf_credit``
+returns one credit a cycle in which it is high. It is registered once and
+then added. At edge 8 the head is issued when it is not a duplicate and the
+count is at least 1; an issue takes one credit. A head that finds no credit
+stays at the head and is compared again in the next cycle. In a cycle with
+both an issue and a returned credit the count is unchanged. A credit that
+arrives while the count is 16 and no request takes one leaves the count at
+16 and sets ``STATUS.CREDIT_ERR``.
+
+Two named signals carry the decision and are kept through synthesis:
+``issue`` drives ``pf_valid``, the credit decrement and the filter insert, and
+``pop`` drives the queue's read pointer. In this revision ``pop`` equals
+``issue`` or a duplicate drop.
+
+Sampler
+-------
+
+The sampler has 32 entries, each with a valid bit, a 16-bit PC hash, a 6-bit
+miss count, a 6-bit prefetch-hit count and a 5-bit LRU age. A miss
+allocation registers its hash one edge after the port. A sampler hit adds one
+to the miss count (saturating at 63) and makes the entry the most recently
+used. A sampler miss replaces an invalid entry, else the least recently used
+one, with a miss count of 1. A retiring LOAD with ``retN_pfhit`` set adds one
+to the prefetch-hit count of its entry (saturating) and allocates nothing.
+
+An epoch is ``EPOCH`` times 256 cycles. At the end of each epoch every count
+returns to 0; an ``EPOCH`` of 0 never ends one. A load is hot when its entry
+exists and its miss count plus prefetch-hit count is at least
+``HOT_THRESH``. Hotness is looked up for both retire slots in the retire
+stage.
+
+Offset learner
+--------------
+
+The learner keeps eight records in a ring. A fill whose MSHR had a valid
+pending entry writes one record at edge 2: its key and the 16-bit fold of
+each of its eight words, where ``fold(w) = w[15:0] ^ w[31:16] ^ w[47:32] ^
+w[63:48]``. A retiring LOAD whose folded result equals the fold of word k of
+a record gets that record's key as its producer key and k as its word offset.
+The newest record wins, then the lowest word.
+
+The learner's reach is the last eight fills with a pending entry. A producer
+that retires after eight newer such fills has no record and does not train.
+Under back-to-back fills this is eight cycles, so learning waits for a phase
+with fewer fills.
+
+Dependency tracker
+------------------
+
+The tracker keeps one record per register x1 to x31: a valid bit, the 16-bit
+producer key, the 3-bit word offset, an operation count of 0 to 2 and two
+operations of a 3-bit kind and 12-bit immediate. Both retire slots are
+applied in one cycle. Slot 1 reads slot 0's result through a bypass when its
+``rs1`` is slot 0's ``rd``. When both slots write one register, slot 1's
+result stays.
+
+================= =========================================================
+Class             New record of ``rd``
+================= =========================================================
+LOAD              valid with the learner's key and offset and no
+                  operations, when the learner matched; else invalid
+ADDI, SHnADD,     the record of ``rs1`` with the operation appended, when
+ANDI              ``rs1`` is valid and has fewer than two operations; else
+                  invalid
+OTHER             invalid
+NONE              unchanged
+================= =========================================================
+
+A retiring LOAD that is hot, whose ``rs1`` record is valid, and with
+``CTRL.TRAIN_EN`` set, forms a training event: the record's key, offset and
+operations, an add of the load's own immediate as the last operation, and
+the load's consumer tag. The events of both slots enter a four-entry queue,
+slot 0 first. An event that finds the queue full is dropped and counted in
+``TRAIN_DROPS``; an accepted one is counted in ``TRAIN_EVENTS``.
+
+The lookups of the sampler and the learner are done in the retire stage, one
+edge ahead, so that the tracker's own loop holds only the record read, the
+two chain updates and the write.
+
+Training
+--------
+
+One training event is in flight at a time. The engine reads all eight ways
+of the event's set in a cycle without a fill lookup, then writes one way in a
+later cycle without a fill lookup. A fill lookup therefore always gets the
+SRAMs once the init walk is done. The write is chosen as follows:
+
+#. A valid way with the event's ``ptag`` and ``ctag`` (the lowest such way)
+   whose offset and operations equal the event's gains one confidence,
+   saturating at 3.
+#. Such a way whose offset or operations differ loses one confidence when
+   its confidence is above 0. At 0 it is replaced by the event's chain with
+   confidence 0.
+#. Otherwise the event's chain, with confidence 0, replaces the lowest
+   invalid way, else the lowest way of least confidence.
+
+A new correlation is therefore used after a second, equal event with the
+default ``CONF_THRESH`` of 1, and at once with a threshold of 0.
+
+Init walk
+---------
+
+SRAM contents are random after reset. For 128 cycles after ``rst_n`` is
+released the init walk owns the correlation SRAMs and writes the all-zero
+word into all eight ways of one set each cycle, sets 0 to 127 in order.
+Fills in that time are taken and recorded by the learner, skip the lookup
+and are counted in ``FILLS_SKIPPED``. Training events wait in their queue.
+``STATUS.INIT_DONE`` is set when the walk ends.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs everything but the register port's handshake registers, which
+run on ``reg_clk``. The two clocks are asynchronous. Each domain has its own
+reset, asserted asynchronously at the pin and released through a two-flop
+synchronizer. Every other flop is reset synchronously from the synchronized
+reset, because the kit's scan flops have no asynchronous reset. Every clock
+gate's enable is forced on while its domain is in reset.
+
+A core reset (``rst_n`` low) clears the pipelines, queues, sampler, tracker,
+learner, pending and filter valid bits, configuration registers and
+counters, and returns the credit count to 16. ``rst_n`` is also the reset of
+the L2's request interface, so the L2 returns its credit state at the same
+time; the integration notes repeat this. While it is low the retire, miss,
+fill and credit inputs are ignored and ``pf_valid`` is low. A register
+request made meanwhile is held and served after the release.
+
+A register-port reset (``reg_rst_n`` low) clears only the handshake
+registers in ``reg_clk``. ``reg_ack`` is low and requests are ignored while
+it is low. The ``clk`` side sees the request fall and completes its half of
+the handshake. An access whose request the ``clk`` side had already taken is
+carried out.
+
+============ ============= =========== ====================================
+Mode         ``test_mode`` ``scan_en`` Clocks
+============ ============= =========== ====================================
+``func``     0             0           ``clk`` 1.111 ns, ``reg_clk`` 10 ns
+``shift``    1             1           both 10 ns
+``capture``  1             free        both 10 ns
+============ ============= =========== ====================================
+
+In test mode the reset synchronizers are bypassed and the clock gates are
+enabled by ``scan_en``. Eight scan chains run on ``clk`` and one on
+``reg_clk``. The scan ports are declared in the RTL with outputs tied low and
+the chains are stitched in the layout.
+
+Revision B0
+-----------
+
+The base keeps what the B0 metal-only changes need: ``STATUS`` bit 2 is
+reserved for a sticky queue-overflow flag and reads 0, the
+``queue_overflow`` event signal and the decoded status-register select exist
+as named signals, the credit counter's bits are plain register outputs, and
+``issue`` and ``pop`` are separate named signals.
