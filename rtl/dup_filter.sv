@@ -5,9 +5,7 @@ module dup_filter (
   input  logic        rst_n,
   input  logic        test_en,
   input  logic        lookup_valid,
-  input  logic        lookup_following,
-  input  logic [5:0]  current_set,
-  input  logic [5:0]  following_set,
+  input  logic [5:0]  lookup_set,
   input  logic        head_valid,
   input  logic [41:0] head_vline,
   input  logic        insert_valid,
@@ -21,16 +19,19 @@ module dup_filter (
   logic [SETS-1:0] way1_valid;
   logic [SETS-1:0] victim;
 
-  logic [5:0]  lookup_set;
   logic [5:0]  insert_set;
   logic        insert_way;
   logic [63:0] insert_word;
 
+  logic        insert_full;
+
   logic        written_valid;
   logic [41:0] written_vline;
+  logic        written_way;
+  logic        written_full;
 
-  logic [1:0]  current_valid;
-  logic [1:0]  following_valid;
+  logic [5:0]  head_set;
+  logic        written_head_set;
   logic [1:0]  read_valid;
 
   logic [63:0] way0_word;
@@ -40,11 +41,9 @@ module dup_filter (
   logic        inflight_hit;
   logic        unused_word_bits;
 
-  // Read the set of the next head
-  assign lookup_set = lookup_following ? following_set : current_set;
-
   // Pick the first invalid way, else the victim
   assign insert_set = insert_vline[5:0];
+  assign insert_full = way0_valid[insert_set] & way1_valid[insert_set];
   assign insert_way = way0_valid[insert_set] & (~way1_valid[insert_set] | victim[insert_set]);
   assign insert_word = {28'd0, insert_vline[41:6]};
 
@@ -100,19 +99,17 @@ module dup_filter (
 
   always_ff @(posedge clk) begin
     written_vline <= insert_vline;
+    written_way <= insert_way;
+    written_full <= insert_full;
   end
 
-  // Take the valid bits with the array read, for both candidate heads
-  assign current_valid = {way1_valid[current_set], way0_valid[current_set]};
-  assign following_valid = {way1_valid[following_set], way0_valid[following_set]};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 2'b00;
-    end else if (lookup_valid) begin
-      read_valid <= lookup_following ? following_valid : current_valid;
-    end
-  end
+  // Take the valid bits as they were when the array was read. The way written
+  // at the last edge still reads its old word, so it counts as valid only if
+  // the set was full before that write.
+  assign head_set = head_vline[5:0];
+  assign written_head_set = written_valid & (written_vline[5:0] == head_set);
+  assign read_valid[0] = (written_head_set & ~written_way) ? written_full : way0_valid[head_set];
+  assign read_valid[1] = (written_head_set & written_way) ? written_full : way1_valid[head_set];
 
   // Compare the head with both ways and the lines in flight
   assign way0_hit = read_valid[0] & (way0_word[35:0] == head_vline[41:6]);

@@ -9,9 +9,7 @@ module pf_queue #(
   input  logic [LANES-1:0][41:0] lane_vline,
   input  logic                   pop,
   output logic                   lookup_valid,
-  output logic                   lookup_following,
-  output logic [5:0]             current_set,
-  output logic [5:0]             following_set,
+  output logic [5:0]             lookup_set,
   output logic                   head_valid,
   output logic [41:0]            head_vline,
   output logic                   queue_overflow,
@@ -111,9 +109,7 @@ module pf_queue #(
   // it only chooses between two entries that are ready.
   assign lookup_valid = pop ? (occupancy > 5'd1) : (occupancy != 5'd0);
   assign next_vline = pop ? following_vline : current_vline;
-  assign lookup_following = pop;
-  assign current_set = current_vline[5:0];
-  assign following_set = following_vline[5:0];
+  assign lookup_set = next_vline[5:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
