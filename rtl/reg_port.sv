@@ -79,9 +79,18 @@ module reg_port
   logic [COUNTERS-1:0] counter_sel;
 
   // Counters
-  logic [3:0]  increment [COUNTERS];
-  logic [3:0]  increment_q [COUNTERS];
+  logic        fill_q;
+  logic        fill_skipped_q;
+  logic [1:0]  lookup_hits_q;
+  logic [3:0]  lane_drops_q;
+  logic        requests_q;
+  logic        duplicates_q;
+  logic [1:0]  queue_ovfl_q;
+  logic [1:0]  train_events_q;
+  logic [1:0]  train_drops_q;
+  logic        train_writes_q;
   logic        credit_err_q;
+  logic [3:0]  increment [COUNTERS];
   logic [31:0] counter [COUNTERS];
 
   // Start a request once the core side has dropped the last acknowledge
@@ -194,30 +203,44 @@ module reg_port
   assign cfg.epoch = epoch;
 
   // Register events before the adders
-  assign increment[0] = {3'd0, ev_fill};
-  assign increment[1] = {3'd0, ev_fill_skipped};
-  assign increment[2] = {2'd0, ev_lookup_hits};
-  assign increment[3] = ev_lane_drops;
-  assign increment[4] = {3'd0, ev_requests};
-  assign increment[5] = {3'd0, ev_duplicates};
-  assign increment[6] = {2'd0, ev_queue_ovfl};
-  assign increment[7] = {2'd0, ev_train_events};
-  assign increment[8] = {2'd0, ev_train_drops};
-  assign increment[9] = {3'd0, ev_train_writes};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        increment_q[index] <= 4'd0;
-      end
+      fill_q <= 1'b0;
+      fill_skipped_q <= 1'b0;
+      lookup_hits_q <= 2'd0;
+      lane_drops_q <= 4'd0;
+      requests_q <= 1'b0;
+      duplicates_q <= 1'b0;
+      queue_ovfl_q <= 2'd0;
+      train_events_q <= 2'd0;
+      train_drops_q <= 2'd0;
+      train_writes_q <= 1'b0;
       credit_err_q <= 1'b0;
     end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        increment_q[index] <= increment[index];
-      end
+      fill_q <= ev_fill;
+      fill_skipped_q <= ev_fill_skipped;
+      lookup_hits_q <= ev_lookup_hits;
+      lane_drops_q <= ev_lane_drops;
+      requests_q <= ev_requests;
+      duplicates_q <= ev_duplicates;
+      queue_ovfl_q <= ev_queue_ovfl;
+      train_events_q <= ev_train_events;
+      train_drops_q <= ev_train_drops;
+      train_writes_q <= ev_train_writes;
       credit_err_q <= ev_credit_err;
     end
   end
+
+  assign increment[0] = {3'd0, fill_q};
+  assign increment[1] = {3'd0, fill_skipped_q};
+  assign increment[2] = {2'd0, lookup_hits_q};
+  assign increment[3] = lane_drops_q;
+  assign increment[4] = {3'd0, requests_q};
+  assign increment[5] = {3'd0, duplicates_q};
+  assign increment[6] = {2'd0, queue_ovfl_q};
+  assign increment[7] = {2'd0, train_events_q};
+  assign increment[8] = {2'd0, train_drops_q};
+  assign increment[9] = {3'd0, train_writes_q};
 
   // Count, a write clears
   always_ff @(posedge clk) begin
@@ -225,7 +248,7 @@ module reg_port
       if (!rst_n || (write && counter_sel[index])) begin
         counter[index] <= '0;
       end else begin
-        counter[index] <= counter[index] + {28'd0, increment_q[index]};
+        counter[index] <= counter[index] + {28'd0, increment[index]};
       end
     end
   end
