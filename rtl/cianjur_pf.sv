@@ -160,10 +160,10 @@ module cianjur_pf
   assign scan_out = '0;
   assign scan_reg_out = 1'b0;
 
-  // The overflow event stays unread in this revision. The B0 sticky flag taps it.
+  // Leave the overflow event unread. The B0 sticky flag taps it.
   assign unused_inputs = &{1'b0, scan_in, scan_reg_in, queue_overflow};
 
-  // Retire side
+  // Track retired loads
   retire_stage u_retire_stage (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -248,7 +248,7 @@ module cianjur_pf
     .ev_train_drops (ev_train_drops)
   );
 
-  // Miss and fill side
+  // Look up fills
   pending_table u_pending_table (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -312,7 +312,7 @@ module cianjur_pf
     .ev_train_writes(ev_train_writes)
   );
 
-  // Lanes
+  // Replay the chains
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     replay_lane u_replay_lane (
       .clk      (clk),
@@ -327,7 +327,7 @@ module cianjur_pf
     );
   end
 
-  // Request side
+  // Queue, filter and issue requests
   pf_queue #(.LANES(LANES)) u_pf_queue (
     .clk           (clk),
     .rst_n         (core_rst_n),
@@ -371,7 +371,7 @@ module cianjur_pf
     .ev_credit_err(ev_credit_err)
   );
 
-  // Registers
+  // Serve the registers
   reg_port #(.LANES(LANES)) u_reg_port (
     .reg_clk        (reg_clk),
     .reg_rst_n      (port_rst_n),

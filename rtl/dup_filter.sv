@@ -47,7 +47,7 @@ module dup_filter (
   assign insert_way = way0_valid[insert_set] & (~way1_valid[insert_set] | victim[insert_set]);
   assign insert_word = {28'd0, insert_vline[41:6]};
 
-  // Tag arrays
+  // Hold the tags in one register file a way
   rf_64x64 u_way0 (
     .clk    (clk),
     .rst_n  (rst_n),

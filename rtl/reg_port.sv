@@ -242,7 +242,7 @@ module reg_port
   assign increment[8] = {2'd0, train_drops_q};
   assign increment[9] = {3'd0, train_writes_q};
 
-  // Count, a write clears
+  // Count events, clear on a write
   always_ff @(posedge clk) begin
     for (int index = 0; index < COUNTERS; index++) begin
       if (!rst_n || (write && counter_sel[index])) begin
@@ -264,10 +264,10 @@ module reg_port
     end
   end
 
-  // Bit 2 stays reserved for a sticky queue overflow flag
+  // Leave bit 2 reserved for a sticky queue overflow flag
   assign status_value = {14'd0, 2'(LANES), 3'd0, credit_count, 5'd0, 1'b0, credit_err, init_done};
 
-  // Read
+  // Select the read word
   always_comb begin
     read_value = '0;
     read_value = read_value | ({32{ctrl_sel}} & {30'd0, train_en, pf_en});
