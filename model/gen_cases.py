@@ -1,0 +1,782 @@
+#!/usr/bin/env python3
+# Directed cases from the reference model
+
+"""Write tests/cases/NAME.stim and NAME.exp for the directed testbench cases.
+
+Each case is built as a list of clock cycles, packed into stimulus records,
+read back from the written file and run through the reference model, which
+gives the expected requests and register values. The generator also keeps
+its own short account of what each case must produce and stops when the
+model disagrees with it.
+
+Gap rules, so that no expected value depends on cycle timing:
+
+* A fill starts at least 16 cycles after the previous fill, so its requests
+  leave the queue before the next fill's requests arrive.
+* A retired load comes at least 13 cycles after the last fill and at least
+  9 cycles after the last miss allocation or prefetch hit, so the learner
+  and the sampler have seen them.
+* Every cycle with a retired load is followed by 40 idle cycles, so a
+  training event has been written before the next fill, miss or event.
+* A register write follows at least 33 cycles without activity and is
+  followed by 8 idle cycles.
+* Every case first writes EPOCH to 0, so no epoch ends during it, whatever
+  cycle the testbench starts at.
+
+The model's own run checks these gaps again and stops on a breach.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cianjur_model import (  # noqa: E402
+    CLASS_ADDI, CLASS_ANDI, CLASS_LOAD, CLASS_NONE, CLASS_OTHER, CLASS_SH1ADD,
+    CLASS_SH2ADD, CLASS_SH3ADD, END_IDLE, KIND_ADD, KIND_AND, KIND_SH1ADD,
+    KIND_SH2ADD, KIND_SH3ADD, MASK64, RECORD_DIGITS, REG_CONF_THRESH, REG_CTRL,
+    REG_DUPLICATES, REG_EPOCH, REG_FILLS, REG_FILLS_SKIPPED, REG_HOT_THRESH,
+    REG_LANE_DROPS, REG_LOOKUP_HITS, REG_STATUS, REG_TRAIN_EVENTS, REG_TRAIN_WRITES,
+    REGISTER_NAMES, Record, Retire, consumer_tag, evaluate_chain, pack_record,
+    pc_hash, read_stim, run_records, words_to_beat,
+)
+
+LANES = 2
+HEAT_MSHR = 63
+HOT_MISSES = 4
+FILL_SPACING = 16
+LOAD_AFTER_FILL = 13
+LOAD_AFTER_SAMPLER = 9
+LOAD_SETTLE = 40
+REGISTER_QUIET = 33
+REGISTER_SETTLE = 8
+MAPPED = sorted(REGISTER_NAMES)
+
+
+class CaseMismatch(Exception):
+    """The model's outcome differs from what the case intends."""
+
+
+# instructions
+
+def load(pc, rd, rs1, imm, data, pfhit=0):
+    return Retire(pc, CLASS_LOAD, rd, rs1, imm & 0xFFF, data & MASK64, pfhit)
+
+
+def alu(pc, op, rd, rs1, imm):
+    return Retire(pc, op, rd, rs1, imm & 0xFFF)
+
+
+def other(pc, rd):
+    return Retire(pc, CLASS_OTHER, rd, 0, 0)
+
+
+def store(pc, rs1, imm, rd=0):
+    return Retire(pc, CLASS_NONE, rd, rs1, imm & 0xFFF)
+
+
+def add(imm):
+    return (KIND_ADD, imm & 0xFFF)
+
+
+class Case:
+    """Cycle-by-cycle stimulus of one case, with its intended outcome."""
+
+    def __init__(self, name, summary, seed):
+        self.name = name
+        self.summary = summary
+        self.random = random.Random(seed)
+        self.cycles = {}
+        self.now = 0
+        self.last_activity = None
+        self.last_fill = None
+        self.last_sampler = None
+        self.settle = 0
+        self.intended = []
+        self.intended_counters = {}
+        self.checks = list(MAPPED)
+
+    # placement
+
+    def record(self, cycle):
+        return self.cycles.setdefault(cycle, Record())
+
+    def wait(self, cycles):
+        self.now += cycles
+
+    def advance_to(self, cycle):
+        self.now = max(self.now, cycle)
+
+    def mark(self, cycle):
+        self.last_activity = cycle if self.last_activity is None else max(self.last_activity, cycle)
+
+    def write(self, address, data):
+        """Register write with the quiet time before it in records of its own."""
+        self.advance_to(self.settle)
+        if self.last_activity is not None:
+            self.advance_to(self.last_activity + REGISTER_QUIET + 1)
+        if self.now > 0 and self.now - 1 not in self.cycles:
+            self.record(self.now - 1)
+        self.record(self.now).reg_write = (address, data & 0xFFFFFFFF)
+        self.now += 1 + REGISTER_SETTLE
+
+    def miss(self, mshr, pc):
+        self.advance_to(self.settle)
+        self.record(self.now).miss = (mshr, pc)
+        self.mark(self.now)
+        self.last_sampler = self.now
+        self.now += 1
+
+    def heat(self, pc, misses=HOT_MISSES):
+        """Miss allocations that make a load hot; their MSHR is never filled."""
+        for _ in range(misses):
+            self.miss(HEAT_MSHR, pc)
+
+    def fill(self, mshr, words):
+        self.advance_to(self.settle)
+        if self.last_fill is not None:
+            self.advance_to(self.last_fill + FILL_SPACING)
+        self.record(self.now).fill = mshr
+        self.record(self.now + 2).fill_data = words_to_beat(words)
+        self.last_fill = self.now
+        self.mark(self.now + 2)
+        self.now += 3
+
+    def retire(self, slot0, slot1=None):
+        slots = [slot0, slot1]
+        has_load = any(slot is not None and slot.op == CLASS_LOAD for slot in slots)
+        self.advance_to(self.settle)
+        if has_load:
+            if self.last_fill is not None:
+                self.advance_to(self.last_fill + LOAD_AFTER_FILL)
+            if self.last_sampler is not None:
+                self.advance_to(self.last_sampler + LOAD_AFTER_SAMPLER)
+        self.record(self.now).slots = slots
+        self.mark(self.now)
+        if any(slot is not None and slot.pfhit for slot in slots):
+            self.last_sampler = self.now
+        self.now += 1
+        if has_load:
+            self.settle = self.now + LOAD_SETTLE
+
+    def run(self, cycles):
+        """Retire a list of cycles, each a list of one or two slots."""
+        for slots in cycles:
+            self.retire(*slots)
+
+    # intended outcome
+
+    def expect(self, *lines):
+        self.intended.extend(lines)
+
+    def expect_counters(self, **values):
+        for name, value in values.items():
+            self.intended_counters[name] = value
+
+    # data
+
+    def word(self):
+        return self.random.getrandbits(64)
+
+    def pointer(self, align=8):
+        value = 0x00007F0000000000 | self.random.getrandbits(40)
+        return value & ~(align - 1)
+
+    def line(self, **placed):
+        """Eight random words with some placed: line(w3=value)."""
+        words = [self.word() for _ in range(8)]
+        for name, value in placed.items():
+            words[int(name[1:])] = value & MASK64
+        return words
+
+    # output
+
+    def records(self):
+        result = []
+        previous = -1
+        for cycle in sorted(self.cycles):
+            gap = cycle - previous - 1
+            while gap > END_IDLE - 1:
+                result.append(Record(idle=END_IDLE - 1))
+                gap -= END_IDLE
+            record = self.cycles[cycle]
+            record.idle = gap
+            result.append(record)
+            previous = cycle
+        return result
+
+
+# cases
+
+def pc_in(region, index):
+    return region + 4 * index
+
+
+def pick_pcs(region, count, accept=lambda chosen, pc: True):
+    """PCs of a code region, each accepted against those chosen before."""
+    chosen = []
+    index = 0
+    while len(chosen) < count:
+        pc = pc_in(region, index)
+        index += 7
+        if accept(chosen, pc):
+            chosen.append(pc)
+    return chosen
+
+
+def distinct_ctags(chosen, pc):
+    return consumer_tag(pc) not in [consumer_tag(earlier) for earlier in chosen]
+
+
+def distinct_sets(chosen, pc):
+    return (pc_hash(pc) & 0x7F) not in [pc_hash(earlier) & 0x7F for earlier in chosen]
+
+
+def case_chains():
+    case = Case("chains", "every operation kind, three-operation chains, slot bypass and "
+                "chain invalidation, each trained twice and then used by a fill", 0xC1A1)
+    case.write(REG_EPOCH, 0)
+
+    producers = pick_pcs(0x0000555500001000, 12, distinct_sets)
+    # make producer 2 share the set of producer 1 with another producer tag
+    producers[2] = next(pc for pc in (pc_in(0x0000555500041000, i) for i in range(1 << 16))
+                        if pc_hash(pc) & 0x7F == pc_hash(producers[1]) & 0x7F
+                        and pc_hash(pc) >> 7 != pc_hash(producers[1]) >> 7)
+    consumers = pick_pcs(0x0000555500200000, 12, distinct_ctags)
+    others = 0x0000555500300000
+    base = 11
+
+    def scenario(index, body, chain, tagged=False):
+        producer, consumer = producers[index], consumers[index]
+        mshr = 1 + index
+        offset = index % 8
+        iterations = []
+        for _ in range(3):
+            value = case.pointer()
+            if tagged:
+                value |= 0xA5A5 << 48
+            iterations.append((value, case.line(**{f"w{offset}": value})))
+        for value, words in iterations[:2]:
+            case.miss(mshr, producer)
+            case.fill(mshr, words)
+            case.run(body(load(producer, 10, base, 8 * offset, value), consumer))
+        value, words = iterations[2]
+        case.miss(mshr, producer)
+        case.fill(mshr, words)
+        if chain is not None:
+            case.expect(evaluate_chain(value, chain))
+
+    for consumer in consumers:
+        case.heat(consumer)
+
+    # add
+    scenario(0, lambda p, c: [[p], [load(c, 12, 10, 0x18, case.word())]], [add(0x18)])
+
+    # shift-1-add, a store that names the register in between
+    scenario(1, lambda p, c: [
+        [p],
+        [alu(others + 0x10, CLASS_SH1ADD, 13, 10, 0x20)],
+        [store(others + 0x14, 13, 0, rd=13)],
+        [load(c, 14, 13, -8, case.word())],
+    ], [(KIND_SH1ADD, 0x20), add(-8)])
+
+    # shift-2-add, same set as the previous producer
+    scenario(2, lambda p, c: [
+        [p],
+        [alu(others + 0x20, CLASS_SH2ADD, 15, 10, -0x40)],
+        [load(c, 16, 15, 0x7F8, case.word())],
+    ], [(KIND_SH2ADD, 0xFC0), add(0x7F8)])
+
+    # shift-3-add of 0x40 then add of 8
+    scenario(3, lambda p, c: [
+        [p],
+        [alu(others + 0x30, CLASS_SH3ADD, 17, 10, 0x40)],
+        [alu(others + 0x34, CLASS_ADDI, 18, 17, 8)],
+        [load(c, 19, 18, 0x10, case.word())],
+    ], [(KIND_SH3ADD, 0x40), add(8), add(0x10)])
+
+    # and
+    scenario(4, lambda p, c: [
+        [p],
+        [alu(others + 0x40, CLASS_ANDI, 20, 10, -64)],
+        [load(c, 21, 20, 0x30, case.word())],
+    ], [(KIND_AND, 0xFC0), add(0x30)])
+
+    # round up to 2 KB over a tagged pointer, both operations in one cycle
+    scenario(5, lambda p, c: [
+        [p],
+        [alu(others + 0x50, CLASS_ADDI, 22, 10, 0x7FF),
+         alu(others + 0x54, CLASS_ANDI, 22, 22, -0x800)],
+        [load(c, 23, 22, 0x20, case.word())],
+    ], [add(0x7FF), (KIND_AND, 0x800), add(0x20)], tagged=True)
+
+    # slot 1 operates on the load of slot 0
+    scenario(6, lambda p, c: [
+        [p, alu(others + 0x60, CLASS_ADDI, 24, 10, 16)],
+        [load(c, 25, 24, 8, case.word())],
+    ], [add(16), add(8)])
+
+    # slot 1 loads through the operation of slot 0
+    scenario(7, lambda p, c: [
+        [p],
+        [alu(others + 0x70, CLASS_SH1ADD, 26, 10, 4), load(c, 27, 26, 0, case.word())],
+    ], [(KIND_SH1ADD, 4), add(0)])
+
+    # slot 1 writes the register after slot 0's other write
+    scenario(8, lambda p, c: [
+        [p],
+        [other(others + 0x80, 28), alu(others + 0x84, CLASS_ADDI, 28, 10, 8)],
+        [load(c, 29, 28, 0, case.word())],
+    ], [add(8), add(0)])
+
+    # slot 1's other write ends the chain of slot 0
+    scenario(9, lambda p, c: [
+        [p],
+        [alu(others + 0x90, CLASS_ADDI, 30, 10, 8), other(others + 0x94, 30)],
+        [load(c, 31, 30, 0, case.word())],
+    ], None)
+
+    # a later other write ends the chain
+    scenario(10, lambda p, c: [
+        [p],
+        [alu(others + 0xA0, CLASS_ADDI, 5, 10, 8)],
+        [other(others + 0xA4, 5)],
+        [load(c, 6, 5, 0, case.word())],
+    ], None)
+
+    # a third operation ends the chain
+    scenario(11, lambda p, c: [
+        [p],
+        [alu(others + 0xB0, CLASS_ADDI, 7, 10, 1)],
+        [alu(others + 0xB4, CLASS_ADDI, 7, 7, 2)],
+        [alu(others + 0xB8, CLASS_ADDI, 7, 7, 3)],
+        [load(c, 8, 7, 0, case.word())],
+    ], None)
+
+    case.expect_counters(REQUESTS=9, LOOKUP_HITS=9, TRAIN_EVENTS=18, TRAIN_WRITES=18,
+                         FILLS=36, FILLS_SKIPPED=0, DUPLICATES=0, LANE_DROPS=0)
+    return case
+
+
+def case_matches():
+    case = Case("matches", "one producer with one, two and three confident correlations "
+                "ranked by confidence then way", 0xC1A2)
+    case.write(REG_EPOCH, 0)
+
+    producer = 0x0000555510000400
+    field2, field5 = 0x0000555510000404, 0x0000555510000408
+    consumers = pick_pcs(0x0000555510100000, 3, distinct_ctags)
+    others = 0x0000555510200000
+    mshr = 3
+    base = 11
+
+    # the three chains: (producer word, retire cycles after the producer loads, chain)
+    chains = [
+        (0, lambda: [[load(consumers[0], 14, 10, 0x40, case.word())]], [add(0x40)]),
+        (2, lambda: [[alu(others, CLASS_SH3ADD, 15, 12, 8)],
+                     [load(consumers[1], 16, 15, 0, case.word())]], [(KIND_SH3ADD, 8), add(0)]),
+        (5, lambda: [[alu(others + 4, CLASS_ANDI, 17, 13, -64)],
+                     [load(consumers[2], 18, 17, 0x100, case.word())]],
+         [(KIND_AND, 0xFC0), add(0x100)]),
+    ]
+    confidence = {}
+    way = {}
+
+    def iterate(trained=()):
+        words = case.line(w0=case.pointer(), w2=case.pointer(), w5=case.pointer())
+        case.miss(mshr, producer)
+        case.fill(mshr, words)
+        matches = sorted((c for c in confidence if confidence[c] >= 1),
+                         key=lambda c: (-confidence[c], way[c]))
+        for c in matches[:LANES]:
+            case.expect(evaluate_chain(words[chains[c][0]], chains[c][2]))
+        case.run([[load(producer, 10, base, 0, words[0]),
+                   load(field2, 12, base, 16, words[2])],
+                  [load(field5, 13, base, 40, words[5])]])
+        for c in trained:
+            case.run(chains[c][1]())
+            if c in confidence:
+                confidence[c] = min(3, confidence[c] + 1)
+            else:
+                confidence[c] = 0
+                way[c] = len(way)
+        return max(0, len(matches) - LANES)
+
+    case.heat(consumers[0])
+    case.heat(consumers[1])
+    case.heat(consumers[2], 3)
+    case.retire(load(consumers[2], 18, 17, 0x100, case.word(), pfhit=1))
+
+    drops = 0
+    for trained, rounds in (((0,), 2), ((), 1), ((1,), 2), ((), 1), ((2,), 3), ((), 1),
+                            ((1,), 2), ((), 1)):
+        for _ in range(rounds):
+            drops += iterate(trained)
+
+    case.expect_counters(LANE_DROPS=drops, TRAIN_EVENTS=9, REQUESTS=len(case.intended))
+    return case
+
+
+def case_threshold0():
+    case = Case("threshold0", "CONF_THRESH 0 over cleared entries, then a chain used after "
+                "one event, through every threshold and a conflicting chain", 0xC1A3)
+    case.write(REG_EPOCH, 0)
+    case.write(REG_CONF_THRESH, 0)
+
+    # producers whose keys have producer tag 0, like the cleared words
+    region = 0x0000000040004000
+    zero_tag = pick_pcs(region, 4, lambda chosen, pc: pc_hash(pc) >> 7 == 0
+                        and distinct_sets(chosen, pc))
+    tagged = pick_pcs(0x0000666600000000, 1, lambda chosen, pc: pc_hash(pc) >> 7 != 0)[0]
+    producer = zero_tag[0]
+    field3 = producer + 0x40
+    consumer = 0x0000000000020000
+    mshr = 5
+    base = 11
+
+    # fills over cleared sets send nothing
+    for index, pc in enumerate(zero_tag[1:] + [tagged]):
+        case.miss(10 + index, pc)
+        case.fill(10 + index, case.line())
+
+    case.heat(consumer)
+    state = {"chain": None, "conf": None, "thresh": 0}
+
+    def iterate(train=None):
+        words = case.line(w1=case.pointer(), w3=case.pointer())
+        case.miss(mshr, producer)
+        case.fill(mshr, words)
+        if state["chain"] is not None and state["conf"] >= state["thresh"]:
+            offset, ops = state["chain"]
+            case.expect(evaluate_chain(words[offset], ops))
+        if train is None:
+            return
+        offset = train
+        case.run([[load(producer, 10, base, 8, words[1]), load(field3, 12, base, 24, words[3])]])
+        register = 10 if offset == 1 else 12
+        case.run([[alu(0x0000000000030000, CLASS_ADDI, 13, register, 0x40)],
+                  [load(consumer, 14, 13, 8, case.word())]])
+        chain = (offset, (add(0x40), add(8)))
+        if state["chain"] is None:
+            state["chain"], state["conf"] = chain, 0
+        elif state["chain"] == chain:
+            state["conf"] = min(3, state["conf"] + 1)
+        elif state["conf"] > 0:
+            state["conf"] -= 1
+        else:
+            state["chain"], state["conf"] = chain, 0
+
+    def threshold(value):
+        case.write(REG_CONF_THRESH, value)
+        state["thresh"] = value
+
+    iterate(train=1)
+    iterate()
+    iterate(train=1)
+    threshold(2)
+    iterate()
+    iterate(train=1)
+    iterate()
+    threshold(3)
+    iterate()
+    iterate(train=1)
+    iterate()
+    iterate(train=1)
+    iterate(train=3)
+    iterate()
+    threshold(2)
+    iterate()
+    iterate(train=3)
+    iterate(train=3)
+    iterate(train=3)
+    iterate()
+    threshold(0)
+    iterate()
+
+    case.expect_counters(TRAIN_EVENTS=9, TRAIN_WRITES=9, FILLS_SKIPPED=0,
+                         REQUESTS=len(case.intended), LOOKUP_HITS=len(case.intended))
+    return case
+
+
+def case_learner_reach():
+    case = Case("learner_reach", "a producer retiring after seven newer recorded fills trains, "
+                "one after eight does not", 0xC1A4)
+    case.write(REG_EPOCH, 0)
+
+    producers = pick_pcs(0x0000777700000000, 2, distinct_sets)
+    consumers = pick_pcs(0x0000777700100000, 2, distinct_ctags)
+    fillers = pick_pcs(0x0000777700200000, 4,
+                       lambda chosen, pc: distinct_sets(chosen + producers, pc))
+    base = 11
+
+    for consumer in consumers:
+        case.heat(consumer)
+
+    def iterate(index, newer):
+        producer, consumer = producers[index], consumers[index]
+        mshr = 1 + index
+        value = case.pointer()
+        case.miss(mshr, producer)
+        case.fill(mshr, case.line(w6=value))
+        for count in range(newer):
+            case.miss(10 + count, fillers[count % len(fillers)])
+            case.fill(10 + count, case.line())
+            # fills without a pending entry are not recorded
+            if count % 3 == 0:
+                case.fill(30 + count, case.line())
+        case.run([[load(producer, 10, base, 48, value)],
+                  [alu(0x0000777700300000, CLASS_SH2ADD, 12, 10, 0x100)],
+                  [load(consumer, 13, 12, 4, case.word())]])
+
+    def use(index):
+        value = case.pointer()
+        case.miss(1 + index, producers[index])
+        case.fill(1 + index, case.line(w6=value))
+        return value
+
+    iterate(0, 7)
+    iterate(0, 7)
+    value = use(0)
+    case.expect(evaluate_chain(value, [(KIND_SH2ADD, 0x100), add(4)]))
+
+    iterate(1, 8)
+    iterate(1, 8)
+    use(1)
+
+    case.expect_counters(TRAIN_EVENTS=2, TRAIN_WRITES=2, REQUESTS=1, LOOKUP_HITS=1,
+                         FILLS_SKIPPED=12)
+    return case
+
+
+def case_linked_list():
+    case = Case("linked_list", "A = ld x5,0(x6) allocates, B = ld x6,8(x6) merges, the fill "
+                "presents hash(A), trained fills prefetch the next node", 0xC1A5)
+    case.write(REG_EPOCH, 0)
+
+    first = 0x0000555520000100
+    second = first + 4
+    mshr = 7
+    nodes = [case.pointer(align=64) for _ in range(42)]
+
+    trained = 0
+    for index in range(1, 41):
+        words = case.line(w0=case.word(), w1=nodes[index + 1])
+        case.miss(mshr, first)
+        case.fill(mshr, words)
+        if trained >= 2:
+            case.expect(nodes[index + 1] >> 6)
+        case.retire(load(first, 5, 6, 0, words[0]), load(second, 6, 6, 8, words[1]))
+        if index >= HOT_MISSES:
+            trained += 1
+
+    case.expect_counters(TRAIN_EVENTS=37, TRAIN_WRITES=37, REQUESTS=35, LOOKUP_HITS=35)
+    return case
+
+
+def case_dup_filter():
+    case = Case("dup_filter", "repeated lines dropped as duplicates, two lanes giving one "
+                "line, and filter replacement with three lines of one set", 0xC1A6)
+    case.write(REG_EPOCH, 0)
+
+    producer = 0x0000555530000800
+    consumers = pick_pcs(0x0000555530100000, 2, distinct_ctags)
+    mshr = 4
+    base = 11
+
+    for consumer in consumers:
+        case.heat(consumer)
+
+    for _ in range(2):
+        value = case.pointer(align=64)
+        case.miss(mshr, producer)
+        case.fill(mshr, case.line(w0=value))
+        case.retire(load(producer, 10, base, 0, value))
+        case.retire(load(consumers[0], 12, 10, 0, case.word()))
+        case.retire(load(consumers[1], 13, 10, 8, case.word()))
+
+    # three lines of one filter set
+    line_x = case.pointer(align=64)
+    line_y = line_x + (1 << 12)
+    line_z = line_x + (5 << 12)
+    for value in (line_x, line_x, line_y, line_z, line_x, line_z, line_y, line_z):
+        case.miss(mshr, producer)
+        case.fill(mshr, case.line(w0=value))
+    case.expect(line_x >> 6, line_y >> 6, line_z >> 6, line_x >> 6, line_y >> 6, line_z >> 6)
+
+    # random picks from seven lines over three sets
+    pool = [line_x + (1 << 6) + (k << 12) for k in range(3)]
+    pool += [line_x + (2 << 6) + (k << 12) for k in range(3)]
+    pool += [line_x + (3 << 6)]
+    ways = {}
+    duplicates = 0
+    for _ in range(48):
+        value = case.random.choice(pool)
+        case.miss(mshr, producer)
+        case.fill(mshr, case.line(w0=value))
+        line = value >> 6
+        held, victim = ways.setdefault(line & 0x3F, [[], 0])
+        if line in held:
+            duplicates += 1
+            continue
+        case.expect(line)
+        if len(held) < 2:
+            held.append(line)
+        else:
+            held[victim] = line
+            ways[line & 0x3F][1] = 1 - victim
+    requests = len(case.intended)
+
+    case.expect_counters(REQUESTS=requests, DUPLICATES=10 + 48 + duplicates,
+                         LOOKUP_HITS=2 * (8 + 48), TRAIN_EVENTS=4)
+    return case
+
+
+def case_registers():
+    case = Case("registers", "every register written and read back, counters cleared by "
+                "writes, write-1-to-clear, reserved bits and unmapped addresses", 0xC1A7)
+    case.write(REG_EPOCH, 0)
+
+    producer = 0x0000555540000c00
+    consumers = pick_pcs(0x0000555540100000, 3, distinct_ctags)
+    mshr = 2
+    base = 11
+
+    def iterate(train=(0, 1, 2)):
+        value = case.pointer(align=64)
+        case.miss(mshr, producer)
+        case.fill(mshr, case.line(w0=value))
+        case.retire(load(producer, 10, base, 0, value))
+        for index in train:
+            case.retire(load(consumers[index], 12 + index, 10, 8 * index, case.word()))
+        return value
+
+    for consumer in consumers:
+        case.heat(consumer)
+
+    # traffic for every counter the stimulus can reach
+    iterate()
+    iterate()
+    value = iterate(train=())
+    case.expect(value >> 6)
+    case.fill(40, case.line())
+
+    # clear every counter with a different pattern
+    patterns = [0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A, 0x00000001,
+                0x80000000, 0x0000FFFF, 0xFFFF0000, 0x12345678, 0xEDCBA987]
+    for address, pattern in zip(range(REG_FILLS, REG_TRAIN_WRITES + 4, 4), patterns):
+        case.write(address, pattern)
+
+    # traffic after the clear, then clears through address aliases
+    case.fill(41, case.line())
+    value = iterate(train=())
+    case.expect(value >> 6)
+    case.write(REG_LOOKUP_HITS | 3, 0)
+    case.write(REG_DUPLICATES | 2, 0xFFFFFFFF)
+    value = iterate(train=(0,))
+    case.expect(value >> 6)
+
+    # TRAIN_EN 0 stops training, PF_EN 0 stops lookups but not training
+    case.write(REG_CTRL, 0xFFFFFFFD)
+    value = iterate(train=(1,))
+    case.expect(value >> 6)
+    case.write(REG_CTRL, 0xFFFFFFFE)
+    iterate(train=(2,))
+
+    # write patterns, the last of each kept
+    case.write(REG_CONF_THRESH, 0xFFFFFFFD)
+    case.write(REG_CONF_THRESH | 2, 0xFFFFFFF6)
+    case.write(REG_HOT_THRESH, 0xFFFFFF55)
+    case.write(REG_HOT_THRESH, 0x12345AAA)
+    case.write(REG_EPOCH, 0x00005A3C)
+    case.write(REG_EPOCH, 0xFFFFA5C3)
+    case.write(REG_STATUS, 0xFFFFFFFF)
+    for address in (0x14, 0x18, 0x1C, 0x48, 0x4C, 0x80, 0xFC):
+        case.write(address, 0xFFFFFFFF)
+
+    case.checks = [address for address in MAPPED if address != REG_FILLS_SKIPPED]
+    case.checks += [REG_FILLS_SKIPPED | 3, REG_CTRL | 1, REG_CONF_THRESH | 1,
+                    REG_HOT_THRESH | 3, REG_EPOCH | 2, REG_STATUS | 3,
+                    0x14, 0x18, 0x1C, 0x48, 0x4C, 0x80, 0xFC]
+    case.expect_counters(CTRL=0x2, CONF_THRESH=0x2, HOT_THRESH=0x2A, EPOCH=0xA5C3,
+                         STATUS=0x00021001, FILLS=5, FILLS_SKIPPED=2, LOOKUP_HITS=4,
+                         LANE_DROPS=3, REQUESTS=3, DUPLICATES=2, QUEUE_OVFL=0,
+                         TRAIN_EVENTS=2, TRAIN_DROPS=0, TRAIN_WRITES=2)
+    return case
+
+
+CASES = [case_chains, case_matches, case_threshold0, case_learner_reach, case_linked_list,
+         case_dup_filter, case_registers]
+
+
+# files
+
+def header(case, kind):
+    return [
+        f"// {case.name}.{kind}: generated by model/gen_cases.py from the reference model; "
+        "do not edit",
+        f"// {case.summary}",
+        f"// LANES = {LANES}, credits returned by the testbench (default delay)",
+    ]
+
+
+def write_case(case, folder):
+    stim_path = os.path.join(folder, f"{case.name}.stim")
+    exp_path = os.path.join(folder, f"{case.name}.exp")
+    records = case.records()
+    with open(stim_path, "w") as handle:
+        handle.write("\n".join(header(case, "stim")) + "\n")
+        for record in records:
+            handle.write(f"{pack_record(record):0{RECORD_DIGITS}x}\n")
+        handle.write(f"{pack_record(Record(idle=END_IDLE)):0{RECORD_DIGITS}x}\n")
+
+    # expected values from the file as written
+    result = run_records(read_stim(stim_path), LANES)
+    model = result.model
+    if result.requests != case.intended:
+        raise CaseMismatch(f"{case.name}: the model's requests differ from the intended "
+                           f"{len(case.intended)} (model {len(result.requests)})")
+    names = {name: address for address, name in REGISTER_NAMES.items()}
+    for name, value in case.intended_counters.items():
+        actual = model.read_register(names[name])
+        if actual != value:
+            raise CaseMismatch(f"{case.name}: {name} is {actual:#x} in the model, "
+                               f"intended {value:#x}")
+
+    with open(exp_path, "w") as handle:
+        handle.write("\n".join(header(case, "exp")) + "\n")
+        for line in result.requests:
+            handle.write(f"{(0x01 << 56) | line:016x}\n")
+        for address in case.checks:
+            value = model.read_register(address)
+            handle.write(f"{(0x02 << 56) | (address << 40) | value:016x}\n")
+        handle.write(f"{0xFF << 56:016x}\n")
+    return records, result
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Write the directed cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    args = parser.parse_args(argv)
+
+    os.makedirs(args.out, exist_ok=True)
+    for build in CASES:
+        case = build()
+        try:
+            records, result = write_case(case, args.out)
+        except CaseMismatch as error:
+            print(f"FAIL {error}")
+            return 1
+        counters = result.model.counters
+        size = os.path.getsize(os.path.join(args.out, f"{case.name}.stim"))
+        print(f"{case.name}: {len(records)} records ({size // 1024} KB), "
+              f"{len(result.requests)} requests, "
+              f"{counters[REG_DUPLICATES]} duplicates, {counters[REG_LANE_DROPS]} lane drops, "
+              f"{counters[REG_TRAIN_EVENTS]} training events")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

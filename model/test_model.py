@@ -1,0 +1,568 @@
+# Reference model tests
+
+"""Hand-computed examples for the reference model; run with pytest or directly."""
+
+import contextlib
+import filecmp
+import io
+import os
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cianjur_model as cm  # noqa: E402
+import gen_cases  # noqa: E402
+from cianjur_model import (  # noqa: E402
+    CLASS_ADDI, CLASS_ANDI, CLASS_LOAD, CLASS_NONE, CLASS_OTHER, CLASS_SH1ADD, CLASS_SH3ADD,
+    KIND_ADD, KIND_AND, KIND_SH1ADD, KIND_SH2ADD, KIND_SH3ADD, CianjurModel, Record, Retire,
+    TimingHazard, TrainingEvent,
+)
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+CASES = os.path.join(HERE, "..", "tests", "cases")
+
+
+def expect_raises(error, function, *args):
+    try:
+        function(*args)
+    except error:
+        return
+    raise AssertionError(f"{error.__name__} not raised")
+
+
+# hash, tag and fold
+
+def test_pc_hash():
+    # pc[17:2] = 0x159E, pc[33:18] = 0x448D, pc[47:34] = 0x2AF3
+    assert cm.pc_hash(0xABCD_1234_5678) == 0x7BE0
+    # pc[17:2] and pc[33:18] are both 0x1000
+    assert cm.pc_hash(0x4000_4000) == 0x0000
+    assert cm.pc_hash(0x4000_4000 + 4 * 0x55) == 0x0055
+    # bits above 47 are not part of the PC
+    assert cm.pc_hash((1 << 48) | 0xABCD_1234_5678) == 0x7BE0
+
+
+def test_consumer_tag():
+    # h = 0x7BE0: h[4:0] = 0x00, h[9:5] = 0x1F, h[14:10] = 0x1E
+    assert cm.consumer_tag(0xABCD_1234_5678) == 0x01
+    # h = 0x8000: bit 15 is not folded
+    assert cm.consumer_tag(0x2_0000) == 0x00
+
+
+def test_fold():
+    # 0xCDEF ^ 0x89AB ^ 0x4567 ^ 0x0123
+    assert cm.fold(0x0123_4567_89AB_CDEF) == 0x0000
+    assert cm.fold(0x0000_7F00_0000_1000) == 0x6F00
+    assert cm.fold(0xFFFF_0000_0000_0001) == 0xFFFE
+
+
+def test_sext12():
+    assert cm.sext12(0x7FF) == 0x7FF
+    assert cm.sext12(0x800) == 0xFFFF_FFFF_F800
+    assert cm.sext12(0xFC0) == 0xFFFF_FFFF_FFC0
+
+
+# chains
+
+def test_chain_add():
+    assert cm.evaluate_chain(0x1000, [(KIND_ADD, 0x018)]) == 0x40
+    # add of -64
+    assert cm.evaluate_chain(0x1000, [(KIND_ADD, 0xFC0)]) == 0x3F
+
+
+def test_chain_shift_adds():
+    # 0x1000 << 1 = 0x2000, + 0x20
+    assert cm.evaluate_chain(0x1000, [(KIND_SH1ADD, 0x020)]) == 0x80
+    # 0x1000 << 2 = 0x4000, - 0x40
+    assert cm.evaluate_chain(0x1000, [(KIND_SH2ADD, 0xFC0)]) == 0xFF
+    # 0x100 << 3 = 0x800, + 0x40
+    assert cm.evaluate_chain(0x100, [(KIND_SH3ADD, 0x040)]) == 0x21
+
+
+def test_chain_and():
+    # 0x1234 & 0xFFFF_FFFF_FFC0
+    assert cm.evaluate_chain(0x1234, [(KIND_AND, 0xFC0)]) == 0x48
+    # and with a positive mask keeps only its low bits
+    assert cm.evaluate_chain(0x7F12_3456_7FC0, [(KIND_AND, 0x7C0)]) == 0x1F
+
+
+def test_chain_three_operations_wrap():
+    # 0x7F00_0000_1000 << 3 = 0x3_F800_0000_8000, kept to 48 bits: 0xF800_0000_8000,
+    # then + 0x40 + 8 + 0x10 = 0xF800_0000_8058
+    ops = [(KIND_SH3ADD, 0x40), (KIND_ADD, 8), (KIND_ADD, 0x10)]
+    assert cm.evaluate_chain(0x0000_7F00_0000_1000, ops) == 0x3E0_0000_0201
+
+
+def test_chain_word_bits():
+    # bits 63:48 of the producer word take no part
+    assert cm.evaluate_chain(0xA5A5_0000_0000_1000, [(KIND_ADD, 0)]) == 0x40
+    # 0xFFFF_FFFF_FFC0 + 0x40 wraps to 0
+    assert cm.evaluate_chain(0xFFFF_FFFF_FFC0, [(KIND_ADD, 0x40)]) == 0
+
+
+def test_chain_stops_at_none():
+    assert cm.evaluate_chain(0x1000, [(KIND_ADD, 8), (0, 0), (KIND_ADD, 0x100)]) == 0x40
+    assert cm.normalize_ops([(KIND_ADD, 8), (6, 0x100)]) == ((KIND_ADD, 8),)
+    assert cm.normalize_ops([(7, 1), (KIND_ADD, 8)]) == ()
+
+
+# correlation entry
+
+def test_entry_encoding():
+    word = cm.encode_entry(0x1FF, 0x1F, 7, [(KIND_ADD, 0xFFF)], 3)
+    assert word == 0xFFFF_9FFF_0000_0003
+    entry = cm.decode_entry(word)
+    assert (entry.ptag, entry.ctag, entry.offset, entry.ops, entry.conf) == (
+        0x1FF, 0x1F, 7, ((KIND_ADD, 0xFFF),), 3)
+    # third operation at bits 16:2
+    assert cm.encode_entry(0, 0, 0, [(1, 0), (1, 0), (KIND_AND, 0x001)], 0) == (
+        (1 << 44) | (1 << 29) | (5 << 14) | (1 << 2))
+    assert not cm.decode_entry(0).valid
+    # kind 6 in the first operation reads as none, so the entry is invalid
+    assert not cm.decode_entry(6 << 44).valid
+
+
+# tracker and training events
+
+PRODUCER = 0x0000_5555_0000_1000
+CONSUMER = 0x0000_5555_0020_0000
+
+
+def trained_model(value=0x0000_7F00_0000_1000, offset=2):
+    """Model with a recorded fill of PRODUCER holding value at one word and a hot CONSUMER."""
+    model = CianjurModel()
+    model.auto_train = False
+    for _ in range(4):
+        model.miss(63, CONSUMER)
+    model.miss(1, PRODUCER)
+    words = [0x1111 * (k + 1) for k in range(8)]
+    words[offset] = value
+    model.fill(1, words)
+    return model
+
+
+def test_event_from_chain():
+    model = trained_model()
+    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, imm=16,
+                        data=0x0000_7F00_0000_1000))
+    model.retire(Retire(0x100, CLASS_SH3ADD, rd=12, rs1=10, imm=0x40))
+    model.retire(Retire(0x104, CLASS_ADDI, rd=13, rs1=12, imm=8))
+    events = model.retire(Retire(CONSUMER, CLASS_LOAD, rd=14, rs1=13, imm=0x10, data=5))
+    assert events == [TrainingEvent(cm.pc_hash(PRODUCER), 2,
+                                    ((KIND_SH3ADD, 0x40), (KIND_ADD, 8), (KIND_ADD, 0x10)),
+                                    cm.consumer_tag(CONSUMER))]
+
+
+def test_slot1_bypass():
+    model = trained_model()
+    load = Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000)
+    model.retire(load, Retire(0x100, CLASS_ADDI, rd=12, rs1=10, imm=4))
+    events = model.retire(Retire(0x104, CLASS_SH1ADD, rd=13, rs1=12, imm=8),
+                          Retire(CONSUMER, CLASS_LOAD, rd=14, rs1=13, imm=0))
+    assert events[0].ops == ((KIND_ADD, 4), (KIND_SH1ADD, 8), (KIND_ADD, 0))
+
+
+def test_both_slots_write_one_register():
+    model = trained_model()
+    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
+    model.retire(Retire(0x100, CLASS_ADDI, rd=12, rs1=10, imm=4), Retire(0x104, CLASS_OTHER, rd=12))
+    assert model.tracker[12] is None
+    model.retire(Retire(0x104, CLASS_OTHER, rd=12), Retire(0x100, CLASS_ADDI, rd=12, rs1=10, imm=4))
+    assert model.tracker[12].ops == ((KIND_ADD, 4),)
+
+
+def test_tracker_classes():
+    model = trained_model()
+    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
+    record = model.tracker[10]
+    assert record == cm.ChainRecord(cm.pc_hash(PRODUCER), 2, ())
+    # a store leaves the register that its rd field names
+    model.retire(Retire(0x100, CLASS_NONE, rd=10, rs1=10))
+    assert model.tracker[10] == record
+    # a third operation ends the chain
+    model.retire(Retire(0x104, CLASS_ADDI, rd=12, rs1=10, imm=1))
+    model.retire(Retire(0x108, CLASS_ANDI, rd=12, rs1=12, imm=2))
+    assert len(model.tracker[12].ops) == 2
+    model.retire(Retire(0x10C, CLASS_ADDI, rd=12, rs1=12, imm=3))
+    assert model.tracker[12] is None
+    # x0 never holds a chain and is never written
+    model.retire(Retire(0x110, CLASS_ADDI, rd=0, rs1=10, imm=1))
+    assert model.tracker[0] is None
+    model.retire(Retire(0x114, CLASS_ADDI, rd=13, rs1=0, imm=1))
+    assert model.tracker[13] is None
+    # a load without a learner match leaves its register invalid
+    model.retire(Retire(0x118, CLASS_LOAD, rd=10, rs1=11, data=0x1234_5678_9ABC_DEF0))
+    assert model.tracker[10] is None
+
+
+def test_no_event_when_cold_or_disabled():
+    model = trained_model()
+    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
+    # a load with three misses is not hot at HOT_THRESH 4
+    cold = 0x0000_5555_0030_0000
+    for _ in range(3):
+        model.miss(62, cold)
+    assert model.retire(Retire(cold, CLASS_LOAD, rd=14, rs1=10)) == []
+    model.write_register(cm.REG_CTRL, 0x1)
+    assert model.retire(Retire(CONSUMER, CLASS_LOAD, rd=14, rs1=10)) == []
+    assert model.counters[cm.REG_TRAIN_EVENTS] == 0
+
+
+def test_training_queue():
+    model = trained_model()
+    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
+    consumer = Retire(CONSUMER, CLASS_LOAD, rd=14, rs1=10)
+    for _ in range(3):
+        model.retire(consumer, consumer)
+    assert len(model.train_queue) == 4
+    assert model.counters[cm.REG_TRAIN_EVENTS] == 4
+    assert model.counters[cm.REG_TRAIN_DROPS] == 2
+    model.drain_training()
+    assert model.counters[cm.REG_TRAIN_WRITES] == 4
+    assert model.entries(cm.pc_hash(PRODUCER))[0].conf == 3
+
+
+def test_training_rules():
+    model = CianjurModel()
+    key = 0x1234
+    ptag = key >> 7
+    chain = ((KIND_ADD, 8),)
+    other_chain = ((KIND_ADD, 16),)
+
+    # rule 3: a new chain takes the lowest invalid way at confidence 0
+    assert model.train(TrainingEvent(key, 1, chain, 5))[1] == 0
+    # rule 1: an equal chain gains one, saturating at 3
+    for conf in (1, 2, 3, 3):
+        model.train(TrainingEvent(key, 1, chain, 5))
+        assert model.entries(key)[0].conf == conf
+    # rule 2: a different chain of the same tags loses one, then replaces at 0
+    for conf in (2, 1, 0):
+        model.train(TrainingEvent(key, 1, other_chain, 5))
+        assert model.entries(key)[0].conf == conf
+        assert model.entries(key)[0].ops == chain
+    model.train(TrainingEvent(key, 1, other_chain, 5))
+    assert model.entries(key)[0] == cm.Entry(ptag, 5, 1, other_chain, 0)
+    # a different offset also conflicts
+    model.train(TrainingEvent(key, 1, other_chain, 5))
+    model.train(TrainingEvent(key, 2, other_chain, 5))
+    assert model.entries(key)[0].conf == 0 and model.entries(key)[0].offset == 1
+
+    # another consumer tag or producer tag takes a new way
+    assert model.train(TrainingEvent(key, 1, chain, 6))[1] == 1
+    assert model.train(TrainingEvent(key ^ 0x80, 1, chain, 5))[1] == 2
+
+    # a full set replaces the lowest way of least confidence
+    for ctag in (7, 8, 9, 10, 11):
+        model.train(TrainingEvent(key, 1, chain, ctag))
+    model.train(TrainingEvent(key, 1, other_chain, 5))
+    model.train(TrainingEvent(key, 1, chain, 6))
+    model.train(TrainingEvent(key, 1, chain, 7))
+    confidences = [entry.conf for entry in model.entries(key)]
+    assert confidences == [1, 1, 0, 1, 0, 0, 0, 0]
+    assert model.train(TrainingEvent(key, 0, chain, 20))[1] == 2
+    assert model.counters[cm.REG_TRAIN_WRITES] == 22
+
+
+# sampler
+
+def test_sampler():
+    sampler = cm.Sampler()
+    for index in range(32):
+        sampler.miss(index)
+    sampler.miss(0)
+    sampler.miss(32)
+    # entry 1 was least recently used, entry 0 was touched again
+    assert sampler.counts(1) is None
+    assert sampler.counts(0) == (2, 0)
+    assert sampler.counts(32) == (1, 0)
+    sampler.prefetch_hit(0)
+    sampler.prefetch_hit(99)
+    assert sampler.counts(99) is None
+    assert sampler.is_hot(0, 3) and not sampler.is_hot(0, 4)
+    for _ in range(70):
+        sampler.miss(5)
+    assert sampler.counts(5) == (63, 0)
+    sampler.end_epoch()
+    assert sampler.counts(5) == (0, 0)
+    assert sampler.is_hot(5, 0) and not sampler.is_hot(77, 0)
+
+
+def test_prefetch_hit_makes_hot():
+    model = CianjurModel()
+    for _ in range(3):
+        model.miss(63, CONSUMER)
+    assert not model.sampler.is_hot(cm.pc_hash(CONSUMER), 4)
+    model.retire(Retire(CONSUMER, CLASS_LOAD, rd=1, rs1=2, pfhit=1))
+    assert model.sampler.is_hot(cm.pc_hash(CONSUMER), 4)
+
+
+def test_epochs():
+    model = CianjurModel()
+    model.write_register(cm.REG_EPOCH, 1)
+    model.miss(1, CONSUMER)
+    model.advance(255)
+    assert model.sampler.counts(cm.pc_hash(CONSUMER)) == (1, 0)
+    model.advance(1)
+    assert model.sampler.counts(cm.pc_hash(CONSUMER)) == (0, 0)
+    model.write_register(cm.REG_EPOCH, 0)
+    model.miss(1, CONSUMER)
+    model.advance(1 << 17)
+    assert model.sampler.counts(cm.pc_hash(CONSUMER)) == (1, 0)
+
+
+# offset learner
+
+def test_learner():
+    model = CianjurModel()
+    model.miss(1, PRODUCER)
+    model.fill(1, [0, 0, 0x0000_7F00_0000_1000, 0, 0, 0, 0, 0x0000_7F00_0000_1000])
+    # lowest word wins, and a zero word matches a zero load
+    assert model.learner_match(0x0000_7F00_0000_1000) == (cm.pc_hash(PRODUCER), 2)
+    assert model.learner_match(0) == (cm.pc_hash(PRODUCER), 0)
+    # the newest record wins
+    model.miss(2, CONSUMER)
+    model.fill(2, [5, 0x0000_7F00_0000_1000, 0, 0, 0, 0, 0, 0])
+    assert model.learner_match(0x0000_7F00_0000_1000) == (cm.pc_hash(CONSUMER), 1)
+    # a fill without a pending entry is not recorded
+    model.fill(3, [0x4242] * 8)
+    assert model.learner_match(0x4242) is None
+    # eight newer recorded fills push a record out
+    for index in range(7):
+        model.miss(10, 0x1000 + 4 * index)
+        model.fill(10, [index + 100] * 8)
+    assert model.learner_match(0x0000_7F00_0000_1000) == (cm.pc_hash(CONSUMER), 1)
+    model.miss(10, 0x2000)
+    model.fill(10, [99] * 8)
+    assert model.learner_match(0x0000_7F00_0000_1000) is None
+
+
+# fill path and lookup
+
+def install(model, key, ctag, offset, ops, conf):
+    ways = model.table[key & 0x7F]
+    way = ways.index(0)
+    ways[way] = cm.encode_entry(key >> 7, ctag, offset, ops, conf)
+    return way
+
+
+def test_lookup_order_and_lane_drops():
+    model = CianjurModel()
+    key = cm.pc_hash(PRODUCER)
+    install(model, key, 1, 0, [(KIND_ADD, 0)], 1)
+    install(model, key, 2, 1, [(KIND_ADD, 0)], 2)
+    install(model, key ^ 0x80, 3, 2, [(KIND_ADD, 0)], 3)
+    install(model, key, 4, 3, [(KIND_ADD, 0)], 2)
+    install(model, key, 5, 4, [(KIND_ADD, 0)], 0)
+    model.miss(9, PRODUCER)
+    result = model.fill(9, [64 * (k + 1) for k in range(8)])
+    # ways 1 and 3 at confidence 2 go first, way 0 is dropped, way 2 has another tag
+    assert [way for way, _ in result.lanes] == [1, 3]
+    assert result.lines == [2, 4]
+    assert model.counters[cm.REG_LOOKUP_HITS] == 2
+    assert model.counters[cm.REG_LANE_DROPS] == 1
+
+
+def test_threshold_zero_over_cleared_entries():
+    model = CianjurModel()
+    model.write_register(cm.REG_CONF_THRESH, 0)
+    producer = 0x4000_4000
+    assert cm.pc_hash(producer) == 0
+    model.miss(1, producer)
+    assert model.fill(1, [0] * 8).lanes == []
+    install(model, 0, 0, 0, [(KIND_ADD, 0x40)], 0)
+    model.miss(1, producer)
+    assert model.fill(1, [0x1000] * 8).lines == [0x41]
+
+
+def test_skipped_fills():
+    model = CianjurModel()
+    assert not model.fill(4, [0] * 8).lookup
+    model.write_register(cm.REG_CTRL, 0x2)
+    model.miss(4, PRODUCER)
+    assert not model.fill(4, [0x77] * 8).lookup
+    # the skipped fill is still recorded by the learner
+    assert model.learner_match(0x77) == (cm.pc_hash(PRODUCER), 0)
+    assert model.counters[cm.REG_FILLS] == 2
+    assert model.counters[cm.REG_FILLS_SKIPPED] == 2
+
+
+# queue, filter and credits
+
+def test_filter_replacement():
+    model = CianjurModel()
+    lines = [0x1000 + 64 * k for k in range(3)]
+    for line in (lines[0], lines[0], lines[1], lines[2], lines[0], lines[2]):
+        model.enqueue(line)
+        model.drain()
+    assert model.requests == [lines[0], lines[1], lines[2], lines[0]]
+    assert model.counters[cm.REG_DUPLICATES] == 2
+
+
+def test_two_lanes_one_line():
+    model = CianjurModel()
+    model.enqueue(0x55)
+    model.enqueue(0x55)
+    assert model.drain() == [(0x55, "issued"), (0x55, "duplicate")]
+
+
+def test_filter_eviction_hazard():
+    model = CianjurModel()
+    for line in (0x1000, 0x1040):
+        model.enqueue(line)
+        model.drain()
+    model.enqueue(0x1080)
+    model.enqueue(0x1000)
+    expect_raises(TimingHazard, model.drain)
+
+
+def test_credits_and_queue_overflow():
+    model = CianjurModel()
+    for line in range(16):
+        model.enqueue(line)
+    model.drain()
+    assert model.credits == 0
+    for line in range(100, 117):
+        model.enqueue(line)
+    model.drain()
+    assert len(model.queue) == 16
+    assert model.counters[cm.REG_QUEUE_OVFL] == 1
+    # a duplicate head leaves without a credit; the next head waits
+    model.queue.appendleft(5)
+    assert model.drain() == [(5, "duplicate")]
+    assert model.credit_return(2) == [(100, "issued"), (101, "issued")]
+    model.queue.clear()
+    model.return_all_credits()
+    assert model.read_register(cm.REG_STATUS) == 0x00021001
+    model.credit_return()
+    assert model.read_register(cm.REG_STATUS) == 0x00021003
+    model.write_register(cm.REG_STATUS, 0x2)
+    assert model.read_register(cm.REG_STATUS) == 0x00021001
+
+
+def test_dropped_line_not_inserted():
+    model = CianjurModel()
+    model.credits = 0
+    for line in range(17):
+        model.enqueue(line)
+    assert not model.filter.contains(16)
+    model.queue.clear()
+    model.return_all_credits()
+    model.enqueue(16)
+    assert model.drain() == [(16, "issued")]
+
+
+# registers
+
+def test_registers():
+    model = CianjurModel()
+    assert [model.read_register(a) for a in (0x00, 0x04, 0x08, 0x0C, 0x10)] == [
+        0x3, 0x1, 0x4, 0x40, 0x00021001]
+    model.write_register(0x00, 0xFFFF_FFFC)
+    model.write_register(0x06, 0xFFFF_FFFE)
+    model.write_register(0x08, 0xFFFF_FFAA)
+    model.write_register(0x0C, 0xFFFF_5A5A)
+    model.write_register(0x10, 0xFFFF_FFFF)
+    assert [model.read_register(a) for a in (0x00, 0x04, 0x0B, 0x0C, 0x10)] == [
+        0x0, 0x2, 0x2A, 0x5A5A, 0x00021001]
+    model.counters[cm.REG_REQUESTS] = 0xFFFF_FFFF
+    model.count(cm.REG_REQUESTS)
+    assert model.read_register(cm.REG_REQUESTS) == 0
+    model.counters[cm.REG_DUPLICATES] = 7
+    model.write_register(0x37, 0x1234)
+    assert model.read_register(cm.REG_DUPLICATES) == 0
+    model.write_register(0x14, 0xFFFF_FFFF)
+    assert model.read_register(0x14) == 0 and model.read_register(0xFC) == 0
+    assert CianjurModel(lanes=3).read_register(0x10) == 0x00031001
+
+
+# stimulus records
+
+def test_record_layout():
+    record = Record(miss=(0x3F, 0xABCD_1234_5678), fill=0x21, fill_data=1 << 511,
+                    reg_write=(0xFF, 0x8000_0001), idle=0x1234)
+    record.slots[1] = Retire(0xFFFF_FFFF_FFFF, 7, 31, 31, 0xFFF, 0xFFFF_FFFF_FFFF_FFFF, 1)
+    word = cm.pack_record(record)
+    assert (word >> 278) & 1 and (word >> 279) & 0x3F == 0x3F
+    assert (word >> 285) & cm.MASK48 == 0xABCD_1234_5678
+    assert (word >> 333) & 1 and (word >> 334) & 0x3F == 0x21
+    assert (word >> 851) & 1 and not (word >> 850) & 1
+    assert (word >> 852) & 1 and (word >> 853) & 0xFF == 0xFF
+    assert (word >> 861) & 0xFFFF_FFFF == 0x8000_0001
+    assert word >> 1008 == 0x1234
+    # slot 1 fills bits 277:139 exactly
+    assert (word >> 139) & ((1 << 139) - 1) == (1 << 139) - 1
+    assert word & ((1 << 139) - 1) == 0
+    assert (word >> 893) & ((1 << 115) - 1) == 0
+    assert cm.unpack_record(word) == record
+
+
+def test_same_cycle_miss_and_fill():
+    words = cm.words_to_beat([0x99] * 8)
+    records = [Record(miss=(5, PRODUCER), fill=5), Record(), Record(fill_data=words),
+               Record(fill=5, idle=20), Record(), Record(fill_data=words)]
+    result = cm.run_records(records)
+    # the first fill sees no entry; the miss of the same cycle serves the second
+    assert [fill.pending for fill in result.fills] == [False, True]
+
+
+def test_run_records_hazards():
+    words = cm.words_to_beat([0] * 8)
+    close_fills = [Record(fill=1), Record(), Record(fill_data=words),
+                   Record(fill=2, idle=3), Record(), Record(fill_data=words)]
+    expect_raises(TimingHazard, cm.run_records, close_fills)
+    busy_write = [Record(miss=(1, PRODUCER)), Record(reg_write=(0x04, 0), idle=5)]
+    expect_raises(TimingHazard, cm.run_records, busy_write)
+    late_beat = [Record(fill=1)]
+    expect_raises(TimingHazard, cm.run_records, late_beat)
+
+
+# generated cases
+
+def test_cases_match_generator():
+    with tempfile.TemporaryDirectory() as folder:
+        with contextlib.redirect_stdout(io.StringIO()):
+            assert gen_cases.main(["--out", folder]) == 0
+        names = sorted(os.listdir(folder))
+        assert names == sorted(n for n in os.listdir(CASES) if n.endswith((".stim", ".exp")))
+        match, mismatch, errors = filecmp.cmpfiles(folder, CASES, names, shallow=False)
+        assert mismatch == [] and errors == []
+
+
+def test_exp_check_fails_on_bad_file():
+    with tempfile.TemporaryDirectory() as folder:
+        stim = os.path.join(CASES, "linked_list.stim")
+        exp = os.path.join(folder, "bad.exp")
+        with open(os.path.join(CASES, "linked_list.exp")) as handle:
+            lines = handle.readlines()
+        # change the last bit of the first request
+        index = next(i for i, line in enumerate(lines) if line.startswith("01"))
+        lines[index] = f"{int(lines[index], 16) ^ 1:016x}\n"
+        with open(exp, "w") as handle:
+            handle.writelines(lines)
+        report = io.StringIO()
+        with contextlib.redirect_stdout(report):
+            assert cm.main([stim, "--exp", exp]) == 1
+            assert cm.main([stim, "--exp", os.path.join(CASES, "linked_list.exp")]) == 0
+        assert "FAIL requests differ from request 0" in report.getvalue()
+
+
+def main():
+    tests = [(name, test) for name, test in sorted(globals().items())
+             if name.startswith("test_") and callable(test)]
+    passed = failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except Exception as error:  # noqa: BLE001
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+        else:
+            passed += 1
+            print(f"ok   {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
