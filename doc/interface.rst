@@ -88,8 +88,10 @@ The handshake has four phases. The requester raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until
 ``reg_ack`` rises. It then lowers ``reg_req``, and the block lowers
 ``reg_ack``. A new request may start once ``reg_ack`` is low. The access
-itself is made in the ``clk`` domain, so one access takes a few cycles of
-each clock. An address with no register reads 0 and ignores writes.
+itself is made in the ``clk`` domain, so one access takes about two
+``reg_clk`` and three ``clk`` cycles to ``reg_ack``, and ``reg_ack`` falls
+one ``reg_clk`` cycle after ``reg_req``. An address with no register reads
+0 and ignores writes. ``reg_rdata`` is defined for reads only.
 
 Clocks, resets and test (west edge)
 -----------------------------------
@@ -136,24 +138,25 @@ Address Name              Access Reset     Fields
                                            [12:8] ``CREDITS``, the credit
                                            count (RO); [17:16] ``LANES``
                                            (RO)
-0x20    ``FILLS``         RC     0         fills started
-0x24    ``FILLS_SKIPPED`` RC     0         fills without a lookup: no pending
+0x20    ``FILLS``         RO/WC  0         fills started
+0x24    ``FILLS_SKIPPED`` RO/WC  0         fills without a lookup: no pending
                                            entry, init walk or ``PF_EN`` 0
-0x28    ``LOOKUP_HITS``   RC     0         matches sent to a lane
-0x2C    ``LANE_DROPS``    RC     0         matches beyond ``LANES``
-0x30    ``REQUESTS``      RC     0         requests issued
-0x34    ``DUPLICATES``    RC     0         heads dropped by the filter
-0x38    ``QUEUE_OVFL``    RC     0         line addresses dropped on a full
+0x28    ``LOOKUP_HITS``   RO/WC  0         matches sent to a lane
+0x2C    ``LANE_DROPS``    RO/WC  0         matches beyond ``LANES``
+0x30    ``REQUESTS``      RO/WC  0         requests issued
+0x34    ``DUPLICATES``    RO/WC  0         heads dropped by the filter
+0x38    ``QUEUE_OVFL``    RO/WC  0         line addresses dropped on a full
                                            queue
-0x3C    ``TRAIN_EVENTS``  RC     0         training events accepted
-0x40    ``TRAIN_DROPS``   RC     0         training events dropped on a full
+0x3C    ``TRAIN_EVENTS``  RO/WC  0         training events accepted
+0x40    ``TRAIN_DROPS``   RO/WC  0         training events dropped on a full
                                            queue
-0x44    ``TRAIN_WRITES``  RC     0         correlation entries written by
+0x44    ``TRAIN_WRITES``  RO/WC  0         correlation entries written by
                                            training
 ======= ================= ====== ========= ===================================
 
-Counters (RC) are 32 bits, wrap, and clear on any write. With ``LANES`` = 2,
-``STATUS`` reads 0x00021000 during the init walk and 0x00021001 after it
+Counters (RO/WC) are 32 bits, wrap, and clear on any write; a read does
+not clear them. With ``LANES`` = 3,
+``STATUS`` reads 0x00031000 during the init walk and 0x00031001 after it
 while all 16 credits are free.
 
 Meeting requests

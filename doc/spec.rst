@@ -35,7 +35,7 @@ Module              Function
 ``pending_table``   Producer key by MSHR number in one 64x64 register file,
                     valid bits in flops
 ``fill_stage``      MSHR number pipeline and the 512-bit beat register
-``replay_lane``     One per lane (``LANES``, 1 to 3, default 2); word select
+``replay_lane``     One per lane (``LANES``, 1 to 3, default 3); word select
                     result, three operation stages, line address
 ``pf_queue``        16-entry request queue, up to ``LANES`` writes a cycle
 ``dup_filter``      Two-way, 64-set filter of issued line addresses in two
@@ -175,7 +175,10 @@ Request queue
 -------------
 
 The queue holds 16 line addresses. At edge 6 it takes the valid lane results
-in lane order. Results that find no free entry are dropped, counted one each
+in lane order. Free entries are counted before that edge's pop, so a full
+queue drops a result even when its head leaves at the same edge, because the
+pop is the latest signal of the block. Results that find no free entry are
+dropped, counted one each
 in ``QUEUE_OVFL``, and reported on the internal ``queue_overflow`` event
 signal. A queue entry is never overwritten.
 
@@ -192,12 +195,14 @@ is ``vline[5:0]`` and the tag ``vline[41:6]``, held in bits 35:0 of the
 register-file word. Valid bits and a victim bit per set are flops. A line is
 inserted only when it is issued: the register file is written at the edge
 after the issue, into the first invalid way, else the victim way, and the
-victim bit then points to the other way. A head is a duplicate when a valid
+victim bit then points to the other way. Victim bits reset to way 0. A head is a duplicate when a valid
 way of its set holds its tag, or when it equals a line issued at one of the
 two previous edges, whose insert the register-file read cannot see yet. A
 duplicate is popped without a request and counted in ``DUPLICATES``. A line
 dropped for any reason was never inserted, so a later request for it is
-issued.
+issued. A line evicted by an insert written at edge N still reads as held
+for the heads compared at edges N+1 and N+2, since their reads were made
+before the write.
 
 Credits and issue
 -----------------
@@ -224,8 +229,11 @@ miss count, a 6-bit prefetch-hit count and a 5-bit LRU age. A miss
 allocation registers its hash one edge after the port. A sampler hit adds one
 to the miss count (saturating at 63) and makes the entry the most recently
 used. A sampler miss replaces an invalid entry, else the least recently used
-one, with a miss count of 1. A retiring LOAD with ``retN_pfhit`` set adds one
-to the prefetch-hit count of its entry (saturating) and allocates nothing.
+one, with a miss count of 1, and the new entry is the most recently used. A
+retiring LOAD with ``retN_pfhit`` set adds one to the prefetch-hit count of
+its entry (saturating), allocates nothing and leaves the LRU order as it is.
+The hotness lookups of a cycle see the counts from before that cycle's
+updates.
 
 An epoch is ``EPOCH`` times 256 cycles. At the end of each epoch every count
 returns to 0; an ``EPOCH`` of 0 never ends one. A load is hot when its entry
@@ -242,6 +250,10 @@ each of its eight words, where ``fold(w) = w[15:0] ^ w[31:16] ^ w[47:32] ^
 w[63:48]``. A retiring LOAD whose folded result equals the fold of word k of
 a record gets that record's key as its producer key and k as its word offset.
 The newest record wins, then the lowest word.
+
+A loaded value of 0 matches the first zero word of a record. Null pointers
+therefore can train chains, which then need the usual confidence before
+they are used.
 
 The learner's reach is the last eight fills with a pending entry. A producer
 that retires after eight newer such fills has no record and does not train.
@@ -271,7 +283,7 @@ NONE              unchanged
 ================= =========================================================
 
 A retiring LOAD that is hot, whose ``rs1`` record is valid, and with
-``CTRL.TRAIN_EN`` set, forms a training event: the record's key, offset and
+``CTRL.TRAIN_EN`` set, forms a training event, also when its ``rd`` is x0: the record's key, offset and
 operations, an add of the load's own immediate as the last operation, and
 the load's consumer tag. The events of both slots enter a four-entry queue,
 slot 0 first. An event that finds the queue full is dropped and counted in
@@ -284,7 +296,9 @@ two chain updates and the write.
 Training
 --------
 
-One training event is in flight at a time. The engine reads all eight ways
+One training event is in flight at a time. Unused operations of an event
+are written as zero (kind none, immediate 0), so two chains are equal when
+all their fields are equal. The engine reads all eight ways
 of the event's set in a cycle without a fill lookup, then writes one way in a
 later cycle without a fill lookup. A fill lookup therefore always gets the
 SRAMs once the init walk is done. The write is chosen as follows:
@@ -298,7 +312,9 @@ SRAMs once the init walk is done. The write is chosen as follows:
 #. Otherwise the event's chain, with confidence 0, replaces the lowest
    invalid way, else the lowest way of least confidence.
 
-A new correlation is therefore used after a second, equal event with the
+Every event writes exactly one way and is counted in ``TRAIN_WRITES``, also
+when rule 1 finds the way already at confidence 3. A new correlation is
+therefore used after a second, equal event with the
 default ``CONF_THRESH`` of 1, and at once with a threshold of 0.
 
 Init walk
@@ -317,9 +333,13 @@ Clocks, resets and modes
 ``clk`` runs everything but the register port's handshake registers, which
 run on ``reg_clk``. The two clocks are asynchronous. Each domain has its own
 reset, asserted asynchronously at the pin and released through a two-flop
-synchronizer. Every other flop is reset synchronously from the synchronized
-reset, because the kit's scan flops have no asynchronous reset. Every clock
+synchronizer. Every other flop that has a reset value is reset synchronously
+from the synchronized reset, because the kit's scan flops have no asynchronous reset. Every clock
 gate's enable is forced on while its domain is in reset.
+
+Flops that hold only data (queue entries, the held register address and
+write data, the beat and lane data) have no reset. Every use of them is
+qualified by a valid bit that is reset.
 
 A core reset (``rst_n`` low) clears the pipelines, queues, sampler, tracker,
 learner, pending and filter valid bits, configuration registers and

@@ -3,7 +3,7 @@
 module cianjur_pf
   import cianjur_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 3
 ) (
   // retire stream
   input  logic         ret0_valid,
