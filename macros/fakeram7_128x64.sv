@@ -1,0 +1,28 @@
+// 128x64 single-port SRAM model
+
+module fakeram7_128x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [6:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [0:127];
+
+  // Write the whole word
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Read and hold until the next read
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
