@@ -3,7 +3,7 @@
 module corr_table
   import cianjur_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -40,34 +40,6 @@ module corr_table
     chain_op_t  op1;
     chain_op_t  op2;
   } chain_t;
-
-  // Read a kind as none once the chain has ended
-  function automatic logic [2:0] reached_kind(input logic [2:0] kind, input logic live);
-    return (live && kind_valid(kind)) ? kind : KIND_NONE;
-  endfunction
-
-  // Compare offset and operations up to the first none
-  function automatic logic same_chain(input chain_t stored, input chain_t wanted);
-    logic [2:0] stored0;
-    logic [2:0] stored1;
-    logic [2:0] stored2;
-    logic [2:0] wanted0;
-    logic [2:0] wanted1;
-    logic [2:0] wanted2;
-    logic       same0;
-    logic       same1;
-    logic       same2;
-    stored0 = reached_kind(stored.op0.kind, 1'b1);
-    stored1 = reached_kind(stored.op1.kind, stored0 != KIND_NONE);
-    stored2 = reached_kind(stored.op2.kind, stored1 != KIND_NONE);
-    wanted0 = reached_kind(wanted.op0.kind, 1'b1);
-    wanted1 = reached_kind(wanted.op1.kind, wanted0 != KIND_NONE);
-    wanted2 = reached_kind(wanted.op2.kind, wanted1 != KIND_NONE);
-    same0 = (stored0 == wanted0) && (stored0 == KIND_NONE || stored.op0.imm == wanted.op0.imm);
-    same1 = (stored1 == wanted1) && (stored1 == KIND_NONE || stored.op1.imm == wanted.op1.imm);
-    same2 = (stored2 == wanted2) && (stored2 == KIND_NONE || stored.op2.imm == wanted.op2.imm);
-    return (stored.offset == wanted.offset) && same0 && same1 && same2;
-  endfunction
 
   // Keep the lowest set bit
   function automatic logic [WAYS-1:0] lowest_way(input logic [WAYS-1:0] ways);
@@ -271,7 +243,7 @@ module corr_table
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       consumer_hit[w] = tag_hit[w] && (entry[w].ctag == event_q.ctag);
-      chain_hit[w] = same_chain({entry[w].offset, entry[w].op0, entry[w].op1, entry[w].op2}, event_chain);
+      chain_hit[w] = ({entry[w].offset, entry[w].op0, entry[w].op1, entry[w].op2} == event_chain);
     end
   end
 
