@@ -296,7 +296,12 @@ two chain updates and the write.
 Training
 --------
 
-One training event is in flight at a time. Unused operations of an event
+One training event is in flight at a time. The engine takes the event out
+of the four-entry queue at the edge that latches its SRAM read, so the queue
+holds waiting events only. The read data are compared and registered, the
+decision is registered, and the write takes the first cycle after that
+without a fill lookup. One event therefore takes at least four cycles, and
+the next read can start one edge after the write. Unused operations of an event
 are written as zero (kind none, immediate 0), so two chains are equal when
 all their fields are equal. The engine reads all eight ways
 of the event's set in a cycle without a fill lookup, then writes one way in a
@@ -338,7 +343,10 @@ from the synchronized reset, because the kit's scan flops have no asynchronous r
 gate's enable is forced on while its domain is in reset.
 
 Flops that hold only data (queue entries, the held register address and
-write data, the beat and lane data) have no reset. Every use of them is
+write data, the beat, the fill key and MSHR number, lane words and
+operations, the training engine's event copy and write word) have no
+reset. The beat register is loaded only for fills whose MSHR had a pending
+entry. Every use of them is
 qualified by a valid bit that is reset.
 
 A core reset (``rst_n`` low) clears the pipelines, queues, sampler, tracker,
