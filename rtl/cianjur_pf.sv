@@ -122,7 +122,8 @@ module cianjur_pf
   logic        head_valid;
   logic [41:0] head_vline;
   logic        duplicate;
-  logic        queue_overflow;
+  // Kept without a load: the B0 overflow flag taps it.
+  (* keep *) logic queue_overflow;
   logic        unused_inputs;
 
   // Counter events
