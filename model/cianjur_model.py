@@ -26,6 +26,7 @@ from dataclasses import dataclass, field
 
 MASK48 = (1 << 48) - 1
 MASK64 = (1 << 64) - 1
+CHAIN_FIELDS = ((1 << 48) - 1) << 2
 
 # retire operation classes
 CLASS_NONE = 0
@@ -93,6 +94,7 @@ REGISTER_NAMES = {
 }
 
 # sizes
+LANES = 3
 SAMPLER_ENTRIES = 32
 LEARNER_RECORDS = 8
 TRAIN_QUEUE_ENTRIES = 4
@@ -101,6 +103,7 @@ CORR_WAYS = 8
 REQUEST_QUEUE_ENTRIES = 16
 FILTER_SETS = 64
 FILTER_WAYS = 2
+FILTER_HIDDEN_EDGES = 2
 CREDITS = 16
 COUNT_MAX = 63
 
@@ -319,6 +322,7 @@ class DuplicateFilter:
 
     def __init__(self):
         self.tags = [[None] * FILTER_WAYS for _ in range(FILTER_SETS)]
+        # victim bits reset to way 0
         self.victim = [0] * FILTER_SETS
 
     def contains(self, line):
@@ -347,7 +351,7 @@ class CianjurModel:
     The model starts as the block is when the init walk has ended.
     """
 
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=LANES):
         if not 1 <= lanes <= 3:
             raise ValueError("LANES is 1 to 3")
         self.lanes = lanes
@@ -372,6 +376,7 @@ class CianjurModel:
         self.pending_valid = [False] * 64
         self.pending_key = [0] * 64
         self.queue = collections.deque()
+        self.unsettled = []
         self.filter = DuplicateFilter()
         self.epoch_cycles = 0
         self.requests = []
@@ -502,6 +507,7 @@ class CianjurModel:
     # queue, filter and issue
 
     def enqueue(self, line):
+        # Free entries are counted before any pop of the same edge.
         if len(self.queue) >= REQUEST_QUEUE_ENTRIES:
             self.count(REG_QUEUE_OVFL)
             return False
@@ -512,22 +518,38 @@ class CianjurModel:
         """Issue or drop queue heads until the queue is empty or a head waits for a credit.
 
         Returns (line, 'issued' | 'duplicate') pairs. Heads of one call are
-        taken as back to back. A head equal to a line that an insert of the
-        same call evicted is decided by the register file's read timing, so
-        it raises TimingHazard.
+        compared back to back, one an edge. A line evicted by an issue still
+        reads as held for the next FILTER_HIDDEN_EDGES compares, because
+        their register-file reads were made before the insert was written.
+        Whether the compare right after that still reads the evicted line
+        is not settled, so a head equal to it there raises TimingHazard.
+
+        A head that waits for a credit ends the call. The next head is then
+        compared at least three edges after the last issue, exactly three
+        when the credit comes at once. A line evicted by an issue just before
+        the wait is therefore unsettled for that next head in the following
+        call.
         """
         outcomes = []
-        evicted = set()
+        evicted = dict.fromkeys(self.unsettled, -FILTER_HIDDEN_EDGES + 1)
+        self.unsettled = []
+        edge = 0
         while self.queue:
+            edge += 1
             line = self.queue[0]
-            if line in evicted:
-                raise TimingHazard(f"line {line:#x} evicted by an insert just before its lookup")
-            if self.filter.contains(line):
+            issued_at = evicted.get(line)
+            if issued_at is not None and edge - issued_at > FILTER_HIDDEN_EDGES:
+                if edge - issued_at == FILTER_HIDDEN_EDGES + 1:
+                    raise TimingHazard(f"line {line:#x} compared just after the window "
+                                       "in which its eviction is hidden")
+                issued_at = None
+            if issued_at is not None or self.filter.contains(line):
                 self.queue.popleft()
                 self.count(REG_DUPLICATES)
                 outcomes.append((line, "duplicate"))
                 continue
             if self.credits < 1:
+                self.unsettled = [old for old, at in evicted.items() if at == edge - 1]
                 break
             self.queue.popleft()
             self.credits -= 1
@@ -536,7 +558,7 @@ class CianjurModel:
             outcomes.append((line, "issued"))
             victim = self.filter.insert(line)
             if victim is not None:
-                evicted.add(victim)
+                evicted[victim] = edge
         return outcomes
 
     def credit_return(self, count=1):
@@ -626,6 +648,8 @@ class CianjurModel:
                 record = ChainRecord(base.key, base.offset, base.ops + (operation,))
         else:
             record = None
+
+        # A load into x0 has trained above, only the write is skipped.
         if slot.rd:
             self.tracker[slot.rd] = record
         return event
@@ -652,7 +676,8 @@ class CianjurModel:
         if owner is not None:
             entry = entries[owner]
             way = owner
-            if entry.offset == event.offset and entry.ops == ops:
+            # Compare offset and all three operations as stored, bits 49:2.
+            if (ways[way] ^ fresh) & CHAIN_FIELDS == 0:
                 word = (ways[way] & ~0x3) | min(3, entry.conf + 1)
             elif entry.conf > 0:
                 word = (ways[way] & ~0x3) | (entry.conf - 1)
@@ -851,19 +876,19 @@ class RunResult:
     model: CianjurModel
 
 
-def run_records(records, lanes=2):
+def run_records(records, lanes=LANES):
     """Apply records to a fresh model and return a RunResult.
 
     Raises TimingHazard when the stimulus breaks a gap that the transaction
     view needs: fills at least FILL_SPACING cycles apart; no retired load
     within LEARNER_WINDOW of a recorded fill's valid cycle (-2 to +10); no
     miss or prefetch hit within SAMPLER_WINDOW of a load whose base record
-    is valid; TRAINING_QUIET cycles after a cycle with training events before
-    the next fill or event; REGISTER_QUIET cycles without any activity before
-    a register write; and, while EPOCH is not 0, no such load once an epoch
-    end could have passed. Register writes are taken as lasting at most
-    REGISTER_ACCESS_MAX cycles and record 0 as coming at most
-    START_CYCLE_MAX cycles after reset.
+    is valid, except a prefetch hit in that load's own cycle; TRAINING_QUIET
+    cycles after a cycle with training events before the next fill or event;
+    REGISTER_QUIET cycles without any activity before a register write; and,
+    while EPOCH is not 0, no such load once an epoch end could have passed.
+    Register writes are taken as lasting at most REGISTER_ACCESS_MAX cycles
+    and record 0 as coming at most START_CYCLE_MAX cycles after reset.
     """
     model = CianjurModel(lanes)
     cycle = 0
@@ -924,10 +949,10 @@ def run_records(records, lanes=2):
 
         # sampler changes against loads that may train
         loads = [slot for slot in record.slots if slot is not None and slot.op == CLASS_LOAD]
-        if record.miss is not None or any(slot.pfhit for slot in loads):
+        changes_sampler = record.miss is not None or any(slot.pfhit for slot in loads)
+        if changes_sampler:
             if any(cycle - SAMPLER_WINDOW[1] <= load < cycle for load in guarded_loads):
                 hazard(index, "sampler change too close after a load that may train")
-            sampler_changes.append(cycle)
 
         # retire
         if loads:
@@ -938,9 +963,14 @@ def run_records(records, lanes=2):
             if guarded_load(model, record.slots):
                 if epoch_may_have_ended:
                     hazard(index, "hot lookup after a possible epoch end")
-                if any(cycle + SAMPLER_WINDOW[0] <= change for change in sampler_changes):
+                # A prefetch hit of the same cycle is defined: the lookups see the
+                # counts from before it. A miss of the same cycle is not.
+                if (record.miss is not None
+                        or any(cycle + SAMPLER_WINDOW[0] <= change for change in sampler_changes)):
                     hazard(index, "sampler change too close before a load that may train")
                 guarded_loads.append(cycle)
+        if changes_sampler:
+            sampler_changes.append(cycle)
         if record.slots != [None, None]:
             events = model.retire(*record.slots)
             if events:
@@ -992,7 +1022,7 @@ def describe_fill(number, fill):
     return text + (f" -> {outcomes}" if outcomes else "")
 
 
-def run_stimulus(path, lanes=2):
+def run_stimulus(path, lanes=LANES):
     """RunResult of a stimulus file."""
     return run_records(read_stim(path), lanes)
 
@@ -1001,7 +1031,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Expected requests of a stimulus file")
     parser.add_argument("stim")
     parser.add_argument("--exp", help="expectation file to compare with")
-    parser.add_argument("--lanes", type=int, default=2)
+    parser.add_argument("--lanes", type=int, default=LANES)
     parser.add_argument("--fills", action="store_true", help="list every fill's lookup")
     args = parser.parse_args(argv)
 

@@ -15,7 +15,8 @@ Gap rules, so that no expected value depends on cycle timing:
   leave the queue before the next fill's requests arrive.
 * A retired load comes at least 13 cycles after the last fill and at least
   9 cycles after the last miss allocation or prefetch hit, so the learner
-  and the sampler have seen them.
+  and the sampler have seen them. A prefetch hit in the load's own cycle is
+  allowed, because the hotness lookup sees the counts from before it.
 * Every cycle with a retired load is followed by 40 idle cycles, so a
   training event has been written before the next fill, miss or event.
 * A register write follows at least 33 cycles without activity and is
@@ -24,6 +25,14 @@ Gap rules, so that no expected value depends on cycle timing:
   cycle the testbench starts at.
 
 The model's own run checks these gaps again and stops on a breach.
+
+Queue overflow and training-queue drops are timing-dependent, so no case
+here reaches them and QUEUE_OVFL and TRAIN_DROPS read 0 throughout. A full
+request queue needs requests held back for want of credits, and the
+testbench returns each credit after +credit_delay cycles, so which line
+addresses are dropped depends on that delay. A full training queue needs
+events closer together than the gaps above allow. Both are left to the
+testbench's directed runs.
 """
 
 import argparse
@@ -43,7 +52,7 @@ from cianjur_model import (  # noqa: E402
     pc_hash, read_stim, run_records, words_to_beat,
 )
 
-LANES = 2
+LANES = 3
 HEAT_MSHR = 63
 HOT_MISSES = 4
 FILL_SPACING = 16
@@ -271,8 +280,8 @@ def case_chains():
     for consumer in consumers:
         case.heat(consumer)
 
-    # add
-    scenario(0, lambda p, c: [[p], [load(c, 12, 10, 0x18, case.word())]], [add(0x18)])
+    # add, the consumer loading into x0
+    scenario(0, lambda p, c: [[p], [load(c, 0, 10, 0x18, case.word())]], [add(0x18)])
 
     # shift-1-add, a store that names the register in between
     scenario(1, lambda p, c: [
@@ -361,61 +370,80 @@ def case_chains():
 
 
 def case_matches():
-    case = Case("matches", "one producer with one, two and three confident correlations "
-                "ranked by confidence then way", 0xC1A2)
+    case = Case("matches", "one producer with one to five confident correlations, ranked by "
+                "confidence then way, matches beyond three dropped", 0xC1A2)
     case.write(REG_EPOCH, 0)
 
     producer = 0x0000555510000400
-    field2, field5 = 0x0000555510000404, 0x0000555510000408
-    consumers = pick_pcs(0x0000555510100000, 3, distinct_ctags)
+    fields = {2: 0x0000555510000404, 5: 0x0000555510000408, 7: 0x000055551000040C}
+    consumers = pick_pcs(0x0000555510100000, 5, distinct_ctags)
     others = 0x0000555510200000
     mshr = 3
     base = 11
 
-    # the three chains: (producer word, retire cycles after the producer loads, chain)
+    # the chains: (producer word, retire cycles after the producer loads, chain)
     chains = [
-        (0, lambda: [[load(consumers[0], 14, 10, 0x40, case.word())]], [add(0x40)]),
-        (2, lambda: [[alu(others, CLASS_SH3ADD, 15, 12, 8)],
-                     [load(consumers[1], 16, 15, 0, case.word())]], [(KIND_SH3ADD, 8), add(0)]),
-        (5, lambda: [[alu(others + 4, CLASS_ANDI, 17, 13, -64)],
-                     [load(consumers[2], 18, 17, 0x100, case.word())]],
+        (0, lambda hit: [[load(consumers[0], 14, 10, 0x40, case.word(), hit)]], [add(0x40)]),
+        (2, lambda hit: [[alu(others, CLASS_SH3ADD, 15, 12, 8)],
+                         [load(consumers[1], 16, 15, 0, case.word(), hit)]],
+         [(KIND_SH3ADD, 8), add(0)]),
+        (5, lambda hit: [[alu(others + 4, CLASS_ANDI, 17, 13, -64)],
+                         [load(consumers[2], 18, 17, 0x100, case.word(), hit)]],
          [(KIND_AND, 0xFC0), add(0x100)]),
+        (7, lambda hit: [[alu(others + 8, CLASS_SH2ADD, 19, 9, 0x20)],
+                         [load(consumers[3], 20, 19, -0x10, case.word(), hit)]],
+         [(KIND_SH2ADD, 0x20), add(-0x10)]),
+        (0, lambda hit: [[alu(others + 12, CLASS_ADDI, 21, 10, 0x7F0)],
+                         [load(consumers[4], 22, 21, 0x18, case.word(), hit)]],
+         [add(0x7F0), add(0x18)]),
     ]
     confidence = {}
     way = {}
+    per_fill = []
 
-    def iterate(trained=()):
-        words = case.line(w0=case.pointer(), w2=case.pointer(), w5=case.pointer())
+    def iterate(trained=(), warm=None):
+        words = case.line(w0=case.pointer(), w2=case.pointer(), w5=case.pointer(),
+                          w7=case.pointer())
         case.miss(mshr, producer)
         case.fill(mshr, words)
         matches = sorted((c for c in confidence if confidence[c] >= 1),
                          key=lambda c: (-confidence[c], way[c]))
         for c in matches[:LANES]:
             case.expect(evaluate_chain(words[chains[c][0]], chains[c][2]))
+        per_fill.append(len(matches))
         case.run([[load(producer, 10, base, 0, words[0]),
-                   load(field2, 12, base, 16, words[2])],
-                  [load(field5, 13, base, 40, words[5])]])
+                   load(fields[2], 12, base, 16, words[2])],
+                  [load(fields[5], 13, base, 40, words[5]),
+                   load(fields[7], 9, base, 56, words[7])]])
+        # a prefetch hit that makes the load hot is not seen in its own cycle
+        if warm is not None:
+            case.run(chains[warm][1](1))
         for c in trained:
-            case.run(chains[c][1]())
+            case.run(chains[c][1](0))
             if c in confidence:
                 confidence[c] = min(3, confidence[c] + 1)
             else:
                 confidence[c] = 0
                 way[c] = len(way)
-        return max(0, len(matches) - LANES)
 
-    case.heat(consumers[0])
-    case.heat(consumers[1])
-    case.heat(consumers[2], 3)
-    case.retire(load(consumers[2], 18, 17, 0x100, case.word(), pfhit=1))
+    for index, consumer in enumerate(consumers):
+        case.heat(consumer, HOT_MISSES - 1 if index == 2 else HOT_MISSES)
 
-    drops = 0
-    for trained, rounds in (((0,), 2), ((), 1), ((1,), 2), ((), 1), ((2,), 3), ((), 1),
+    for trained, rounds in (((0,), 2), ((), 1), ((1,), 2), ((), 1)):
+        for _ in range(rounds):
+            iterate(trained)
+    iterate(warm=2)
+    for trained, rounds in (((2,), 3), ((), 1), ((3,), 2), ((), 1), ((4,), 3), ((), 1),
                             ((1,), 2), ((), 1)):
         for _ in range(rounds):
-            drops += iterate(trained)
+            iterate(trained)
 
-    case.expect_counters(LANE_DROPS=drops, TRAIN_EVENTS=9, REQUESTS=len(case.intended))
+    if sorted(set(per_fill)) != [0, 1, 2, 3, 4, 5]:
+        raise CaseMismatch(f"matches: fills with {sorted(set(per_fill))} matches")
+    drops = sum(max(0, count - LANES) for count in per_fill)
+    case.expect_counters(LANE_DROPS=drops, TRAIN_EVENTS=14, TRAIN_WRITES=14, TRAIN_DROPS=0,
+                         LOOKUP_HITS=len(case.intended), REQUESTS=len(case.intended),
+                         DUPLICATES=0)
     return case
 
 
@@ -577,11 +605,13 @@ def case_linked_list():
 
 def case_dup_filter():
     case = Case("dup_filter", "repeated lines dropped as duplicates, two lanes giving one "
-                "line, and filter replacement with three lines of one set", 0xC1A6)
+                "line, filter replacement with three lines of one set, and an evicted line "
+                "still held for the next two heads", 0xC1A6)
     case.write(REG_EPOCH, 0)
 
     producer = 0x0000555530000800
-    consumers = pick_pcs(0x0000555530100000, 2, distinct_ctags)
+    field1 = producer + 4
+    consumers = pick_pcs(0x0000555530100000, 3, distinct_ctags)
     mshr = 4
     base = 11
 
@@ -626,24 +656,59 @@ def case_dup_filter():
         else:
             held[victim] = line
             ways[line & 0x3F][1] = 1 - victim
+
+    # a chain on word 1 trained to confidence 2, so it takes lane 0
+    for count in range(3):
+        value, second = case.pointer(align=64), case.pointer(align=64)
+        case.miss(mshr, producer)
+        case.fill(mshr, case.line(w0=value, w1=second))
+        case.expect(value >> 6)
+        duplicates += 1
+        if count == 2:
+            case.expect(second >> 6)
+        case.retire(load(producer, 10, base, 0, value), load(field1, 14, base, 8, second))
+        case.retire(load(consumers[2], 15, 14, 0, case.word()))
+
+    # E and F fill a set not used so far, E in the victim way
+    used = {line & 0x3F for line in case.intended}
+    index, other_index = [index for index in range(64) if index not in used][:2]
+    line_e = (case.pointer(align=64) & ~0xFC0) | (index << 6)
+    line_f = line_e + (1 << 12)
+    line_p = line_e + (2 << 12)
+    line_q = (case.pointer(align=64) & ~0xFC0) | (other_index << 6)
+    case.miss(mshr, producer)
+    case.fill(mshr, case.line(w0=line_f, w1=line_e))
+    case.expect(line_e >> 6, line_f >> 6)
+
+    # P evicts E, and both later lanes still read E as held
+    case.miss(mshr, producer)
+    case.fill(mshr, case.line(w0=line_e, w1=line_p))
+    case.expect(line_p >> 6)
+
+    # one fill later E is gone, so it is issued again after Q
+    case.miss(mshr, producer)
+    case.fill(mshr, case.line(w0=line_e, w1=line_q))
+    case.expect(line_q >> 6, line_e >> 6)
     requests = len(case.intended)
 
-    case.expect_counters(REQUESTS=requests, DUPLICATES=10 + 48 + duplicates,
-                         LOOKUP_HITS=2 * (8 + 48), TRAIN_EVENTS=4)
+    case.expect_counters(REQUESTS=requests, DUPLICATES=10 + 48 + duplicates + 1 + 2 + 1,
+                         LOOKUP_HITS=2 * (8 + 48) + 2 + 2 + 3 + 3 * 3, TRAIN_EVENTS=7,
+                         TRAIN_WRITES=7, LANE_DROPS=0)
     return case
 
 
 def case_registers():
     case = Case("registers", "every register written and read back, counters cleared by "
-                "writes, write-1-to-clear, reserved bits and unmapped addresses", 0xC1A7)
+                "writes and kept by reads, write-1-to-clear, reserved bits and unmapped "
+                "addresses", 0xC1A7)
     case.write(REG_EPOCH, 0)
 
     producer = 0x0000555540000c00
-    consumers = pick_pcs(0x0000555540100000, 3, distinct_ctags)
+    consumers = pick_pcs(0x0000555540100000, LANES + 1, distinct_ctags)
     mshr = 2
     base = 11
 
-    def iterate(train=(0, 1, 2)):
+    def iterate(train=tuple(range(LANES + 1))):
         value = case.pointer(align=64)
         case.miss(mshr, producer)
         case.fill(mshr, case.line(w0=value))
@@ -699,9 +764,12 @@ def case_registers():
     case.checks += [REG_FILLS_SKIPPED | 3, REG_CTRL | 1, REG_CONF_THRESH | 1,
                     REG_HOT_THRESH | 3, REG_EPOCH | 2, REG_STATUS | 3,
                     0x14, 0x18, 0x1C, 0x48, 0x4C, 0x80, 0xFC]
+
+    # read every counter a second time, which must find it unchanged
+    case.checks += list(range(REG_FILLS, REG_TRAIN_WRITES + 4, 4))
     case.expect_counters(CTRL=0x2, CONF_THRESH=0x2, HOT_THRESH=0x2A, EPOCH=0xA5C3,
-                         STATUS=0x00021001, FILLS=5, FILLS_SKIPPED=2, LOOKUP_HITS=4,
-                         LANE_DROPS=3, REQUESTS=3, DUPLICATES=2, QUEUE_OVFL=0,
+                         STATUS=0x00031001, FILLS=5, FILLS_SKIPPED=2, LOOKUP_HITS=6,
+                         LANE_DROPS=3, REQUESTS=3, DUPLICATES=4, QUEUE_OVFL=0,
                          TRAIN_EVENTS=2, TRAIN_DROPS=0, TRAIN_WRITES=2)
     return case
 

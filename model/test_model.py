@@ -3,6 +3,7 @@
 """Hand-computed examples for the reference model; run with pytest or directly."""
 
 import contextlib
+import dataclasses
 import filecmp
 import io
 import os
@@ -196,6 +197,19 @@ def test_tracker_classes():
     assert model.tracker[10] is None
 
 
+def test_load_into_x0_trains():
+    model = trained_model()
+    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
+    events = model.retire(Retire(CONSUMER, CLASS_LOAD, rd=0, rs1=10, imm=0x20,
+                                 data=0x0000_7F00_0000_1000))
+    assert events == [TrainingEvent(cm.pc_hash(PRODUCER), 2, ((KIND_ADD, 0x20),),
+                                    cm.consumer_tag(CONSUMER))]
+    assert model.tracker[0] is None
+    # a base of x0 is never valid, even after a write names it
+    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=0, rs1=11, data=0x0000_7F00_0000_1000))
+    assert model.retire(Retire(CONSUMER, CLASS_LOAD, rd=14, rs1=0)) == []
+
+
 def test_no_event_when_cold_or_disabled():
     model = trained_model()
     model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
@@ -264,6 +278,25 @@ def test_training_rules():
     assert model.counters[cm.REG_TRAIN_WRITES] == 22
 
 
+def test_training_compares_stored_fields():
+    model = CianjurModel()
+    key = 0x1234
+    chain = ((KIND_ADD, 8),)
+    # a stray immediate behind the none makes the stored chain differ
+    stray = cm.encode_entry(key >> 7, 5, 1, [(KIND_ADD, 8), (0, 0x123)], 2)
+    model.table[key & 0x7F][0] = stray
+    assert cm.decode_entry(stray).ops == chain
+    model.train(TrainingEvent(key, 1, chain, 5))
+    assert model.entries(key)[0].conf == 1
+    model.train(TrainingEvent(key, 1, chain, 5))
+    assert model.table[key & 0x7F][0] == stray & ~0x3
+    # the replacing word has every unused field zero, so the next event gains
+    model.train(TrainingEvent(key, 1, chain, 5))
+    assert model.table[key & 0x7F][0] == cm.encode_entry(key >> 7, 5, 1, chain, 0)
+    model.train(TrainingEvent(key, 1, chain, 5))
+    assert model.entries(key)[0].conf == 1
+
+
 # sampler
 
 def test_sampler():
@@ -286,6 +319,32 @@ def test_sampler():
     sampler.end_epoch()
     assert sampler.counts(5) == (0, 0)
     assert sampler.is_hot(5, 0) and not sampler.is_hot(77, 0)
+
+
+def test_sampler_lru_order():
+    sampler = cm.Sampler()
+    for index in range(32):
+        sampler.miss(index)
+    # a prefetch hit leaves entry 0 the least recently used
+    sampler.prefetch_hit(0)
+    sampler.miss(32)
+    assert sampler.counts(0) is None
+    # a new entry is the most recently used, so entry 1 goes next, not 32
+    sampler.miss(33)
+    assert sampler.counts(1) is None and sampler.counts(32) == (1, 0)
+
+
+def test_same_cycle_prefetch_hit_not_seen():
+    model = trained_model()
+    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
+    cold = 0x0000_5555_0030_0000
+    for _ in range(3):
+        model.miss(62, cold)
+    hit = Retire(cold, CLASS_LOAD, rd=14, rs1=10, pfhit=1)
+    # neither slot sees the prefetch hit of its own cycle
+    assert model.retire(hit, hit) == []
+    assert model.sampler.counts(cm.pc_hash(cold)) == (3, 2)
+    assert len(model.retire(hit)) == 1
 
 
 def test_prefetch_hit_makes_hot():
@@ -347,20 +406,23 @@ def install(model, key, ctag, offset, ops, conf):
 
 
 def test_lookup_order_and_lane_drops():
-    model = CianjurModel()
-    key = cm.pc_hash(PRODUCER)
-    install(model, key, 1, 0, [(KIND_ADD, 0)], 1)
-    install(model, key, 2, 1, [(KIND_ADD, 0)], 2)
-    install(model, key ^ 0x80, 3, 2, [(KIND_ADD, 0)], 3)
-    install(model, key, 4, 3, [(KIND_ADD, 0)], 2)
-    install(model, key, 5, 4, [(KIND_ADD, 0)], 0)
-    model.miss(9, PRODUCER)
-    result = model.fill(9, [64 * (k + 1) for k in range(8)])
-    # ways 1 and 3 at confidence 2 go first, way 0 is dropped, way 2 has another tag
-    assert [way for way, _ in result.lanes] == [1, 3]
-    assert result.lines == [2, 4]
-    assert model.counters[cm.REG_LOOKUP_HITS] == 2
-    assert model.counters[cm.REG_LANE_DROPS] == 1
+    for lanes, chosen, lines in ((3, [1, 3, 0], [2, 4, 1]), (2, [1, 3], [2, 4])):
+        model = CianjurModel(lanes)
+        key = cm.pc_hash(PRODUCER)
+        install(model, key, 1, 0, [(KIND_ADD, 0)], 1)
+        install(model, key, 2, 1, [(KIND_ADD, 0)], 2)
+        install(model, key ^ 0x80, 3, 2, [(KIND_ADD, 0)], 3)
+        install(model, key, 4, 3, [(KIND_ADD, 0)], 2)
+        install(model, key, 5, 4, [(KIND_ADD, 0)], 0)
+        install(model, key, 6, 5, [(KIND_ADD, 0)], 1)
+        model.miss(9, PRODUCER)
+        result = model.fill(9, [64 * (k + 1) for k in range(8)])
+        # confidence 2 before 1, then the lower way; way 2 has another tag, way 4 is below 1
+        assert [way for way, _ in result.lanes] == chosen
+        assert [way for way, _ in result.dropped] == [0, 5][lanes - 2:]
+        assert result.lines == lines
+        assert model.counters[cm.REG_LOOKUP_HITS] == lanes
+        assert model.counters[cm.REG_LANE_DROPS] == 4 - lanes
 
 
 def test_threshold_zero_over_cleared_entries():
@@ -406,14 +468,50 @@ def test_two_lanes_one_line():
     assert model.drain() == [(0x55, "issued"), (0x55, "duplicate")]
 
 
-def test_filter_eviction_hazard():
+def filled_set():
+    """Model whose filter set 0 holds 0x1000 in way 0, the victim, and 0x1040 in way 1."""
     model = CianjurModel()
+    assert model.filter.victim == [0] * cm.FILTER_SETS
     for line in (0x1000, 0x1040):
         model.enqueue(line)
         model.drain()
-    model.enqueue(0x1080)
-    model.enqueue(0x1000)
+    assert model.filter.victim[0] == 0
+    return model
+
+
+def test_evicted_line_held_two_compares():
+    # 0x1080 evicts 0x1000, which still reads as held for the next two heads
+    for heads in ([0x1000], [0x2001, 0x1000], [0x1000, 0x1000]):
+        model = filled_set()
+        for line in [0x1080] + heads:
+            model.enqueue(line)
+        outcomes = model.drain()
+        assert outcomes[-1] == (0x1000, "duplicate")
+        assert not model.filter.contains(0x1000)
+        assert model.requests[-1] != 0x1000
+    # the third head is not settled, the fourth reads the insert
+    model = filled_set()
+    for line in (0x1080, 0x2001, 0x2002, 0x1000):
+        model.enqueue(line)
     expect_raises(TimingHazard, model.drain)
+    model = filled_set()
+    for line in (0x1080, 0x2001, 0x2002, 0x2003, 0x1000):
+        model.enqueue(line)
+    assert model.drain()[-1] == (0x1000, "issued")
+    # a wait right after the issue leaves the next head to the credit's timing
+    model = filled_set()
+    model.credits = 1
+    for line in (0x1080, 0x2001, 0x1000):
+        model.enqueue(line)
+    assert model.drain() == [(0x1080, "issued")]
+    expect_raises(TimingHazard, model.credit_return, 2)
+    # a wait one head later ends the window
+    model = filled_set()
+    model.credits = 1
+    for line in (0x1080, 0x1080, 0x2001, 0x1000):
+        model.enqueue(line)
+    assert model.drain() == [(0x1080, "issued"), (0x1080, "duplicate")]
+    assert model.credit_return(2) == [(0x2001, "issued"), (0x1000, "issued")]
 
 
 def test_credits_and_queue_overflow():
@@ -433,11 +531,11 @@ def test_credits_and_queue_overflow():
     assert model.credit_return(2) == [(100, "issued"), (101, "issued")]
     model.queue.clear()
     model.return_all_credits()
-    assert model.read_register(cm.REG_STATUS) == 0x00021001
+    assert model.read_register(cm.REG_STATUS) == 0x00031001
     model.credit_return()
-    assert model.read_register(cm.REG_STATUS) == 0x00021003
+    assert model.read_register(cm.REG_STATUS) == 0x00031003
     model.write_register(cm.REG_STATUS, 0x2)
-    assert model.read_register(cm.REG_STATUS) == 0x00021001
+    assert model.read_register(cm.REG_STATUS) == 0x00031001
 
 
 def test_dropped_line_not_inserted():
@@ -457,14 +555,14 @@ def test_dropped_line_not_inserted():
 def test_registers():
     model = CianjurModel()
     assert [model.read_register(a) for a in (0x00, 0x04, 0x08, 0x0C, 0x10)] == [
-        0x3, 0x1, 0x4, 0x40, 0x00021001]
+        0x3, 0x1, 0x4, 0x40, 0x00031001]
     model.write_register(0x00, 0xFFFF_FFFC)
     model.write_register(0x06, 0xFFFF_FFFE)
     model.write_register(0x08, 0xFFFF_FFAA)
     model.write_register(0x0C, 0xFFFF_5A5A)
     model.write_register(0x10, 0xFFFF_FFFF)
     assert [model.read_register(a) for a in (0x00, 0x04, 0x0B, 0x0C, 0x10)] == [
-        0x0, 0x2, 0x2A, 0x5A5A, 0x00021001]
+        0x0, 0x2, 0x2A, 0x5A5A, 0x00031001]
     model.counters[cm.REG_REQUESTS] = 0xFFFF_FFFF
     model.count(cm.REG_REQUESTS)
     assert model.read_register(cm.REG_REQUESTS) == 0
@@ -473,7 +571,16 @@ def test_registers():
     assert model.read_register(cm.REG_DUPLICATES) == 0
     model.write_register(0x14, 0xFFFF_FFFF)
     assert model.read_register(0x14) == 0 and model.read_register(0xFC) == 0
-    assert CianjurModel(lanes=3).read_register(0x10) == 0x00031001
+    assert CianjurModel(lanes=2).read_register(0x10) == 0x00021001
+    expect_raises(ValueError, CianjurModel, 4)
+
+
+def test_counter_read_does_not_clear():
+    model = CianjurModel()
+    model.fill(1, [0] * 8)
+    assert [model.read_register(cm.REG_FILLS) for _ in range(3)] == [1, 1, 1]
+    model.write_register(cm.REG_FILLS, 0)
+    assert model.read_register(cm.REG_FILLS) == 0
 
 
 # stimulus records
@@ -517,6 +624,22 @@ def test_run_records_hazards():
     expect_raises(TimingHazard, cm.run_records, late_beat)
 
 
+def test_run_records_same_cycle_prefetch_hit():
+    value = 0x0000_7F00_0000_1000
+    beat = cm.words_to_beat([value] + [0x1111] * 7)
+
+    def records(miss):
+        consumer = Retire(CONSUMER, CLASS_LOAD, rd=14, rs1=10, pfhit=1)
+        return [Record(miss=(62, CONSUMER)), Record(miss=(1, PRODUCER)), Record(fill=1),
+                Record(), Record(fill_data=beat),
+                Record(slots=[Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=value), None],
+                       idle=20),
+                Record(slots=[consumer, None], miss=miss, idle=20), Record(idle=40)]
+
+    assert cm.run_records(records(None)).model.sampler.counts(cm.pc_hash(CONSUMER)) == (1, 1)
+    expect_raises(TimingHazard, cm.run_records, records((2, CONSUMER)))
+
+
 # generated cases
 
 def test_cases_match_generator():
@@ -524,9 +647,65 @@ def test_cases_match_generator():
         with contextlib.redirect_stdout(io.StringIO()):
             assert gen_cases.main(["--out", folder]) == 0
         names = sorted(os.listdir(folder))
-        assert names == sorted(n for n in os.listdir(CASES) if n.endswith((".stim", ".exp")))
+        assert names == sorted(f"{build.__name__[5:]}.{kind}" for build in gen_cases.CASES
+                               for kind in ("stim", "exp"))
         match, mismatch, errors = filecmp.cmpfiles(folder, CASES, names, shallow=False)
         assert mismatch == [] and errors == []
+
+
+def exp_mismatches(name, lanes=cm.LANES):
+    """Mismatches of the model against a committed case, 0 when it agrees."""
+    stim = os.path.join(CASES, f"{name}.stim")
+    with contextlib.redirect_stdout(io.StringIO()):
+        return cm.main([stim, "--exp", os.path.join(CASES, f"{name}.exp"),
+                        "--lanes", str(lanes)])
+
+
+def test_cases_catch_model_faults():
+    """Each reading that a case depends on, turned wrong in the model, fails that case."""
+    retire, track = CianjurModel.retire, CianjurModel.track
+    read, insert = CianjurModel.read_register, cm.DuplicateFilter.insert
+
+    def retire_seeing_hits(self, *slots):
+        for slot in slots:
+            if slot is not None and slot.op == CLASS_LOAD and slot.pfhit:
+                self.sampler.prefetch_hit(cm.pc_hash(slot.pc))
+        return retire(self, *[None if slot is None else dataclasses.replace(slot, pfhit=0)
+                              for slot in slots])
+
+    def track_without_x0(self, slot, hot, learned):
+        return track(self, slot, hot and slot.rd != 0, learned)
+
+    def read_clearing(self, address):
+        value = read(self, address)
+        if address & 0xFC in self.counters:
+            self.counters[address & 0xFC] = 0
+        return value
+
+    def insert_forgetting(self, line):
+        insert(self, line)
+
+    faults = [("matches", CianjurModel, "retire", retire_seeing_hits),
+              ("chains", CianjurModel, "track", track_without_x0),
+              ("registers", CianjurModel, "read_register", read_clearing),
+              ("dup_filter", cm.DuplicateFilter, "insert", insert_forgetting)]
+    for name, owner, attribute, fault in faults:
+        assert exp_mismatches(name) == 0
+        original = getattr(owner, attribute)
+        setattr(owner, attribute, fault)
+        try:
+            assert exp_mismatches(name) == 1, name
+        finally:
+            setattr(owner, attribute, original)
+    assert exp_mismatches("matches", lanes=2) == 1
+    assert exp_mismatches("registers", lanes=2) == 1
+
+
+def test_generator_stops_on_wrong_intent():
+    case = gen_cases.case_registers()
+    case.intended_counters["LANE_DROPS"] += 1
+    with tempfile.TemporaryDirectory() as folder:
+        expect_raises(gen_cases.CaseMismatch, gen_cases.write_case, case, folder)
 
 
 def test_exp_check_fails_on_bad_file():
@@ -548,7 +727,8 @@ def test_exp_check_fails_on_bad_file():
 
 
 def main():
-    tests = [(name, test) for name, test in sorted(globals().items())
+    # run in the order of the file, as pytest does
+    tests = [(name, test) for name, test in globals().items()
              if name.startswith("test_") and callable(test)]
     passed = failed = 0
     for name, test in tests:
