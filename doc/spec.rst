@@ -235,8 +235,15 @@ its entry (saturating), allocates nothing and leaves the LRU order as it is.
 The hotness lookups of a cycle see the counts from before that cycle's
 updates.
 
-An epoch is ``EPOCH`` times 256 cycles. At the end of each epoch every count
-returns to 0; an ``EPOCH`` of 0 never ends one. A load is hot when its entry
+An epoch is ``EPOCH`` times 256 cycles, timed from the release of
+``rst_n``. At the end of each epoch every count returns to 0, and events in
+the epoch's last cycle count in the new one. A write of ``EPOCH`` does not
+restart the timer; a value below the time already run ends the epoch at the
+next multiple of 256 cycles. An ``EPOCH`` of 0 never ends one.
+
+A new entry takes the lowest invalid entry, else the one of age 31. Two
+prefetch hits on one entry in one cycle add 2, and a prefetch hit on an
+entry that is replaced in the same cycle is lost. A load is hot when its entry
 exists and its miss count plus prefetch-hit count is at least
 ``HOT_THRESH``. Hotness is looked up for both retire slots in the retire
 stage.
