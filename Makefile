@@ -1,0 +1,170 @@
+# Cianjur-PF build
+
+TOP     := cianjur_pf
+DESIGN  := design.json
+LANES   ?= 3
+THREADS := 8
+BUILD   ?= build
+
+include tools/tools.mk
+
+PYTHON       ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+STAMP        := $(PYTHON) flow/stamp.py
+
+# Sources and constraints
+RTL_FILES ?= $(shell $(PYTHON) flow/design_files.py $(DESIGN) files)
+RTL_INC   ?= $(shell $(PYTHON) flow/design_files.py $(DESIGN) inc)
+SDC_DIR   ?= constraints
+FUNC_SDC  ?= $(SDC_DIR)/func.sdc
+
+SYNTH_DIR   := $(BUILD)/synth
+FLOW_DIR    := $(BUILD)/flow
+STAMP_DIR   := $(FLOW_DIR)/stamps
+RESULTS     := $(FLOW_DIR)/results/asap7/$(TOP)/base
+REPORTS     := $(FLOW_DIR)/reports/asap7/$(TOP)/base
+LOGS        := $(FLOW_DIR)/logs/asap7/$(TOP)/base
+EQUIV_DIR   := $(BUILD)/equiv
+
+# Slow corner for synthesis: RVT first, LVT for the datapath, macros last
+SLOW_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+               SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+SYNTH_LIBS  := $(foreach vt,RVT LVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SLOW_GROUPS)))) \
+               $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LEFS  := $(LEF_DIR)/fakeram7_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
+CELL_LEFS   := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SYNTH_LEFS  := $(LEF_DIR)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# Flops without a scan twin never enter the netlist, and scan flops come from the flow's swap.
+# The asynchronous-clear flop stays usable for the two reset synchronizers, which test mode bypasses and scan leaves out.
+NO_SCAN_TWIN    := DFFHQx4* DFFLQx4*
+PLATFORM_BARRED := *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_DONT_USE  := $(PLATFORM_BARRED) $(NO_SCAN_TWIN) SDF* ICG*
+LAYOUT_DONT_USE := $(PLATFORM_BARRED) $(NO_SCAN_TWIN) ICG*
+
+# Nets that the B0 metal-only change taps
+PRESERVE ?= u_pf_issue.issue u_pf_issue.pop u_pf_issue.credit_count* queue_overflow \
+            u_reg_port.status_sel
+
+.PHONY: all synth synth-units unit-count floorplan place ci-place check-floorplan check-floorplan-bad eqcheck \
+  image clean FORCE
+all: place
+
+# Synthesis
+export SYNTH_TOP        = $(TOP)
+export SYNTH_OUT        = $(SYNTH_DIR)
+export SYNTH_THREADS    = $(THREADS)
+export SYNTH_LIBS
+export SYNTH_LEFS
+export SYNTH_RC_TCL     = $(PLATFORM_DIR)/setRC.tcl
+export SYNTH_DONT_USE
+export SYNTH_LANES      = $(LANES)
+export SYNTH_INCLUDES   = $(RTL_INC)
+export SYNTH_FILES      = $(RTL_FILES)
+export SYNTH_SDC_DIR    = /opt/signoff
+export SYNTH_SDC        = $(FUNC_SDC)
+export SYNTH_PRESERVE   = $(PRESERVE)
+export SYNTH_EFFORT     = medium
+export SYNTH_UNITS      =
+
+$(STAMP_DIR)/synth: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
+	  --var LANES=$(LANES) --var "PRESERVE=$(PRESERVE)" --var "LIBS=$(SYNTH_LIBS)" --var "DONT_USE=$(SYNTH_DONT_USE)"
+
+$(SYNTH_DIR)/$(TOP).v: $(STAMP_DIR)/synth
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(run_synthesis)
+	$(PYTHON) flow/cell_counts.py $(SYNTH_DIR)/$(TOP).v --lef $(SYNTH_LEFS) > $(SYNTH_DIR)/units.txt
+	cat $(SYNTH_DIR)/units.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# Count cells by unit for one to three lanes, from builds that keep the units apart by name
+UNITS := retire_stage pc_sampler dep_tracker offset_learner corr_table pending_table fill_stage \
+         replay_lane pf_queue dup_filter pf_issue reg_port
+UNIT_DIR = $(BUILD)/synth_units/lanes_$(LANES)
+
+synth-units:
+	for lanes in 1 2 3; do $(MAKE) --no-print-directory unit-count LANES=$$lanes || exit 1; done
+	grep -H "total" $(BUILD)/synth_units/lanes_*/units.txt
+
+unit-count: SYNTH_OUT = $(UNIT_DIR)
+unit-count: SYNTH_UNITS = $(UNITS)
+unit-count: SYNTH_PRESERVE =
+unit-count:
+	rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
+	$(run_synthesis)
+	$(PYTHON) flow/cell_counts.py $(UNIT_DIR)/$(TOP).v --lef $(SYNTH_LEFS) > $(UNIT_DIR)/units.txt
+
+# Layout through the stock flow
+FLOW_VARS = CIANJUR_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(FUNC_SDC)) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/lefdef.py flow/macros.tcl flow/pins.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl flow/post_floorplan.tcl flow/post_pdn.tcl
+PLACE_INPUTS := flow/spares.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
+
+$(STAMP_DIR)/floorplan: $(STAMP_DIR)/synth FORCE
+	@$(STAMP) $@ $(STAMP_DIR)/synth $(FLOORPLAN_INPUTS) --var "DONT_USE=$(LAYOUT_DONT_USE)"
+
+$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(STAMP_DIR)/floorplan
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) && mkdir -p $(RESULTS)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(SYNTH_LEFS) --out $(FLOW_DIR)
+	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) $(FLOW_VARS) do-1_synth do-floorplan
+	$(check_layout_logs) $(LOGS)/1_synth.log $(LOGS)/2_*.log
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMP_DIR)/place: $(STAMP_DIR)/floorplan FORCE
+	@$(STAMP) $@ $(STAMP_DIR)/floorplan $(PLACE_INPUTS)
+
+$(FLOW_DIR)/placed.def: $(RESULTS)/2_floorplan.odb $(STAMP_DIR)/place
+	rm -f $@ $(RESULTS)/3_*
+	$(LAYOUT_MAKE) $(FLOW_VARS) do-place
+	$(check_layout_logs) $(LOGS)/3_*.log
+	cp $(RESULTS)/3_place.def $@
+
+place: $(FLOW_DIR)/placed.def
+
+# Continuous integration: synthesis through global placement with scan and spares, then the checks
+ci-place: place check-floorplan
+	$(PYTHON) flow/place_report.py $(REPORTS) $(FLOW_DIR)
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(FLOW_DIR)/placed.def
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/placed.def --lef $(SYNTH_LEFS) \
+	  --chains $(REPORTS)/scan_chains.txt --config flow/config.mk --floorplan $(FLOW_DIR)/floorplan.json
+
+# Show the check failing on the placed layout less the spare NAND2 that the case names
+check-floorplan-bad: $(FLOW_DIR)/placed.def
+	mkdir -p $(FLOW_DIR)/cases
+	grep -v -F -f tests/cases/floorplan/missing_spare.txt $(FLOW_DIR)/placed.def > $(FLOW_DIR)/cases/missing_spare.def
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/cases/missing_spare.def --lef $(SYNTH_LEFS) \
+	  --chains $(REPORTS)/scan_chains.txt --config flow/config.mk --floorplan $(FLOW_DIR)/floorplan.json \
+	  > $(FLOW_DIR)/cases/missing_spare.log; test $$? -eq 1
+	grep "FAIL spare distances" $(FLOW_DIR)/cases/missing_spare.log
+	@echo "check-floorplan-bad: the check fails on a layout with one spare NAND2 removed, as it must"
+
+# Prove the last netlist of the CI flow equal to the RTL
+EQUIV_NETLIST := $(RESULTS)/3_place.v
+EQUIV_LIBS    := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SLOW_GROUPS)))) \
+                 $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+eqcheck: $(FLOW_DIR)/placed.def
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(run_equiv_reference)
+	$(run_equiv)
+
+# Picture of the placed layout
+image: $(FLOW_DIR)/placed.def
+	IMAGE_DEF=$(FLOW_DIR)/placed.def IMAGE_PNG=$(FLOW_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_DIR)/image.log 2>&1
+	@echo "image: $(FLOW_DIR)/placed.png"
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR)
+
+FORCE:

@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+# Floorplan and scan check of the placed cianjur_pf
+
+import argparse
+import collections
+import json
+import math
+import pathlib
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).parent))
+from lefdef import Def, read_lef_sizes, unescape  # noqa: E402
+
+# Targets of the specification and the plan
+UTILIZATION = (0.48, 0.56)
+ASPECT = (1.58, 1.62)
+MACRO_HALO = 1.08
+TRACK_Y = 0.048
+SPARE_LOGIC = {"nand2": 20.0, "nor2": 20.0, "inv": 20.0, "ao22": 20.0}
+SPARE_FLOP = 40.0
+CLK_CHAINS = 8
+REG_CHAINS = 1
+SLVT_SHARE = 0.28
+SIGNAL_LAYERS = ("M2", "M7")
+SUPPLY_PIN_LAYER = "M8"
+PIN_LAYERS = {"M4", "M5", "M6", "M7"}
+
+# Port edges by name
+EDGES = [
+    (r"^(miss_|fill_)", "north"),
+    (r"^ret[01]_", "south"),
+    (r"^pf_", "east"),
+    (r"^(reg_|clk$|rst_n$|test_mode$|scan_)", "west"),
+]
+
+failures = []
+
+
+def report(name, ok, detail):
+    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+    if not ok:
+        failures.append(name)
+
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def center(component, sizes):
+    size = sizes[component["master"]]
+    width, height = size["width"], size["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"] + width / 2, component["y"] + height / 2, width, height)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--floorplan", required=True)
+    args = parser.parse_args()
+
+    for path in [args.def_path, args.chains, args.config, args.floorplan]:
+        if not pathlib.Path(path).is_file():
+            sys.exit(f"check: missing input {path}")
+    print(f"check: reading {args.def_path}")
+    sizes = read_lef_sizes(args.lef)
+    layout = Def(args.def_path)
+    settings = read_config(args.config)
+    plan = json.load(open(args.floorplan))
+    if layout.die is None or not layout.rows or not layout.components:
+        sys.exit("check: the DEF has no die, rows or components")
+
+    unknown = {c["master"] for c in layout.components.values() if c["master"] not in sizes}
+    if unknown:
+        sys.exit(f"check: masters without LEF: {sorted(unknown)[:5]}")
+    unplaced = [n for n, c in layout.components.items() if c["x"] is None]
+    report("placement", not unplaced, f"{len(unplaced)} unplaced components")
+
+    # Outline and utilization
+    die = layout.die
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    report("outline", ASPECT[0] <= aspect <= ASPECT[1],
+           f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}")
+    core_x0 = min(row[1] for row in layout.rows)
+    core_y0 = min(row[2] for row in layout.rows)
+    core = [float(v) for v in plan["core"]]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macros = {n: c for n, c in layout.components.items() if sizes[c["master"]]["class"].startswith("BLOCK")}
+    cells = {n: c for n, c in layout.components.items() if n not in macros}
+    filler = re.compile(r"^(FILLER|DECAP)")
+    used = sum(sizes[c["master"]]["width"] * sizes[c["master"]]["height"]
+               for c in layout.components.values() if not filler.match(c["master"]))
+    utilization = used / core_area
+    report("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
+           f"{utilization:.3f} of the core (cells, taps and macros), band {UTILIZATION[0]}-{UTILIZATION[1]}, "
+           f"planned {plan['utilization_target']}")
+    report("core", abs(core_x0 - core[0]) < 0.06 and abs(core_y0 - core[1]) < 0.3,
+           f"rows start at {core_x0:.3f}, {core_y0:.3f} um, core from the generator at {core[0]}, {core[1]}")
+
+    # Macros: count, place, grid, orientation, keep-outs and open pin edges
+    boxes = {}
+    for name, component in macros.items():
+        x_center, y_center, width, height = center(component, sizes)
+        boxes[name] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+    masters = collections.Counter(c["master"] for c in macros.values())
+    report("macro count", masters == {"fakeram7_128x64": 8, "fakeregfile_64x64": 3},
+           ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
+    problems = []
+    for name, component in macros.items():
+        x0, y0, x1, y1 = boxes[name]
+        if x0 < core[0] - 1e-6 or y0 < core[1] - 1e-6 or x1 > core[2] + 1e-6 or y1 > core[3] + 1e-6:
+            problems.append(f"{name} leaves the core")
+        if component["status"] not in ("FIXED", "PLACED") or component["status"] is None:
+            problems.append(f"{name} is not placed")
+        if abs(round(y0 / TRACK_Y) * TRACK_Y - y0) > 1e-6:
+            problems.append(f"{name} is off the M4 track grid at y {y0}")
+        if component["orient"] not in ("N", "FN"):
+            problems.append(f"{name} is turned ({component['orient']}), its pins leave their edge")
+        for other, box in boxes.items():
+            if other != name and x0 < box[2] and box[0] < x1 and y0 < box[3] and box[1] < y1:
+                problems.append(f"{name} overlaps {other}")
+        # The pin edge is west in N and east in FN, and it must face rows
+        edge_x = x0 if component["orient"] == "N" else x1
+        probe_x = edge_x - 3.0 if component["orient"] == "N" else edge_x + 3.0
+        probe_y = (y0 + y1) / 2
+        if not (core[0] < probe_x < core[2]):
+            problems.append(f"{name} faces the core edge with its pins")
+        for other, box in boxes.items():
+            if other != name and box[0] <= probe_x <= box[2] and box[1] <= probe_y <= box[3]:
+                problems.append(f"{name} faces {other} with its pins")
+    report("macros", not problems, "; ".join(problems[:6]) or
+           f"{len(macros)} inside the core, on the track grid, unturned, pins facing rows")
+    ways = sorted((n for n in macros if "corr_table" in n),
+                  key=lambda n: int(re.search(r"way[^0-9]*([0-9]+)", n).group(1)))
+    expected = ["FN", "N", "FN", "N"] * 2
+    orients = [macros[n]["orient"] for n in ways]
+    report("macro orientation", orients == expected,
+           f"correlation ways 0-7 {' '.join(orients)}, planned {' '.join(expected)}")
+
+    intruders = []
+    for name, component in cells.items():
+        if component["x"] is None:
+            continue
+        x, y, width, height = center(component, sizes)
+        for macro, (x0, y0, x1, y1) in boxes.items():
+            if x0 - MACRO_HALO < x < x1 + MACRO_HALO and y0 - MACRO_HALO < y < y1 + MACRO_HALO:
+                intruders.append(f"{name} in the keep-out of {macro}")
+    report("keep-outs", not intruders, "; ".join(intruders[:4]) or
+           f"no cell within {MACRO_HALO} um of a macro")
+
+    # Pins: every port on its edge, fill data in bit-major order
+    wrong = []
+    for name, pin in layout.pins.items():
+        if pin["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
+            continue
+        edge = next((e for pattern, e in EDGES if re.search(pattern, name)), None)
+        if pin["x"] is None or edge is None:
+            wrong.append(f"{name} has no place or no planned edge")
+            continue
+        side = {"north": abs(pin["y"] - die[3]) < 1.0, "south": abs(pin["y"] - die[1]) < 1.0,
+                "east": abs(pin["x"] - die[2]) < 1.0, "west": abs(pin["x"] - die[0]) < 1.0}[edge]
+        if not side:
+            wrong.append(f"{name} is not on the {edge} edge")
+        if pin["layer"] not in PIN_LAYERS:
+            wrong.append(f"{name} is on {pin['layer']}")
+    report("pin edges", not wrong, "; ".join(wrong[:6]) or f"{len(layout.pins)} pins on their planned edges")
+    fill = {int(re.search(r"\[(\d+)\]", n).group(1)): p["x"] for n, p in layout.pins.items()
+            if n.startswith("fill_data[")}
+    order = [word * 64 + bit for bit in range(64) for word in range(len(fill) // 64)]
+    xs = [fill[i] for i in order if i in fill]
+    report("fill order", len(xs) == 512 and all(a < b for a, b in zip(xs, xs[1:])),
+           f"{len(xs)} fill_data pins, bit-major from west to east")
+
+    # Routing layers and supply pins
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    report("routing layers", (low, high) == SIGNAL_LAYERS,
+           f"flow routes signals on {low} to {high}, planned {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}")
+    supply = {name: pin for name, pin in layout.pins.items() if pin["net"] in ("VDD", "VSS")}
+    supply_layers = {pin["layer"] for pin in supply.values()}
+    grid_layers = set()
+    for net in ("VDD", "VSS"):
+        grid_layers |= layout.special_nets.get(net, {}).get("layers", set())
+    report("supply pins", bool(supply) and supply_layers == {SUPPLY_PIN_LAYER} and
+           {"M1", "M2", "M5", "M6", "M7", "M8"} <= grid_layers,
+           f"{len(supply)} supply pins on {sorted(supply_layers)}, grid on {sorted(grid_layers)}")
+
+    # Thresholds
+    flavours = collections.Counter(c["master"].rsplit("_", 1)[-1] for c in cells.values()
+                                   if "_ASAP7_75t_" in c["master"])
+    total = sum(flavours.values())
+    report("slvt share", flavours["SL"] <= SLVT_SHARE * total,
+           f"SLVT {flavours['SL']} of {total} cells ({100.0 * flavours['SL'] / total:.1f}%), at most 28%")
+
+    # Connections by pin, and drivers by net
+    pin_net = {}
+    net_pins = {}
+    for net_name, net in layout.nets.items():
+        net_pins[net_name] = net["connections"]
+        for inst, pin in net["connections"]:
+            pin_net[(inst, pin)] = net_name
+
+    def is_buffer(inst):
+        component = layout.components.get(inst)
+        return component is not None and component["master"].startswith("BUF")
+
+    def downstream(net_name):
+        """Pins reached from a net through buffers."""
+        reached = set()
+        queue = [net_name]
+        seen = set()
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in net_pins.get(current, []):
+                reached.add((inst, pin))
+                if is_buffer(inst) and pin == "A" and (inst, "Y") in pin_net:
+                    queue.append(pin_net[(inst, "Y")])
+        return reached
+
+    # Scan chains: count, balance, links, enable tree and ends
+    chains = []
+    for line in open(args.chains):
+        words = line.split()
+        if words and words[0] == "chain":
+            chains.append({"in": words[1], "out": words[2], "clock": words[3], "flops": []})
+        elif words and chains:
+            chains[-1]["flops"].append(unescape(words[0]))
+    clk_chains = [c for c in chains if c["clock"] == "clk"]
+    reg_chains = [c for c in chains if c["clock"] == "reg_clk"]
+    lengths = [len(c["flops"]) for c in clk_chains]
+    report("chain count", len(clk_chains) == CLK_CHAINS and len(reg_chains) == REG_CHAINS,
+           f"{len(clk_chains)} chains on clk, {len(reg_chains)} on reg_clk")
+    report("chain balance", bool(lengths) and max(lengths) - min(lengths) <= 1,
+           f"clk chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    scan_flops = {n for n, c in cells.items() if c["master"].startswith("SDF")}
+    listed = [f for c in chains for f in c["flops"]]
+    plain = [n for n, c in cells.items() if re.match(r"^(DFF|ASYNC)", c["master"])
+             and not (c["master"].startswith("DFFASRHQN") and "reset_sync" in n)]
+    report("chain cover", set(listed) == scan_flops and len(listed) == len(scan_flops) and not plain,
+           f"{len(listed)} chained of {len(scan_flops)} scan flops, "
+           f"{len(plain)} flops outside scan other than the reset synchronizers")
+    broken = []
+    for chain in chains:
+        reached = downstream(layout.pins[chain["in"]]["net"]) if chain["in"] in layout.pins else set()
+        previous = reached
+        for flop in chain["flops"]:
+            if (flop, "SI") not in previous:
+                broken.append(f"{flop} is not fed by the previous link of {chain['in']}")
+                break
+            previous = downstream(pin_net.get((flop, "QN"), ""))
+        else:
+            if ("PIN", chain["out"]) not in previous:
+                broken.append(f"{chain['out']} is not driven by the end of its chain")
+        last = chain["flops"][-1] if chain["flops"] else ""
+        if re.search(r"sync[^.]*\.meta", last):
+            broken.append(f"{chain['out']} ends on a synchronizer's first stage {last}")
+    report("chain links", not broken, "; ".join(broken[:4]) or
+           f"{len(chains)} chains linked from scan input to scan output")
+    enable = downstream(layout.pins["scan_en"]["net"]) if "scan_en" in layout.pins else set()
+    loose = [f for f in scan_flops if (f, "SE") not in enable]
+    port_fanout = len(net_pins.get(layout.pins.get("scan_en", {}).get("net"), []))
+    report("scan enable", not loose and port_fanout <= 64,
+           f"{len(scan_flops) - len(loose)} of {len(scan_flops)} scan enables reach scan_en through buffers, "
+           f"{port_fanout} pins on the port's net")
+
+    # Spares: every cell near one of each kind
+    spares = collections.defaultdict(list)
+    for name, component in cells.items():
+        match = re.match(r"^spare_logic_\d+_\d+_(nand2|nor2|inv|ao22)$", name)
+        if match:
+            spares[match.group(1)].append(center(component, sizes)[:2])
+        elif re.match(r"^spare_flop_\d+_\d+$", name):
+            spares["flop"].append(center(component, sizes)[:2])
+    limits = dict(SPARE_LOGIC, flop=SPARE_FLOP)
+    skip = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+    worst = {kind: (0.0, "") for kind in limits}
+    for name, component in cells.items():
+        if skip.match(component["master"]) or name.startswith("spare_"):
+            continue
+        x, y = center(component, sizes)[:2]
+        for kind in limits:
+            nearest = min((math.hypot(x - sx, y - sy) for sx, sy in spares[kind]), default=math.inf)
+            if nearest > worst[kind][0]:
+                worst[kind] = (nearest, name)
+    far = [f"{kind} {distance:.1f} um from {name}" for kind, (distance, name) in worst.items()
+           if distance > limits[kind]]
+    report("spare distances", not far, "; ".join(far) or ", ".join(
+        f"{len(spares[kind])} {kind} within {worst[kind][0]:.1f} um" for kind in limits))
+
+    print(f"check: {len(failures)} failed" + (f" ({', '.join(failures)})" if failures else ""))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,18 @@
+#!/usr/bin/env python3
+# Source list for synthesis
+
+import json
+import sys
+
+design = json.load(open(sys.argv[1]))
+key = sys.argv[2]
+
+# Leave the macros' simulation models out, since synthesis takes the macros from Liberty
+if key == "files":
+    print(" ".join(path for path in design["files"] if not path.startswith("macros/")))
+elif key == "inc":
+    print(" ".join(design.get("inc") or []))
+elif key == "top":
+    print(design["top"])
+else:
+    sys.exit(f"design_files: unknown key {key}")

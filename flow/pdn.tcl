@@ -1,0 +1,27 @@
+# Power grid for cianjur_pf
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: M1 and M2 rails, M5 and M6 straps, M7 straps between signal tracks, M8 straps as the block's pins
+define_pdn_grid -name core -voltage_domains CORE -pins M8
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the upper cuts as the rule deck asks, since the default arrays stand too close
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.34}
+
+# Macro grid: the M5 straps reach each macro's M4 supply pins
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells {fakeram7_128x64 fakeregfile_64x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macros -layers {M4 M5}

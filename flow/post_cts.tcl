@@ -1,0 +1,8 @@
+# After the clock tree of cianjur_pf
+
+# Read the constraints again, so that port budgets count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CIANJUR_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
