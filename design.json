@@ -22,26 +22,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cianjur_pf_tb",
-    "files": ["tb/cianjur_pf_tb_pkg.sv", "tb/cianjur_pf_tb.sv"],
-    "inc": [],
-    "data": [],
+    "files": [
+      "tb/cianjur_pf_tb_pkg.sv",
+      "tb/cianjur_pf_tb.sv"
+    ],
+    "inc": [
+      "."
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=collisions",
+      "+test=credits",
+      "+case=chains",
+      "+case=dup_filter",
+      "+case=learner_reach",
+      "+case=linked_list",
+      "+case=matches",
+      "+case=registers",
+      "+case=threshold0"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cianjur_model.py",
-  "macros": ["fakeram7_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["ICP: Exploiting Instruction Correlation for Prefetching Irregular Memory Accesses"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ICP: Exploiting Instruction Correlation for Prefetching Irregular Memory Accesses"
+    ]
+  }
 }

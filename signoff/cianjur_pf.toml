@@ -61,6 +61,22 @@ ports = ["scan_out*", "scan_reg_out", "scan_in*", "scan_reg_in"]
 stage = "layout"
 reason = "The layout flow swaps in the scan flops and stitches the chains; the RTL declares the scan ports with outputs tied low."
 
+# Workload power, fed where the core's M9 grid lands on the M8 supply straps.
+# The core's M9 straps are taken one of each net every 21.6 um, VDD from x = 10.8 um and VSS from x = 21.6 um.
 [power]
 mode = "func"
 workload = "test=workload"
+sources.VDD = [
+  ["M8", 10.8, 9.36], ["M8", 32.4, 9.36], ["M8", 54.0, 9.36], ["M8", 75.6, 9.36], ["M8", 97.2, 9.36], ["M8", 118.8, 9.36], ["M8", 140.4, 9.36], ["M8", 162.0, 9.36],
+  ["M8", 10.8, 30.96], ["M8", 32.4, 30.96], ["M8", 54.0, 30.96], ["M8", 75.6, 30.96], ["M8", 97.2, 30.96], ["M8", 118.8, 30.96], ["M8", 140.4, 30.96], ["M8", 162.0, 30.96],
+  ["M8", 10.8, 52.56], ["M8", 32.4, 52.56], ["M8", 54.0, 52.56], ["M8", 75.6, 52.56], ["M8", 97.2, 52.56], ["M8", 118.8, 52.56], ["M8", 140.4, 52.56], ["M8", 162.0, 52.56],
+  ["M8", 10.8, 74.16], ["M8", 32.4, 74.16], ["M8", 54.0, 74.16], ["M8", 75.6, 74.16], ["M8", 97.2, 74.16], ["M8", 118.8, 74.16], ["M8", 140.4, 74.16], ["M8", 162.0, 74.16],
+  ["M8", 10.8, 95.76], ["M8", 32.4, 95.76], ["M8", 54.0, 95.76], ["M8", 75.6, 95.76], ["M8", 97.2, 95.76], ["M8", 118.8, 95.76], ["M8", 140.4, 95.76], ["M8", 162.0, 95.76],
+]
+sources.VSS = [
+  ["M8", 21.6, 6.16], ["M8", 43.2, 6.16], ["M8", 64.8, 6.16], ["M8", 86.4, 6.16], ["M8", 108.0, 6.16], ["M8", 129.6, 6.16], ["M8", 151.2, 6.16], ["M8", 172.8, 6.16],
+  ["M8", 21.6, 27.76], ["M8", 43.2, 27.76], ["M8", 64.8, 27.76], ["M8", 86.4, 27.76], ["M8", 108.0, 27.76], ["M8", 129.6, 27.76], ["M8", 151.2, 27.76], ["M8", 172.8, 27.76],
+  ["M8", 21.6, 49.36], ["M8", 43.2, 49.36], ["M8", 64.8, 49.36], ["M8", 86.4, 49.36], ["M8", 108.0, 49.36], ["M8", 129.6, 49.36], ["M8", 151.2, 49.36], ["M8", 172.8, 49.36],
+  ["M8", 21.6, 70.96], ["M8", 43.2, 70.96], ["M8", 64.8, 70.96], ["M8", 86.4, 70.96], ["M8", 108.0, 70.96], ["M8", 129.6, 70.96], ["M8", 151.2, 70.96], ["M8", 172.8, 70.96],
+  ["M8", 21.6, 92.56], ["M8", 43.2, 92.56], ["M8", 64.8, 92.56], ["M8", 86.4, 92.56], ["M8", 108.0, 92.56], ["M8", 129.6, 92.56], ["M8", 151.2, 92.56], ["M8", 172.8, 92.56],
+]
