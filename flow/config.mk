@@ -32,6 +32,7 @@ include $(CIANJUR_BUILD)/flow/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(CIANJUR_ROOT)/flow/macros.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
+export PRE_FLOORPLAN_TCL   = $(CIANJUR_ROOT)/flow/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(CIANJUR_ROOT)/flow/post_floorplan.tcl
 export PDN_TCL             = $(CIANJUR_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL        = $(CIANJUR_ROOT)/flow/post_pdn.tcl
