@@ -85,9 +85,8 @@ set_output_delay {*}$register -min 0 [get_ports scan_reg_out]
 
 # Bound the resets to one core cycle without a hold check.
 # Each is asserted asynchronously at its pin and released through a two-flop synchronizer.
-set resets [get_ports {rst_n reg_rst_n}]
-set_max_delay -ignore_clock_latency 1111 -from $resets
-set_false_path -hold -from $resets
+set_max_delay -ignore_clock_latency 1111 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Bound paths between the clocks to one core cycle without a hold check.
 # Request and acknowledge pass two-flop synchronizers, and the words are held until the handshake takes them.
