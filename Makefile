@@ -102,7 +102,7 @@ unit-count:
 FLOW_VARS = CIANJUR_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(FUNC_SDC)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/lefdef.py flow/macros.tcl flow/pins.tcl \
-  flow/pdn.tcl flow/scan_swap.tcl flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/post_pdn.tcl
+  flow/pdn.tcl flow/scan_swap.tcl flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/post_pdn.tcl flow/supply_check.tcl
 PLACE_INPUTS := flow/spares.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 
 $(STAMP_DIR)/floorplan: $(STAMP_DIR)/synth FORCE

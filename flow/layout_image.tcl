@@ -9,7 +9,7 @@ foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t
 read_def $::env(IMAGE_DEF)
 
 # Show cells, macros and the M7 and M8 straps, without the lower grid
-save_image -width 800 \
+save_image -width 720 \
   -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
   -display_option {Layers/M3 false} -display_option {Layers/M4 false} \
   -display_option {Layers/M5 false} -display_option {Layers/M6 false} \

@@ -2,8 +2,7 @@
 
 # Join the cells added since the grid, spares and scan buffers among them, to the supplies
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
+source $::env(CIANJUR_ROOT)/flow/supply_check.tcl
 
 # Report what the floorplan check and the run record read
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
