@@ -50,7 +50,7 @@ PRESERVE ?= u_pf_issue.issue u_pf_issue.pop u_pf_issue.credit_count* queue_overf
 
 .PHONY: all synth synth-units unit-count floorplan place ci-place check-floorplan check-floorplan-bad eqcheck \
   image clean FORCE
-all: place
+all: ci-place check-floorplan-bad eqcheck image
 
 # Synthesis
 export SYNTH_TOP        = $(TOP)

@@ -53,3 +53,6 @@ export SKIP_REPORT_METRICS   = 0
 # Clock tree, with the SDC read again once the tree is built
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CIANJUR_ROOT)/flow/post_cts.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL   = $(CIANJUR_ROOT)/flow/layer_rc.tcl
