@@ -48,7 +48,7 @@ LAYOUT_DONT_USE := $(PLATFORM_BARRED) $(NO_SCAN_TWIN) ICG*
 PRESERVE ?= u_pf_issue.issue u_pf_issue.pop u_pf_issue.credit_count* queue_overflow \
             u_reg_port.status_sel
 
-.PHONY: all synth synth-units unit-count floorplan place ci-place check-floorplan check-floorplan-bad eqcheck \
+.PHONY: ci ci-signoff ci-early model-test all synth synth-units unit-count floorplan place ci-place check-floorplan check-floorplan-bad eqcheck \
   image clean FORCE
 all: ci-place check-floorplan-bad eqcheck image
 
@@ -168,3 +168,22 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR)
 
 FORCE:
+
+# Continuous integration: the README's test command
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_CHECKS      := lock,design,bench
+
+ci: model-test ci-signoff ci-place check-floorplan-bad eqcheck ci-early
+	@echo "CI: every step passed"
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+ci-early: $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early
+
+# Own sign-off scripts for what the sign-off command does not measure
+-include checks/checks.mk
