@@ -13,6 +13,9 @@ export SYNTH_NETLIST_FILES = $(CIANJUR_BUILD)/synth/cianjur_pf.v
 export SDC_FILE            = $(FLOW_SDC)
 export CIANJUR_SDC         = $(FLOW_SDC)
 
+# Leave scan_en free in the layout's own sessions, so that shift paths get hold repair
+export CIANJUR_FREE_SCAN_EN = 1
+
 # Corners, slow for setup and fast for hold
 export CORNER          = WC
 export CORNERS         = slow fast
@@ -50,9 +53,6 @@ export POST_GLOBAL_PLACE_TCL = $(CIANJUR_ROOT)/flow/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CIANJUR_ROOT)/flow/post_detail_place.tcl
 export SKIP_REPORT_METRICS   = 0
 
-# Clock tree, with the SDC read again once the tree is built
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(CIANJUR_ROOT)/flow/post_cts.tcl
-
-# Final report
-export PRE_FINAL_REPORT_TCL   = $(CIANJUR_ROOT)/flow/layer_rc.tcl
+# Later stages, each in a file of its own so that a change redoes only that stage and the ones after it
+include $(CIANJUR_ROOT)/flow/cts.mk
+include $(CIANJUR_ROOT)/flow/route.mk
