@@ -49,7 +49,7 @@ PRESERVE ?= u_pf_issue.issue u_pf_issue.pop u_pf_issue.credit_count* queue_overf
             u_reg_port.status_sel
 
 .PHONY: ci ci-signoff ci-early model-test all synth synth-units unit-count floorplan place ci-place check-floorplan check-floorplan-bad eqcheck \
-  image clean FORCE
+  image clean FORCE cts route final handoff signoff signoff-timing
 all: ci-place check-floorplan-bad eqcheck image
 
 # Synthesis
@@ -128,6 +128,45 @@ $(FLOW_DIR)/placed.def: $(RESULTS)/2_floorplan.odb $(STAMP_DIR)/place
 	cp $(RESULTS)/3_place.def $@
 
 place: $(FLOW_DIR)/placed.def
+
+# Clock tree, with the SRAM clock pins on the register tree
+CTS_INPUTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
+
+$(STAMP_DIR)/cts: $(STAMP_DIR)/place FORCE
+	@$(STAMP) $@ $(STAMP_DIR)/place $(CTS_INPUTS)
+
+$(RESULTS)/4_cts.odb: $(FLOW_DIR)/placed.def $(STAMP_DIR)/cts
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(LAYOUT_MAKE) $(FLOW_VARS) do-cts
+	$(check_layout_logs) $(LOGS)/4_*.log
+
+cts: $(RESULTS)/4_cts.odb
+
+# Global route, which must end without overflow before detailed routing starts, then detailed route and filler cells
+ROUTE_INPUTS := flow/route.mk
+
+$(STAMP_DIR)/route: $(STAMP_DIR)/cts FORCE
+	@$(STAMP) $@ $(STAMP_DIR)/cts $(ROUTE_INPUTS)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMP_DIR)/route
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(LAYOUT_MAKE) $(FLOW_VARS) do-5_1_grt
+	$(check_layout_logs) $(LOGS)/5_1_grt.log
+	$(LAYOUT_MAKE) $(FLOW_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(check_layout_logs) $(LOGS)/5_*.log
+
+route: $(RESULTS)/5_route.odb
+
+# Final report, DEF and the GDS with the macros' empty cells allowed
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(LAYOUT_MAKE) $(FLOW_VARS) do-finish
+	$(LAYOUT_MAKE) $(FLOW_VARS) do-gds
+	$(check_layout_logs) $(LOGS)/6_report.log
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
+
+final: $(RESULTS)/6_final.gds
 
 # Continuous integration: synthesis through global placement with scan and spares, then the checks
 ci-place: place check-floorplan
