@@ -34,3 +34,6 @@ endef
 
 # Fail on a constraint that matches nothing or a layout step that stopped, as the layout tool words them
 check_layout_logs = $(PYTHON) tools/check_logs.py
+
+# Run one layout script in a session of its own
+run_layout_script = $(PNR_EXE) -exit
