@@ -168,6 +168,38 @@ $(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
 
 final: $(RESULTS)/6_final.gds
 
+# Hand-off views: each corner's Liberty in a session of its own, from constraints without driving cells,
+# since a driving cell of the slow library would be counted into every arc of both views
+HANDOFF_DIR := $(BUILD)/handoff
+FAST_GROUPS := $(subst _SS_,_FF_,$(SLOW_GROUPS))
+MACRO_LIBS  := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+VIEW_LIBS_slow := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SLOW_GROUPS)))) $(MACRO_LIBS)
+VIEW_LIBS_fast := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(FAST_GROUPS)))) $(MACRO_LIBS)
+
+$(HANDOFF_DIR)/cianjur_pf_%.lib: $(RESULTS)/6_final.gds flow/handoff.tcl
+	mkdir -p $(HANDOFF_DIR)
+	grep -v "^ *set_driving_cell" $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(VIEW_LIBS_$*)" HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc \
+	  $(run_layout_script) flow/handoff.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+
+handoff: $(HANDOFF_DIR)/cianjur_pf_slow.lib $(HANDOFF_DIR)/cianjur_pf_fast.lib
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/cianjur_pf.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/cianjur_pf.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/cianjur_pf.spef
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/cianjur_pf.sdc
+	ls -l $(HANDOFF_DIR)
+
+# Whole sign-off of the routed layout, then the project's own checks
+signoff: final
+	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	  if grep -q "^own-checks:" checks/checks.mk 2>/dev/null; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
+	  exit $$status
+
+# Timing groups alone, between layouts
+signoff-timing: final
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff/timing
+
 # Continuous integration: synthesis through global placement with scan and spares, then the checks
 ci-place: place check-floorplan
 	$(PYTHON) flow/place_report.py $(REPORTS) $(FLOW_DIR)
