@@ -130,14 +130,17 @@ $(FLOW_DIR)/placed.def: $(RESULTS)/2_floorplan.odb $(STAMP_DIR)/place
 place: $(FLOW_DIR)/placed.def
 
 # Clock tree, with the SRAM clock pins on the register tree
-CTS_INPUTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
+CTS_INPUTS := flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl flow/test_hold.tcl $(SDC_DIR)/shift.sdc
 
 $(STAMP_DIR)/cts: $(STAMP_DIR)/place FORCE
 	@$(STAMP) $@ $(STAMP_DIR)/place $(CTS_INPUTS)
 
 $(RESULTS)/4_cts.odb: $(FLOW_DIR)/placed.def $(STAMP_DIR)/cts
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
-	$(LAYOUT_MAKE) $(FLOW_VARS) do-cts
+	$(LAYOUT_MAKE) $(FLOW_VARS) do-4_1_cts
+	$(LAYOUT_MAKE) $(FLOW_VARS) CIANJUR_SHIFT_SDC=$(abspath $(SDC_DIR)/shift.sdc) \
+	  RUN_SCRIPT=$(abspath flow/test_hold.tcl) RUN_LOG_NAME_STEM=4_2_test_hold run > /dev/null
+	cp $(RESULTS)/4_2_test_hold.odb $(RESULTS)/4_cts.odb
 	$(check_layout_logs) $(LOGS)/4_*.log
 
 cts: $(RESULTS)/4_cts.odb
