@@ -145,8 +145,9 @@ $(RESULTS)/4_cts.odb: $(FLOW_DIR)/placed.def $(STAMP_DIR)/cts
 
 cts: $(RESULTS)/4_cts.odb
 
-# Global route, which must end without overflow before detailed routing starts, then detailed route and filler cells
-ROUTE_INPUTS := flow/route.mk
+# Global route, which must end without overflow before detailed routing starts, detailed route, filler cells,
+# and a timing ECO on the extracted wires where a check still fails
+ROUTE_INPUTS := flow/route.mk flow/eco.tcl
 
 $(STAMP_DIR)/route: $(STAMP_DIR)/cts FORCE
 	@$(STAMP) $@ $(STAMP_DIR)/cts $(ROUTE_INPUTS)
@@ -155,7 +156,10 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMP_DIR)/route
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(LAYOUT_MAKE) $(FLOW_VARS) do-5_1_grt
 	$(check_layout_logs) $(LOGS)/5_1_grt.log
-	$(LAYOUT_MAKE) $(FLOW_VARS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LAYOUT_MAKE) $(FLOW_VARS) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(LAYOUT_MAKE) $(FLOW_VARS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run > /dev/null
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	grep "^eco:" $(LOGS)/5_4_eco.log
 	$(check_layout_logs) $(LOGS)/5_*.log
 
 route: $(RESULTS)/5_route.odb
