@@ -12,8 +12,10 @@ foreach entry $::macro_clock_pins {
 }
 
 # Clock each SRAM about 25 ps before the registers of its gate's leaf, to meet its 50 ps input hold.
-# Its gate moves up the tree a buffer level at a time, and stays on the level whose arrival lies nearest the aim.
+# Its gate moves up the tree a buffer level at a time, but never to a level more than 10 ps past the aim,
+# so that the SRAMs stay within the skew budget. Hold repair pads what is left.
 set early 25.0
+set past 10.0
 estimate_parasitics -placement
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin net_name gate_name
@@ -22,7 +24,7 @@ foreach entry $::macro_clock_pins {
   set macro_pin [get_pins $inst_name/$pin]
   set aim [expr {[get_property [get_pins $gate_name/CLK] arrival_max_rise] - $early}]
   set levels 0
-  while {[set arrival [get_property $macro_pin arrival_max_rise]] > $aim} {
+  while {[get_property $macro_pin arrival_max_rise] > $aim} {
     set driver [[$clock_pin getNet] getFirstOutput]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
@@ -32,7 +34,7 @@ foreach entry $::macro_clock_pins {
     $clock_pin connect [[[$driver getInst] findITerm A] getNet]
     estimate_parasitics -placement
     incr levels
-    if {[get_property $macro_pin arrival_max_rise] < $aim && $aim - [get_property $macro_pin arrival_max_rise] > $arrival - $aim} {
+    if {[get_property $macro_pin arrival_max_rise] < $aim - $past} {
       $clock_pin disconnect
       $clock_pin connect $below
       estimate_parasitics -placement
