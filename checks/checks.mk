@@ -1,0 +1,161 @@
+# Own sign-off checks
+
+include tools/sim.mk
+
+CHECKS_DIR    := $(BUILD)/checks
+CASES_DIR     := $(CHECKS_DIR)/cases
+CHECK_CASES   := tests/cases/checks
+CHECK_THREADS := 4
+CHECK_SEED    ?= 1
+VERILATOR     ?= verilator
+STA           ?= sta
+
+# Final layout, and the chains that placement stitched
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_DEF     ?= $(RESULTS)/6_final.def
+FINAL_SPEF    ?= $(RESULTS)/6_final.spef
+SCAN_CHAINS   ?= $(REPORTS)/scan_chains.txt
+FLOORPLAN_JSON ?= $(FLOW_DIR)/floorplan.json
+
+# Cell functions from the typical libraries of every threshold
+CELL_GROUPS  := AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz \
+                SEQ_%_TT_nldm_220123.lib SIMPLE_%_TT_nldm_211120.lib.gz
+CELL_LIBS    := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_GROUPS))))
+CELL_MODELS  := $(CHECKS_DIR)/cells.v
+MACRO_MODELS := macros/fakeram7_128x64.sv macros/fakeregfile_64x64.sv
+
+# Liberty of each corner for the clock tree
+CLOCK_GROUPS := "asap7sc7p5t_AO_{vt}_{corner}_nldm_211120.lib.gz" "asap7sc7p5t_INVBUF_{vt}_{corner}_nldm_220122.lib.gz" \
+                "asap7sc7p5t_OA_{vt}_{corner}_nldm_211120.lib.gz" "asap7sc7p5t_SEQ_{vt}_{corner}_nldm_220123.lib" \
+                "asap7sc7p5t_SIMPLE_{vt}_{corner}_nldm_211120.lib.gz"
+CLOCK_MACROS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+
+OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-slvt check-outline check-spares
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+
+# Run every check, and fail at the end if any failed
+own-checks:
+	@failed=; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks: FAIL$$failed"; exit 1; fi; echo "own checks: PASS"
+
+own-checks-bad: $(addsuffix -bad,$(OWN_CHECKS))
+	@echo "own checks: every check failed on its bad case"
+
+# Run a check on a bad case: check name, log, command. It must fail, with the reason given.
+define expect_failure
+	mkdir -p $(CASES_DIR)
+	$(3) > $(2) 2>&1; status=$$?; tail -n 30 $(2); test $$status -ne 0 && grep -q "^FAIL $(1)$$" $(2)
+endef
+
+$(CELL_MODELS): checks/cell_models.py
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) checks/cell_models.py --liberty $(CELL_LIBS) --out $@
+
+# Scan shift through every chain of the final netlist
+SCAN_SHIFT = $(PYTHON) checks/scan_shift.py --chains $(SCAN_CHAINS) --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+  --bench checks/scan_shift_tb.sv --verilator $(VERILATOR) --threads $(CHECK_THREADS) --seed $(CHECK_SEED)
+
+check-scan-shift: $(CELL_MODELS)
+	$(SCAN_SHIFT) --netlist $(FINAL_NETLIST) --out $(CHECKS_DIR)/scan_shift
+
+# Cut the scan enable of one flop in a copy of the netlist
+check-scan-shift-bad: $(CELL_MODELS)
+	mkdir -p $(CASES_DIR)
+	sed -E -f $(CHECK_CASES)/scan_enable_cut.sed $(FINAL_NETLIST) > $(CASES_DIR)/scan_enable_cut.v
+	$(call expect_failure,check-scan-shift,$(CASES_DIR)/scan_enable_cut.log,\
+	  $(SCAN_SHIFT) --netlist $(CASES_DIR)/scan_enable_cut.v --out $(CASES_DIR)/scan_shift)
+	grep -q "^shift: chain 3 failed" $(CASES_DIR)/scan_enable_cut.log
+	@echo "check-scan-shift-bad: the shift fails with one scan enable cut, as it must"
+
+# Four-state simulation of the RTL, from reset of both domains and of each alone
+FOUR_STATE = $(PYTHON) checks/four_state.py
+
+define four_state_files
+	mkdir -p $(2)
+	printf '%s\n' $(1) $(MACRO_MODELS) $(CELL_MODELS) checks/four_state_tb.sv > $(2)/files.f
+endef
+
+check-four-state: $(CELL_MODELS)
+	$(call four_state_files,$(RTL_FILES),$(CHECKS_DIR)/four_state)
+	$(call run_four_state,$(CHECKS_DIR)/four_state/files.f,four_state_tb,$(CHECK_SEED),$(CHECKS_DIR)/four_state/rtl.log)
+	$(call four_state_files,$(FINAL_NETLIST),$(CHECKS_DIR)/four_state/netlist)
+	$(call run_four_state_netlist,$(CHECKS_DIR)/four_state/netlist/files.f,four_state_tb,$(CHECK_SEED),$(CHECKS_DIR)/four_state/netlist.log)
+	$(FOUR_STATE) --name check-four-state --log RTL=$(CHECKS_DIR)/four_state/rtl.log \
+	  --log netlist=$(CHECKS_DIR)/four_state/netlist.log
+
+# Take the queue's occupancy out of reset in a copy of the RTL
+check-four-state-bad: $(CELL_MODELS)
+	rm -rf $(CASES_DIR)/four_state && mkdir -p $(CASES_DIR)/four_state
+	cp -r rtl $(CASES_DIR)/four_state/
+	patch -s -p1 -d $(CASES_DIR)/four_state < $(CHECK_CASES)/queue_without_reset.patch
+	$(call four_state_files,$(addprefix $(CASES_DIR)/four_state/,$(RTL_FILES)),$(CASES_DIR)/four_state)
+	$(call run_four_state,$(CASES_DIR)/four_state/files.f,four_state_tb,$(CHECK_SEED),$(CASES_DIR)/four_state/rtl.log)
+	$(call expect_failure,check-four-state,$(CASES_DIR)/four_state.log,\
+	  $(FOUR_STATE) --name check-four-state --log RTL=$(CASES_DIR)/four_state/rtl.log)
+	grep -q "pf_valid x" $(CASES_DIR)/four_state.log
+	@echo "check-four-state-bad: pf_valid is unknown with the queue out of reset, as it must be"
+
+# Clock arrivals at every sink, at each corner, with the extracted parasitics
+CLOCK_TREE = $(PYTHON) checks/clock_tree.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --lib-dir $(LIB_DIR) \
+  --groups $(CLOCK_GROUPS) --macros $(CLOCK_MACROS) --script checks/clock_tree.tcl --sta $(STA)
+
+check-clock-tree:
+	$(CLOCK_TREE) --out $(CHECKS_DIR)/clock_tree
+
+# Delay one SRAM's clock by 150 ps
+check-clock-tree-bad:
+	$(call expect_failure,check-clock-tree,$(CASES_DIR)/sram_clock_detour.log,\
+	  $(CLOCK_TREE) --case $(CHECK_CASES)/sram_clock_detour.tcl --out $(CASES_DIR)/clock_tree)
+	grep -q "^clock tree: TT skew" $(CASES_DIR)/sram_clock_detour.log
+	@echo "check-clock-tree-bad: the skew fails with one SRAM clock 150 ps late, as it must"
+
+# SLVT share of the final netlist
+check-slvt:
+	$(PYTHON) checks/slvt.py --netlist $(FINAL_NETLIST)
+
+# Turn the AO and OA cells to SLVT in a copy
+check-slvt-bad:
+	mkdir -p $(CASES_DIR)
+	sed -E -f $(CHECK_CASES)/slvt_swap.sed $(FINAL_NETLIST) > $(CASES_DIR)/slvt_swap.v
+	$(call expect_failure,check-slvt,$(CASES_DIR)/slvt_swap.log,$(PYTHON) checks/slvt.py --netlist $(CASES_DIR)/slvt_swap.v)
+	@echo "check-slvt-bad: the share fails with the AO and OA cells in SLVT, as it must"
+
+# Floorplan check on a DEF, kept whatever it finds: DEF, log
+define floorplan_log
+	mkdir -p $(dir $(2))
+	$(PYTHON) flow/check_floorplan.py --def $(1) --lef $(SYNTH_LEFS) --chains $(SCAN_CHAINS) --config flow/config.mk \
+	  --floorplan $(FLOORPLAN_JSON) > $(2) 2>&1 || true
+endef
+
+# Outline, utilization and pins of the final layout
+check-outline:
+	$(call floorplan_log,$(FINAL_DEF),$(CHECKS_DIR)/floorplan.log)
+	$(PYTHON) checks/outline.py --def $(FINAL_DEF) --floorplan-log $(CHECKS_DIR)/floorplan.log
+
+# Move pf_valid to the west edge in a copy
+check-outline-bad:
+	mkdir -p $(CASES_DIR)
+	sed -E -f $(CHECK_CASES)/pin_moved_west.sed $(FINAL_DEF) > $(CASES_DIR)/pin_moved_west.def
+	$(call floorplan_log,$(CASES_DIR)/pin_moved_west.def,$(CASES_DIR)/pin_moved_west_floorplan.log)
+	$(call expect_failure,check-outline,$(CASES_DIR)/pin_moved_west.log,\
+	  $(PYTHON) checks/outline.py --def $(CASES_DIR)/pin_moved_west.def --floorplan-log $(CASES_DIR)/pin_moved_west_floorplan.log)
+	grep -q "^outline: pin edges failed" $(CASES_DIR)/pin_moved_west.log
+	@echo "check-outline-bad: the pin edges fail with pf_valid on the west edge, as they must"
+
+# Spare cells of the final layout
+check-spares:
+	$(call floorplan_log,$(FINAL_DEF),$(CHECKS_DIR)/floorplan.log)
+	$(PYTHON) checks/spares.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --floorplan-log $(CHECKS_DIR)/floorplan.log
+
+# Take one spare flop out of its chain in a copy of the netlist
+check-spares-bad:
+	$(call floorplan_log,$(FINAL_DEF),$(CHECKS_DIR)/floorplan.log)
+	mkdir -p $(CASES_DIR)
+	sed -E -f $(CHECK_CASES)/spare_flop_unlinked.sed $(FINAL_NETLIST) > $(CASES_DIR)/spare_flop_unlinked.v
+	$(call expect_failure,check-spares,$(CASES_DIR)/spare_flop_unlinked.log,\
+	  $(PYTHON) checks/spares.py --netlist $(CASES_DIR)/spare_flop_unlinked.v --chains $(SCAN_CHAINS) \
+	  --floorplan-log $(CHECKS_DIR)/floorplan.log)
+	grep -q "spare_flop_1_1 is not linked into a chain" $(CASES_DIR)/spare_flop_unlinked.log
+	@echo "check-spares-bad: the spares fail with one spare flop out of its chain, as they must"

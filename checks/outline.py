@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+# Outline, utilization and pin edges of the final layout
+
+import argparse
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "flow"))
+from check_floorplan import ASPECT  # noqa: E402
+from floorplan_lines import read_items  # noqa: E402
+from lefdef import Def  # noqa: E402
+
+ITEMS = ("outline", "utilization", "pin edges", "fill order")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--floorplan-log", required=True)
+    args = parser.parse_args()
+    failed = []
+
+    # Take the floorplan check's own items on this layout
+    items = read_items(args.floorplan_log)
+    for name in ITEMS:
+        if name not in items:
+            print(f"outline: the floorplan check printed no '{name}' item")
+            failed.append(name)
+            continue
+        passed, detail = items[name]
+        print(f"outline: {name}: {detail}")
+        if not passed:
+            failed.append(name)
+
+    # Measure the core from the rows
+    if not pathlib.Path(args.def_path).is_file():
+        print(f"outline: missing input {args.def_path}")
+        print("FAIL check-outline")
+        sys.exit(1)
+    layout = Def(args.def_path)
+    if not layout.rows:
+        print(f"outline: no rows in {args.def_path}")
+        print("FAIL check-outline")
+        sys.exit(1)
+    heights = sorted({row[2] for row in layout.rows})
+    pitch = min(b - a for a, b in zip(heights, heights[1:]))
+    x0 = min(row[1] for row in layout.rows)
+    x1 = max(row[1] + row[4] * row[5] for row in layout.rows)
+    y0, y1 = heights[0], heights[-1] + pitch
+    aspect = (x1 - x0) / (y1 - y0)
+    print(f"outline: core {x1 - x0:.3f} x {y1 - y0:.3f} um from the rows, aspect {aspect:.3f}, "
+          f"band {ASPECT[0]}-{ASPECT[1]}")
+    if not ASPECT[0] <= aspect <= ASPECT[1]:
+        failed.append("core aspect")
+
+    print("outline: signal layers are left to the sign-off routing check, which holds every net to M7")
+    for name in failed:
+        print(f"outline: {name} failed")
+    print("FAIL check-outline" if failed else "PASS check-outline")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
