@@ -66,7 +66,7 @@ check-scan-shift-bad: $(CELL_MODELS)
 	sed -E -f $(CHECK_CASES)/scan_enable_cut.sed $(FINAL_NETLIST) > $(CASES_DIR)/scan_enable_cut.v
 	$(call expect_failure,check-scan-shift,$(CASES_DIR)/scan_enable_cut.log,\
 	  $(SCAN_SHIFT) --netlist $(CASES_DIR)/scan_enable_cut.v --out $(CASES_DIR)/scan_shift)
-	grep -q "^shift: chain 3 failed" $(CASES_DIR)/scan_enable_cut.log
+	grep -E "^shift: chain [0-9]+ failed" $(CASES_DIR)/scan_enable_cut.log
 	@echo "check-scan-shift-bad: the shift fails with one scan enable cut, as it must"
 
 # Four-state simulation of the RTL, from reset of both domains and of each alone

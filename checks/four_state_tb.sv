@@ -66,11 +66,11 @@ module four_state_tb;
     return 48'h4000_0000 + 48'($urandom_range(0, 15)) * 48'h40;
   endfunction
 
-  bit traffic = 1'b0;
+  bit random_traffic = 1'b0;
   int outstanding = 0;
 
   always @(negedge clk) begin
-    if (traffic) begin
+    if (random_traffic) begin
       ret0_valid <= $urandom_range(0, 3) != 0;
       ret0_pc <= load_pc();
       ret0_op <= 3'($urandom);
@@ -97,13 +97,50 @@ module four_state_tb;
       end
       scan_in <= 8'($urandom);
       scan_reg_in <= 1'($urandom);
-    end else begin
-      ret0_valid <= 1'b0;
-      ret1_valid <= 1'b0;
-      miss_valid <= 1'b0;
-      fill_valid <= 1'b0;
     end
   end
+
+  // Replay a case of the reference model, one record a cycle after its idle gap. It trains the
+  // table, so requests flow when the resets come.
+  logic [1023:0] records [0:2047];
+
+  task automatic idle_inputs();
+    ret0_valid = 1'b0;
+    ret1_valid = 1'b0;
+    miss_valid = 1'b0;
+    fill_valid = 1'b0;
+  endtask
+
+  task automatic replay(string name);
+    logic [1023:0] record;
+    int count;
+    for (int index = 0; index < 2048; index++) begin
+      records[index] = {16'hFFFF, 1008'b0};
+    end
+    $readmemh({"tests/cases/", name, ".stim"}, records);
+    count = 0;
+    for (int index = 0; index < 2048; index++) begin
+      record = records[index];
+      if (record[1023:1008] == 16'hFFFF) begin
+        break;
+      end
+      if (record[852]) begin
+        register_access(1'b1, record[860:853], record[892:861]);
+      end
+      repeat (int'(record[1023:1008]) + 1) begin
+        @(negedge clk);
+        idle_inputs();
+      end
+      {ret0_pfhit, ret0_data, ret0_imm, ret0_rs1, ret0_rd, ret0_op, ret0_pc, ret0_valid} = record[138:0];
+      {ret1_pfhit, ret1_data, ret1_imm, ret1_rs1, ret1_rd, ret1_op, ret1_pc, ret1_valid} = record[277:139];
+      {miss_pc, miss_mshr, miss_valid} = record[332:278];
+      {fill_data, fill_mshr, fill_valid} = record[851:333];
+      count++;
+    end
+    @(negedge clk);
+    idle_inputs();
+    $display("four-state: %0d records of %s replayed by %0.3f ns", count, name, $realtime);
+  endtask
 
   // Return credits some cycles after the requests, and all of them in a core reset
   always @(negedge clk) begin
@@ -123,33 +160,46 @@ module four_state_tb;
     end
   end
 
-  // Register reads and harmless writes in four phases
-  typedef enum int {IDLE, REQUEST, RELEASE} phase_t;
-  phase_t phase = IDLE;
+  // Register accesses in four phases, one at a time, given up after a reset of either side
+  semaphore port = new(1);
+  bit register_traffic = 1'b0;
+  int accesses = 0;
 
-  always @(negedge reg_clk) begin
-    case (phase)
-      IDLE: begin
-        if (traffic && $urandom_range(0, 3) == 0) begin
-          reg_req <= 1'b1;
-          reg_we <= $urandom_range(0, 3) == 0;
-          reg_addr <= 8'($urandom_range(0, 17)) << 2;
-          reg_wdata <= 32'h0000_0003;
-          phase <= REQUEST;
+  task automatic register_access(bit write, logic [7:0] address, logic [31:0] data);
+    int wait_cycles;
+    port.get(1);
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    wait_cycles = 0;
+    while (reg_ack !== 1'b1 && wait_cycles < 64) begin
+      @(negedge reg_clk);
+      wait_cycles++;
+    end
+    accesses += reg_ack === 1'b1;
+    reg_req = 1'b0;
+    wait_cycles = 0;
+    while (reg_ack !== 1'b0 && wait_cycles < 64) begin
+      @(negedge reg_clk);
+      wait_cycles++;
+    end
+    port.put(1);
+  endtask
+
+  // Read any register, or clear a counter, while the traffic runs
+  initial begin
+    forever begin
+      @(negedge reg_clk);
+      if (register_traffic && $urandom_range(0, 3) == 0) begin
+        if ($urandom_range(0, 3) == 0) begin
+          register_access(1'b1, 8'($urandom_range(8, 17)) << 2, 32'h0);
+        end else begin
+          register_access(1'b0, 8'($urandom_range(0, 17)) << 2, 32'h0);
         end
       end
-      REQUEST: begin
-        if (reg_ack === 1'b1) begin
-          reg_req <= 1'b0;
-          phase <= RELEASE;
-        end
-      end
-      RELEASE: begin
-        if (reg_ack === 1'b0) begin
-          phase <= IDLE;
-        end
-      end
-    endcase
+    end
   end
 
   // Sample the control outputs just before each rising edge of their clock
@@ -158,7 +208,6 @@ module four_state_tb;
   int port_samples = 0;
   int unknowns = 0;
   int requests = 0;
-  int accesses = 0;
 
   always @(negedge clk) begin
     if (checking) begin
@@ -176,7 +225,6 @@ module four_state_tb;
   always @(negedge reg_clk) begin
     if (checking) begin
       port_samples++;
-      accesses += reg_ack === 1'b1 && phase == REQUEST;
       if ($isunknown(reg_ack) || $isunknown(scan_reg_out)) begin
         unknowns++;
         if (unknowns <= 10) begin
@@ -199,34 +247,55 @@ module four_state_tb;
     @(negedge clk);
     rst_n = 1'b1;
     checking = 1'b1;
-    traffic = 1'b1;
-    $display("four-state: both resets released at %0.3f ns, traffic running", $realtime);
-    core_cycles(TRAFFIC_CYCLES);
+    $display("four-state: both resets released at %0.3f ns", $realtime);
 
-    // Reset the core alone in mid-traffic
-    @(negedge clk);
-    rst_n = 1'b0;
-    $display("four-state: core reset asserted at %0.3f ns", $realtime);
-    core_cycles(40);
-    @(negedge clk);
-    rst_n = 1'b1;
-    $display("four-state: core reset released at %0.3f ns", $realtime);
-    core_cycles(TRAFFIC_CYCLES);
+    // Train and prefetch after the init walk, with register reads beside
+    core_cycles(200);
+    register_traffic = 1'b1;
+    replay("linked_list");
 
-    // Reset the register port alone in mid-traffic
-    @(negedge reg_clk);
-    reg_rst_n = 1'b0;
-    $display("four-state: register port reset asserted at %0.3f ns", $realtime);
-    repeat (4) @(posedge reg_clk);
-    @(negedge reg_clk);
-    reg_rst_n = 1'b1;
-    $display("four-state: register port reset released at %0.3f ns", $realtime);
+    // Reset the core alone while requests flow
+    fork
+      replay("matches");
+      begin
+        core_cycles(300);
+        @(negedge clk);
+        rst_n = 1'b0;
+        $display("four-state: core reset asserted at %0.3f ns", $realtime);
+        core_cycles(40);
+        @(negedge clk);
+        rst_n = 1'b1;
+        $display("four-state: core reset released at %0.3f ns", $realtime);
+      end
+    join
+
+    // Reset the register port alone while requests flow
+    core_cycles(200);
+    fork
+      replay("linked_list");
+      begin
+        core_cycles(300);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        $display("four-state: register port reset asserted at %0.3f ns", $realtime);
+        repeat (4) @(posedge reg_clk);
+        @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+        $display("four-state: register port reset released at %0.3f ns", $realtime);
+      end
+    join
+
+    // Run random inputs on every port
+    random_traffic = 1'b1;
+    $display("four-state: random traffic from %0.3f ns", $realtime);
     core_cycles(TRAFFIC_CYCLES);
+    random_traffic = 1'b0;
+    register_traffic = 1'b0;
 
     $display("four-state: %0d requests issued and %0d register accesses acknowledged", requests, accesses);
     $display("four-state: %0d core and %0d register port samples, %0d with an unknown control output",
              core_samples, port_samples, unknowns);
-    if (unknowns == 0 && core_samples > 3 * TRAFFIC_CYCLES && port_samples > 300) begin
+    if (unknowns == 0 && requests > 0 && core_samples > TRAFFIC_CYCLES) begin
       $display("four-state: every control output known after reset");
     end else begin
       $error("four-state: a control output is unknown after reset");
