@@ -49,10 +49,8 @@ def main():
     x1 = max(row[1] + row[4] * row[5] for row in layout.rows)
     y0, y1 = heights[0], heights[-1] + pitch
     aspect = (x1 - x0) / (y1 - y0)
-    print(f"outline: core {x1 - x0:.3f} x {y1 - y0:.3f} um from the rows, aspect {aspect:.3f}, "
-          f"band {ASPECT[0]}-{ASPECT[1]}")
-    if not ASPECT[0] <= aspect <= ASPECT[1]:
-        failed.append("core aspect")
+    # Report the core alone: the 1.6:1 target is the outline's, which the item above judges
+    print(f"outline: core {x1 - x0:.3f} x {y1 - y0:.3f} um from the rows, aspect {aspect:.3f}")
 
     print("outline: signal layers are left to the sign-off routing check, which holds every net to M7")
     for name in failed:
