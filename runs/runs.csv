@@ -2,3 +2,7 @@ run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um
 r01,4246daa,synthesis,,,,,,9021.3
 r02,4246daa,global and detailed placement,-0.001,-0.001,-0.002,0.0990,,9950
 r03,798f1ce,global and detailed placement,0.012,0.000,-0.016,0.0994,,9954
+r04,23b3f2c,clock tree and detailed route,0.029,0.000,0.010,0,11,10063
+r05,76ab2d1,routed and streamed,0.041,0.000,0.005,0,0,10380
+r06,7347a14,routed and streamed with test-mode hold,0.043,0.000,0.005,0,0,10380
+r07,6cf9bea,routed and streamed with SRAM clocks capped,0.021,0.000,0.009,0,0,10396
