@@ -33,8 +33,10 @@ proc report_slack {label} {
 extract_wires 5_4_eco_before
 report_slack before
 
-# Repair only when a check fails, and keep the routed database as it is otherwise
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+# Repair only where slack falls under the aim, and keep the routed database as it is otherwise
+set setup_aim $::env(ECO_SETUP_MARGIN)
+set hold_aim $::env(ECO_HOLD_MARGIN)
+if {[sta::worst_slack -max] >= $setup_aim && [sta::worst_slack -min] >= $hold_aim} {
   puts "eco: nothing to repair"
   write_db $::env(RESULTS_DIR)/5_4_eco.odb
   exit
@@ -43,7 +45,7 @@ if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
 # Repair on the extracted wires, then place and route the changed cells and nets
 remove_fillers
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin 5 -verbose
+repair_timing -setup_margin $setup_aim -hold_margin $hold_aim -verbose
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
