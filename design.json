@@ -3,6 +3,7 @@
   "files": [
     "rtl/cianjur_pkg.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_128x64.sv",
     "rtl/rf_64x64.sv",

@@ -60,8 +60,6 @@ module cianjur_pf
 );
 
   // Resets
-  logic core_reset_sync;
-  logic port_reset_sync;
   logic core_rst_n;
   logic port_rst_n;
 
@@ -140,22 +138,19 @@ module cianjur_pf
   logic       ev_credit_err;
 
   // Synchronize the resets, bypassed in test mode
-  sync_2ff #(.ASYNC_CLEAR(1'b1)) u_core_reset_sync (
-    .clk  (clk),
-    .rst_n(rst_n),
-    .d    (1'b1),
-    .q    (core_reset_sync)
+  reset_sync u_core_reset_sync (
+    .clk      (clk),
+    .pin_n    (rst_n),
+    .test_mode(test_mode),
+    .rst_n    (core_rst_n)
   );
 
-  sync_2ff #(.ASYNC_CLEAR(1'b1)) u_port_reset_sync (
-    .clk  (reg_clk),
-    .rst_n(reg_rst_n),
-    .d    (1'b1),
-    .q    (port_reset_sync)
+  reset_sync u_port_reset_sync (
+    .clk      (reg_clk),
+    .pin_n    (reg_rst_n),
+    .test_mode(test_mode),
+    .rst_n    (port_rst_n)
   );
-
-  assign core_rst_n = test_mode ? rst_n : core_reset_sync;
-  assign port_rst_n = test_mode ? reg_rst_n : port_reset_sync;
 
   // Tie the scan outputs until the chains are stitched
   assign scan_out = '0;

@@ -80,3 +80,19 @@ sources.VSS = [
   ["M8", 21.6, 70.96], ["M8", 43.2, 70.96], ["M8", 64.8, 70.96], ["M8", 86.4, 70.96], ["M8", 108.0, 70.96], ["M8", 129.6, 70.96], ["M8", 151.2, 70.96], ["M8", 172.8, 70.96],
   ["M8", 21.6, 92.56], ["M8", 43.2, 92.56], ["M8", 64.8, 92.56], ["M8", 86.4, 92.56], ["M8", 108.0, 92.56], ["M8", 129.6, 92.56], ["M8", 151.2, 92.56], ["M8", 172.8, 92.56],
 ]
+
+# Inputs that the specification leaves unread
+[[allow]]
+what = "unread_input"
+names = ["ret0_pc[0]", "ret0_pc[1]", "ret1_pc[0]", "ret1_pc[1]", "miss_pc[0]", "miss_pc[1]"]
+reason = "The PC hash starts at bit 2, since instructions are four-byte aligned."
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "Registers are 32-bit words and the interface ignores the byte offset."
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "No writable field lies above bit 15, and a write to a counter clears it whatever the data."
