@@ -150,8 +150,11 @@
   // register port outputs once its reset has acted
   bit reg_reset_acted;
 
-  always @(negedge reg_clk) begin
+  always @(posedge reg_clk) begin
     if (reg_rst_n === 1'b0) reg_reset_acted = 1'b1;
+  end
+
+  always @(negedge reg_clk) begin
     if (reg_reset_acted && $isunknown(reg_ack)) fail("reg_ack is X");
   end
 
