@@ -97,6 +97,7 @@ module cianjur_pf_tb;
   `include "tb/cianjur_pf_tb_resets.svh"
   `include "tb/cianjur_pf_tb_collisions.svh"
   `include "tb/cianjur_pf_tb_credits.svh"
+  `include "tb/cianjur_pf_tb_sweeps.svh"
   `include "tb/cianjur_pf_tb_cases.svh"
 
   // core clock from the period plusarg
@@ -147,6 +148,7 @@ module cianjur_pf_tb;
         "resets":     test_resets();
         "collisions": test_collisions();
         "credits":    test_credits();
+        "sweeps":     test_sweeps();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
     end else if ($value$plusargs("case=%s", case_name)) begin

@@ -179,16 +179,18 @@
 
   // two events in one cycle with one free entry in the training queue
   task automatic collide_train_queue(producer_t pe, producer_t pf, producer_t pg);
-    chain_t single;
+    chain_t single [6];
     chain_t taken;
     chain_t lost;
     longint events_before;
     longint capacity;
     note("training queue: two events with one free entry");
-    single = make_chain(1, '0, '0, 16'h0909, 12'h018);
+    for (int n = 0; n < 6; n++) begin
+      single[n] = make_chain(1, '0, '0, 16'h0909 + 16'(n * 16'h0123), 12'(16 * n + 16'h018));
+      heat(single[n].consumer, 1);
+    end
     taken = make_chain(2, '0, '0, 16'h0A0A, 12'h020);
     lost = make_chain(2, '0, '0, 16'h0B0B, 12'h028);
-    heat(single.consumer, 1);
     heat(taken.consumer, 1);
     heat(lost.consumer, 1);
     learn(pf);
@@ -199,8 +201,8 @@
     drive_retire(0, retire_op(pg.pc, C_LOAD, 9, 0, 12'h0, word_of(pg.line, 1)));
     next(20);
 
-    // six single events find how many the queue holds while lookups block the engine
-    for (int n = 0; n < 6; n++) burst_slot0[60 + 20 * n] = consumer_load(single, 9);
+    // six different events find how many the queue holds while lookups block the engine
+    for (int n = 0; n < 6; n++) burst_slot0[60 + 20 * n] = consumer_load(single[n], 9);
     model.count_add(TEVENTS, 4, 6);
     model.count_add(TDROPS, 0, 2);
     model.count_add(TWRITES, 4, 6);
@@ -211,13 +213,18 @@
     capacity = model.count_lo[TEVENTS] - events_before + 4;
     note($sformatf("training queue took %0d of six events under lookups", capacity));
     if (capacity < 4 || capacity > 5) fail($sformatf("training queue took %0d events", capacity));
-    for (int n = 0; n < capacity; n++) model.train(event_of(key_of(pg), single));
+    for (int n = 0; n < capacity; n++) model.train(event_of(key_of(pg), single[n]));
     model.count_set(TWRITES, model.count_lo[TWRITES] - capacity, model.count_hi[TWRITES] - capacity);
 
-    // fill all but one entry, then two events in one cycle
+    // the queued events were kept apart: each is in the table
+    reg_write(A_CONF, 32'h0);
+    fill_producer(pg, random_data::learnable_line());
+    reg_write(A_CONF, 32'h1);
+
+    // fill all but one entry with other events, then two events in one cycle
     for (int n = 0; n < capacity - 1; n++) begin
-      burst_slot0[60 + 20 * n] = consumer_load(single, 9);
-      model.deferred.push_back(event_of(key_of(pg), single));
+      burst_slot0[60 + 20 * n] = consumer_load(single[5 - n], 9);
+      model.deferred.push_back(event_of(key_of(pg), single[5 - n]));
     end
     burst_slot0[60 + 20 * capacity] = consumer_load(taken, 8);
     burst_slot1[60 + 20 * capacity] = consumer_load(lost, 8);
@@ -232,6 +239,7 @@
     // the slot 0 event is in the table, the slot 1 event is not
     reg_write(A_CONF, 32'h0);
     fill_producer(pf, random_data::learnable_line());
+    fill_producer(pg, random_data::learnable_line());
     reg_write(A_CONF, 32'h1);
     settle();
     check_counters("slot 0 event kept");

@@ -1,0 +1,154 @@
+// Sweeps over tracker registers, sampler entries, epochs and pending entries
+
+  localparam bit [2:0] SWEEP_KINDS [5] = '{K_ADD, K_SH1, K_SH2, K_SH3, K_AND};
+
+  // every register holds a two-operation chain built from both slots
+  task automatic sweep_registers(producer_t p);
+    chain_t c;
+    bit [47:0] consumer;
+    bit [511:0] data;
+    int slot;
+    note("two-operation chains in every register x1 to x31");
+    consumer = pc_with_hash(16'h7171, 30'($urandom));
+    reg_write(A_CONF, 32'h0);
+    heat(consumer, 1);
+    learn(p);
+    for (int r = 1; r < 32; r++) begin
+      c = make_chain(r % 8, operation(SWEEP_KINDS[r % 5], 12'($urandom)),
+                     operation(SWEEP_KINDS[(r + 2) % 5], 12'($urandom)), 16'h7171, 12'($urandom));
+      c.consumer = consumer;
+      slot = r % 2;
+
+      // load and first operation in one cycle, slot 1 reading slot 0's result
+      step();
+      drive_retire(0, retire_op(p.pc, C_LOAD, r, 0, 12'h0, word_of(p.line, int'(c.offset))));
+      drive_retire(1, retire_op(p.pc + 4, class_of_kind(c.first.kind), r, r, c.first.imm, random_data::word()));
+      step();
+      drive_retire(slot, retire_op(p.pc + 8, class_of_kind(c.second.kind), r, r, c.second.imm, random_data::word()));
+      drive_retire(1 - slot, retire_op(p.pc + 12, C_OTHER, 0, r, 12'h0, random_data::word()));
+      step();
+      drive_retire(1 - slot, retire_op(consumer, C_LOAD, r == 30 ? 29 : 30, r, c.imm, random_data::word()));
+      model.count_add(TEVENTS, 1, 1);
+      model.train(event_of(key_of(p), c));
+      next(40);
+
+      // the fill's line depends on every field of the register's record
+      data = random_data::learnable_line();
+      fill_producer(p, data);
+      p.line = data;
+    end
+    reg_write(A_CONF, 32'h1);
+    settle();
+    check_counters("register sweep");
+  endtask
+
+  // every sampler entry at the threshold, then one replacement
+  task automatic sweep_sampler(producer_t p);
+    chain_t c [32];
+    chain_t fresh;
+    note("sampler: 32 entries at the hot threshold and one replacement");
+    reg_write(A_HOT, 32'h7);
+    learn(p);
+    step();
+    drive_retire(0, retire_op(p.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(p.line, 4)));
+    next(12);
+    for (int i = 0; i < 32; i++) begin
+      c[i] = make_chain(4, '0, '0, 16'h8000 + 16'(i * 16'h0421), 12'(i * 8 + 8));
+      heat(c[i].consumer, 7);
+    end
+    for (int i = 0; i < 32; i++) consumer_on(c[i], p, R_PRODUCER, 1'b1);
+
+    // a hit makes entry 0 the most recent, so a new PC replaces entry 1
+    fresh = make_chain(4, '0, '0, 16'h9999, 12'h100);
+    heat(c[0].consumer, 1);
+    heat(fresh.consumer, 7);
+    consumer_on(c[1], p, R_PRODUCER, 1'b0);
+    consumer_on(c[0], p, R_PRODUCER, 1'b1);
+    consumer_on(fresh, p, R_PRODUCER, 1'b1);
+    for (int i = 2; i < 32; i++) consumer_on(c[i], p, R_PRODUCER, 1'b1);
+    reg_write(A_HOT, 32'h1);
+    settle();
+    check_counters("sampler sweep");
+  endtask
+
+  // counts restart at each epoch end, even while a PC misses every cycle
+  task automatic sweep_epochs(producer_t p);
+    chain_t c;
+    int loads;
+    longint events_before;
+    longint formed;
+    note("epoch ends under a miss every cycle");
+    c = make_chain(2, '0, '0, 16'hA1A1, 12'h040);
+    learn(p);
+    step();
+    drive_retire(0, retire_op(p.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(p.line, 2)));
+    next(12);
+    reg_write(A_HOT, 32'd40);
+    reg_write(A_EPOCH, 32'h1);
+    events_before = model.count_lo[TEVENTS];
+    loads = 0;
+    for (int i = 0; i < 1100; i++) begin
+      step();
+      drive_miss(62, c.consumer);
+      if (i % 16 == 15) begin
+        drive_retire(0, consumer_load(c, R_PRODUCER));
+        loads++;
+      end
+    end
+    reg_write(A_EPOCH, 32'h0);
+    reg_write(A_HOT, 32'h1);
+    model.count_add(TEVENTS, 0, loads);
+    model.count_add(TWRITES, 0, loads);
+    settle();
+    check_counters("epochs under misses");
+    formed = model.count_lo[TEVENTS] - events_before;
+    note($sformatf("%0d of %0d consumer loads hot across four epoch ends", formed, loads));
+    if (formed > loads - 6 || formed < loads - 20) fail($sformatf("%0d of %0d loads hot across epoch ends", formed, loads));
+    if (model.count_lo[TWRITES] != model.count_lo[TEVENTS]) fail("training writes and events differ");
+  endtask
+
+  // a pending entry waits while idle cycles show its MSHR number
+  task automatic sweep_pending(producer_t p, producer_t zero_tag);
+    int mshrs [3];
+    note("pending entries held under idle MSHR numbers");
+    mshrs = '{0, 17, 42};
+    foreach (mshrs[i]) begin
+      step();
+      drive_miss(mshrs[i], p.pc);
+      for (int n = 0; n < 40; n++) begin
+        step();
+        fill_mshr = 6'(mshrs[i]);
+        miss_mshr = 6'(mshrs[i]);
+      end
+      drive_fill(mshrs[i], random_data::learnable_line());
+      next(24);
+    end
+
+    // cleared words never match, even at threshold 0 with producer tag 0
+    note("cleared entries at threshold 0");
+    reg_write(A_CONF, 32'h0);
+    fill_producer(zero_tag, random_data::learnable_line());
+    reg_write(A_CONF, 32'h1);
+    settle();
+    check_counters("pending sweep");
+  endtask
+
+  task automatic test_sweeps();
+    producer_t p;
+    producer_t q;
+    producer_t e;
+    producer_t z;
+    chain_t c;
+    setup_directed();
+    p = make_producer(16'h4321, 3);
+    q = make_producer(16'h5432, 4);
+    e = make_producer(16'h6543, 9);
+    z = make_producer(16'h0033, 12);
+    sweep_registers(p);
+    c = make_chain(5, operation(K_ADD, 12'h018), '0, 16'hB2B2, 12'h008);
+    train(p, c, 2);
+    sweep_pending(p, z);
+    sweep_sampler(q);
+    sweep_epochs(e);
+    check_status("end of sweeps");
+  endtask
