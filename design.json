@@ -23,33 +23,18 @@
   ],
   "inc": [],
   "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
-    },
-    {
-      "port": "reg_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
+    {"port": "reg_rst_n", "active": "low", "sync": false}
   ],
   "bench": {
     "top": "cianjur_pf_tb",
     "files": [
       "tb/cianjur_pf_tb_pkg.sv",
+      "tb/cianjur_pf_tb_reference.sv",
       "tb/cianjur_pf_tb.sv"
     ],
     "inc": [
@@ -64,6 +49,7 @@
       "+test=resets",
       "+test=collisions",
       "+test=credits",
+      "+test=sweeps",
       "+case=chains",
       "+case=dup_filter",
       "+case=learner_reach",
@@ -71,7 +57,8 @@
       "+case=matches",
       "+case=registers",
       "+case=threshold0"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/cianjur_model.py",
