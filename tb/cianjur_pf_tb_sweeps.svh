@@ -26,6 +26,9 @@
       step();
       drive_retire(slot, retire_op(p.pc + 8, class_of_kind(c.second.kind), r, r, c.second.imm, random_data::word()));
       drive_retire(1 - slot, retire_op(p.pc + 12, C_OTHER, 0, r, 12'h0, random_data::word()));
+
+      // the record must hold through idle cycles before the consumer reads it
+      next(3);
       step();
       drive_retire(1 - slot, retire_op(consumer, C_LOAD, r == 30 ? 29 : 30, r, c.imm, random_data::word()));
       model.count_add(TEVENTS, 1, 1);
@@ -133,22 +136,91 @@
     check_counters("pending sweep");
   endtask
 
+  // least confident way replaced in a full set, at confidence 0, 1 and 2
+  task automatic sweep_replacement(producer_t r);
+    chain_t k [10];
+    note("replacement in a full set");
+    for (int i = 0; i < 10; i++) begin
+      k[i] = make_chain(3, '0, '0, 16'hC000 + 16'(i * 16'h0111), 12'(i * 8 + 16'h020));
+      heat(k[i].consumer, 1);
+    end
+    learn(r);
+    step();
+    drive_retire(0, retire_op(r.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(r.line, 3)));
+    next(12);
+
+    // a new chain takes the first invalid way, not the way at confidence 0
+    consumer_on(k[0], r, R_PRODUCER, 1'b1);
+    consumer_on(k[0], r, R_PRODUCER, 1'b1);
+    consumer_on(k[1], r, R_PRODUCER, 1'b1);
+    consumer_on(k[2], r, R_PRODUCER, 1'b1);
+    reg_write(A_CONF, 32'h0);
+    fill_producer(r, random_data::learnable_line());
+    reg_write(A_CONF, 32'h1);
+
+    // every way at confidence 1, then a ninth chain
+    consumer_on(k[1], r, R_PRODUCER, 1'b1);
+    consumer_on(k[2], r, R_PRODUCER, 1'b1);
+    for (int i = 3; i < 8; i++) begin
+      consumer_on(k[i], r, R_PRODUCER, 1'b1);
+      consumer_on(k[i], r, R_PRODUCER, 1'b1);
+    end
+    consumer_on(k[8], r, R_PRODUCER, 1'b1);
+    fill_producer(r, random_data::learnable_line());
+
+    // every way at confidence 2, then a tenth chain
+    for (int i = 1; i < 8; i++) consumer_on(k[i], r, R_PRODUCER, 1'b1);
+    consumer_on(k[8], r, R_PRODUCER, 1'b1);
+    consumer_on(k[8], r, R_PRODUCER, 1'b1);
+    consumer_on(k[9], r, R_PRODUCER, 1'b1);
+    fill_producer(r, random_data::learnable_line());
+    settle();
+    check_counters("replacement sweep");
+  endtask
+
+  // prefetch-hit counts saturate at 63 and add to the miss count
+  task automatic sweep_prefetch_hits(producer_t r);
+    chain_t c;
+    note("prefetch-hit count saturation");
+    c = make_chain(3, '0, '0, 16'hD3D3, 12'h0A8);
+    heat(c.consumer, 1);
+    for (int i = 0; i < 40; i++) begin
+      step();
+      drive_retire(0, retire_op(c.consumer, C_LOAD, R_SCRATCH, 0, 12'h0, random_data::word()));
+      drive_retire(1, retire_op(c.consumer, C_LOAD, R_SCRATCH, 0, 12'h0, random_data::word()));
+      ret0_pfhit = 1'b1;
+      ret1_pfhit = 1'b1;
+    end
+    next(12);
+    reg_write(A_HOT, 32'd65);
+    consumer_on(c, r, R_PRODUCER, 1'b0);
+    reg_write(A_HOT, 32'd64);
+    consumer_on(c, r, R_PRODUCER, 1'b1);
+    reg_write(A_HOT, 32'h1);
+    settle();
+    check_counters("prefetch-hit sweep");
+  endtask
+
   task automatic test_sweeps();
     producer_t p;
     producer_t q;
     producer_t e;
     producer_t z;
+    producer_t r;
     chain_t c;
     setup_directed();
     p = make_producer(16'h4321, 3);
     q = make_producer(16'h5432, 4);
     e = make_producer(16'h6543, 9);
     z = make_producer(16'h0033, 12);
+    r = make_producer(16'h7654, 13);
     sweep_registers(p);
     c = make_chain(5, operation(K_ADD, 12'h018), '0, 16'hB2B2, 12'h008);
     train(p, c, 2);
     sweep_pending(p, z);
     sweep_sampler(q);
     sweep_epochs(e);
+    sweep_replacement(r);
+    sweep_prefetch_hits(r);
     check_status("end of sweeps");
   endtask
