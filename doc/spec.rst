@@ -383,6 +383,115 @@ enabled by ``scan_en``. Eight scan chains run on ``clk`` and one on
 ``reg_clk``. The scan ports are declared in the RTL with outputs tied low and
 the chains are stitched in the layout.
 
+Floorplan
+---------
+
+The die is 181.76 x 113.67 um (1.60:1), with the core 2.16 um inside it on
+every side. The eight correlation SRAMs stand in the middle band as four
+columns of two. Their pins are on one side edge, so the columns face each
+other in pairs (orientations MY and R0) across two 20 um channels that hold
+the way compare and select. Macros that stand back to back or one above the
+other are kept 2.16 um apart, which is both row halos of 1.08 um, because
+abutted macros break the router's spacing rules on their M4 obstructions
+and edge pins. The pending table sits in the north-west corner under the
+miss and fill pins, and the two filter ways are stacked on the east edge with
+their pins toward the queue and issue logic.
+
+Pins are spread along the edge that the interface table names. The fill
+data pins on the north edge are ordered bit-major, so each bit slice of the
+lanes' word select gets its eight inputs from above. ``clk`` enters at the
+middle of the west edge.
+
+Clock tree
+----------
+
+The tree of ``clk`` is built from LVT buffers (BUFx4, BUFx8 and BUFx12, with
+a BUFx16f at the root), and its wires are estimated at M5's resistance, the
+layer that carries them. The builder is bounded to 40 ps of skew, of which it
+keeps part back for routing. All 14 SRAM clock pins and the spare flops hang
+on the same tree as the registers. Each SRAM pin is driven by its wrapper's
+clock gate, which is sized up to ICGx4 (LVT) for the macro's 25 fF clock pin
+and placed beside that pin. The pins are taken off their gates while the tree
+is built, so that the builder puts no separate macro tree in, and are joined
+again afterwards.
+
+The SRAMs need 50 ps of input hold. To meet most of it without buffers, each
+SRAM gate is moved up the tree one buffer level at a time until the SRAM
+pin is clocked about 25 ps before the registers of the gate's own leaf, but
+never to a level more than 10 ps past that aim, so that the SRAMs stay within
+the skew budget. Hold repair then pads whatever is left.
+
+The shift-mode constraints are used once after the tree, in a step of their
+own, to repair hold that the functional constraints leave out. In test mode
+each reset is a synchronous input, so its removal check at the reset
+synchronizer must hold too.
+
+In run r07, 13 of the 14 SRAM clock pins are clocked 12 to 23 ps before
+their leaves at the slow corner. The gate of correlation way 7 would land
+50 ps early one level higher, so it stays a level lower and clocks its SRAM
+20 ps after its leaf.
+
+================================================ ============ ============
+Figure (run r07, routed, without derates)        Slow corner  Fast corner
+================================================ ============ ============
+Latest clock pin                                 269 ps       155 ps
+Spread over all clock pins, SRAMs included       64.5 ps      37.3 ps
+Mean clock arrival at the registers (sign-off)   232 ps       136 ps
+Register skew as built, before routing           13.6 ps
+================================================ ============ ============
+
+Sign-off reads 37.4 ps of skew between the registers and 34 ps of clock slew
+at the typical corner for the same run.
+
+Power grid
+----------
+
+The supply nets are VDD and VSS. M1 and M2 carry the row rails. M5 straps
+(0.12 um) and M6 straps (0.288 um) run over the whole core at a 5.4 um pitch
+and cross each macro's M4 supply pins. M7 straps of 0.544 um stand at a
+10.8 um pitch, which leaves signal tracks between them. The block's supply
+pins are M8 straps of 1.6 um at a 21.6 um pitch, VSS 4.0 um above the core's
+lower edge and VDD 3.2 um above each VSS strap. Their vias to M7 and M6 to M7
+are spaced 0.34 um apart along the strap, as the rule deck asks.
+
+The core's M9 grid, which is not part of the block, is taken as one strap of
+each net every 21.6 um, VDD from x = 10.8 um and VSS from x = 21.6 um.
+Sign-off feeds the static drop analysis where these M9 straps cross the
+block's M8 straps, 40 points on each rail, and adds 1.2 mW on each 128x64
+SRAM and 1.0 mW on each register file to their own power. The limit is 3% of
+the supply on each rail.
+
+Derivation of sizes
+-------------------
+
+**Outline.** The core must hold the scan netlist's cells, grown by 10% for
+the clock tree, repair and spares, plus the macros and taps, at 53%
+utilization. The first full synthesis gave 5,430 um2 of cells, 549 um2 more
+once the flops become scan flops, and 3,592 um2 of macros. That is
+(5,430 + 549) x 1.10 + 3,592 + taps, about 10,300 um2, which needs a core of
+19,400 um2. At 1.6:1 this is 177.4 x 109.4 um, and the die adds the 2.16 um
+margin on each side. Detailed placement after the clock tree and hold repair
+reads 53.0%.
+
+**Grid.** The M5 and M6 pitch of 5.4 um is 20 rows, so every rail is strapped
+at least every 5.4 um. The M7 pitch is twice that, and the M8 pitch of 21.6 um
+matches the M9 pitch that the block's supply pins are fed at, so each M9
+strap crosses every M8 strap of its net.
+
+**Clock tree.** About 7,600 sinks share one tree. With the builder's skew
+bound of 40 ps and the routing allowance it keeps, the registers spread by
+under 20 ps at the slow corner. Four to five buffer levels of about 45 ps
+each from the west-edge port give an insertion delay near 300 ps at the slow
+corner, under the 350 ps of the specification. One buffer level is also the
+step in which the SRAM gates can be moved, so an SRAM lands up to 10 ps past
+its 25 ps aim or, where the next level up is too early, after its leaf.
+
+**Spares.** A logic cluster (NAND2, NOR2, inverter and AO22) stands at the
+centre of each cell of a grid no wider than 24 um. A cell is then at most
+half a diagonal, 17.0 um, from a cluster, which leaves 3 um for legalization
+within the 20 um of the specification. Spare scan flops stand on a grid no
+wider than 50 um, at most 35.4 um from any cell, within the 40 um allowed.
+
 Revision B0
 -----------
 
