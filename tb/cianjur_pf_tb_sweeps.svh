@@ -138,9 +138,9 @@
 
   // least confident way replaced in a full set, at confidence 0, 1 and 2
   task automatic sweep_replacement(producer_t r);
-    chain_t k [10];
+    chain_t k [11];
     note("replacement in a full set");
-    for (int i = 0; i < 10; i++) begin
+    for (int i = 0; i < 11; i++) begin
       k[i] = make_chain(3, '0, '0, 16'hC000 + 16'(i * 16'h0111), 12'(i * 8 + 16'h020));
       heat(k[i].consumer, 1);
     end
@@ -173,6 +173,12 @@
     consumer_on(k[8], r, R_PRODUCER, 1'b1);
     consumer_on(k[8], r, R_PRODUCER, 1'b1);
     consumer_on(k[9], r, R_PRODUCER, 1'b1);
+    fill_producer(r, random_data::learnable_line());
+
+    // every way at confidence 3, then an eleventh chain
+    for (int i = 1; i < 8; i++) consumer_on(k[i], r, R_PRODUCER, 1'b1);
+    repeat (3) consumer_on(k[9], r, R_PRODUCER, 1'b1);
+    consumer_on(k[10], r, R_PRODUCER, 1'b1);
     fill_producer(r, random_data::learnable_line());
     settle();
     check_counters("replacement sweep");
