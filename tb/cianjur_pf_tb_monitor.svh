@@ -1,9 +1,11 @@
 // Request monitor, L2 credit return and idle inputs
 
   // reset seen by the core flops at each rising edge, through the synchronizer
-  int reset_edges;
-  bit edge_in_reset;
-  bit core_reset_acted;
+  // Start as in reset, so that nothing is judged before the reset has acted,
+  // whatever state the simulator starts the bench in.
+  int reset_edges = 2;
+  bit edge_in_reset = 1'b1;
+  bit core_reset_acted = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
