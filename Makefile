@@ -249,7 +249,7 @@ FORCE:
 
 # Continuous integration: the README's test command
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_CHECKS      := lock,design,bench
+CI_CHECKS      := lock,design,bench,coverage,mutants
 
 ci: model-test ci-signoff ci-place check-floorplan-bad eqcheck ci-early
 	@echo "CI: every step passed"
