@@ -386,7 +386,7 @@ the chains are stitched in the layout.
 Floorplan
 ---------
 
-The die is 181.76 x 113.67 um (1.60:1), with the core 2.16 um inside it on
+The die is 181.44 x 113.40 um (1.60:1), with the core 2.16 um inside it on
 every side. The eight correlation SRAMs stand in the middle band as four
 columns of two. Their pins are on one side edge, so the columns face each
 other in pairs (orientations MY and R0) across two 20 um channels that hold
@@ -426,22 +426,18 @@ own, to repair hold that the functional constraints leave out. In test mode
 each reset is a synchronous input, so its removal check at the reset
 synchronizer must hold too.
 
-In run r07, 13 of the 14 SRAM clock pins are clocked 12 to 23 ps before
-their leaves at the slow corner. The gate of correlation way 7 would land
-50 ps early one level higher, so it stays a level lower and clocks its SRAM
-20 ps after its leaf.
+In run r08, 13 of the 14 SRAM clock pins are clocked 16 to 34 ps before
+their leaves at the slow corner. The gate of correlation way 4 would land
+over 35 ps early one level higher, so it stays a level lower and clocks its
+SRAM 19 ps after its leaf.
 
 ================================================ ============ ============
-Figure (run r07, routed, without derates)        Slow corner  Fast corner
+Figure (run r08, routed, without derates)        Slow corner  Fast corner
 ================================================ ============ ============
-Latest clock pin                                 269 ps       155 ps
-Spread over all clock pins, SRAMs included       64.5 ps      37.3 ps
-Mean clock arrival at the registers (sign-off)   232 ps       136 ps
-Register skew as built, before routing           13.6 ps
+Latest clock pin                                 269 ps       161 ps
+Spread over all clock pins, SRAMs included       61.7 ps      39.8 ps
+Register skew as built, before routing           17.6 ps
 ================================================ ============ ============
-
-Sign-off reads 37.4 ps of skew between the registers and 34 ps of clock slew
-at the typical corner for the same run.
 
 Power grid
 ----------
@@ -466,12 +462,12 @@ Derivation of sizes
 
 **Outline.** The core must hold the scan netlist's cells, grown by 10% for
 the clock tree, repair and spares, plus the macros and taps, at 53%
-utilization. The first full synthesis gave 5,430 um2 of cells, 549 um2 more
+utilization. The synthesis of run r08 gives 5,397 um2 of cells, 549 um2 more
 once the flops become scan flops, and 3,592 um2 of macros. That is
-(5,430 + 549) x 1.10 + 3,592 + taps, about 10,300 um2, which needs a core of
-19,400 um2. At 1.6:1 this is 177.4 x 109.4 um, and the die adds the 2.16 um
-margin on each side. Detailed placement after the clock tree and hold repair
-reads 53.0%.
+(5,397 + 549) x 1.10 + 3,592 + taps, about 10,240 um2, which needs a core of
+19,320 um2. At 1.6:1 this is 177.1 x 109.1 um, and the die adds the 2.16 um
+margin on each side. The outline follows each synthesis, so it moves a little
+when the netlist does.
 
 **Grid.** The M5 and M6 pitch of 5.4 um is 20 rows, so every rail is strapped
 at least every 5.4 um. The M7 pitch is twice that, and the M8 pitch of 21.6 um
