@@ -127,6 +127,22 @@
       next(24);
     end
 
+    // every MSHR re-allocated one to three cycles after its fill, while the fill bus keeps its number
+    note("every MSHR re-allocated right after its fill");
+    for (int m = 0; m < 64; m++) begin
+      step();
+      drive_miss(m, zero_tag.pc);
+      next(3);
+      drive_fill(m, random_data::learnable_line());
+      for (int n = 0; n < 20; n++) begin
+        step();
+        fill_mshr = 6'(m);
+        if (n == m % 3) drive_miss(m, p.pc);
+      end
+      drive_fill(m, random_data::learnable_line());
+      next(24);
+    end
+
     // cleared words never match, even at threshold 0 with producer tag 0
     note("cleared entries at threshold 0");
     reg_write(A_CONF, 32'h0);
@@ -134,6 +150,138 @@
     reg_write(A_CONF, 32'h1);
     settle();
     check_counters("pending sweep");
+  endtask
+
+  // port cycle of the miss whose sampler update closes the last cycle of an epoch, at or after a cycle
+  // The first epoch starts in the first cycle closed by an edge out of reset, two edges after the
+  // release, so with an EPOCH of 1 that miss is driven 256 cycles after the release and every 256 after.
+  function automatic longint epoch_last_miss(longint earliest);
+    longint units;
+    units = (earliest - release_cycle + 255) / 256;
+    if (units < 1) units = 1;
+    return release_cycle + 256 * units;
+  endfunction
+
+  task automatic step_until(longint target);
+    if (cycle >= target) fail($sformatf("bench hazard: cycle %0d already passed", target));
+    while (cycle < target) step();
+  endtask
+
+  // training events since the last reading, with the reference brought up to the reading
+  task automatic events_since(output longint formed);
+    bit [31:0] value;
+    reg_read(counter_addr(TEVENTS), value);
+    formed = longint'(value) - model.count_lo[TEVENTS];
+    model.count_set(TEVENTS, longint'(value), longint'(value));
+  endtask
+
+  // one miss swept over the last cycles of an epoch at hot threshold 1
+  task automatic epoch_alignment(producer_t b);
+    chain_t c;
+    longint last;
+    longint formed;
+    note("epoch end: one miss swept across the last cycles of an epoch");
+    c = make_chain(2, '0, '0, 16'hD5D5, 12'h0C8);
+    heat(c.consumer, 1);
+    reg_write(A_HOT, 32'h1);
+    reg_write(A_EPOCH, 32'h1);
+    for (int offset = -3; offset <= 2; offset++) begin
+      last = epoch_last_miss(cycle + 64);
+      step_until(last + offset);
+      drive_miss(HEAT_MSHR, c.consumer);
+      step_until(last + 24);
+      drive_retire(0, consumer_load(c, R_PRODUCER));
+      next(40);
+      events_since(formed);
+      note($sformatf("miss %0d cycles from the last one of its epoch: %0d events", offset, formed));
+      if (formed != (offset >= 0 ? 1 : 0)) begin
+        fail($sformatf("miss %0d cycles from the last one of its epoch gives %0d events, expected %0d",
+                       offset, formed, offset >= 0 ? 1 : 0));
+      end
+      if (formed == 1) model.train(event_of(key_of(b), c));
+    end
+  endtask
+
+  // every sampler entry at hot threshold 2 across one epoch end, then past it with epochs off
+  task automatic epoch_entries(producer_t b);
+    chain_t c [32];
+    longint last;
+    longint formed;
+    note("epoch end: 32 sampler entries, one miss each around the end");
+    for (int j = 0; j < 32; j++) c[j] = make_chain(2, '0, '0, 16'hE100 + 16'(j * 16'h0247), 12'(j * 8 + 8));
+    reg_write(A_HOT, 32'h2);
+    last = epoch_last_miss(cycle + 160);
+
+    // allocate all 32 entries in the old epoch, then miss each from 16 cycles before to 15 after
+    for (int j = 0; j < 32; j++) begin
+      step_until(last - 96 + j);
+      drive_miss(HEAT_MSHR, c[j].consumer);
+    end
+    for (int j = 0; j < 32; j++) begin
+      step_until(last - 16 + j);
+      drive_miss(HEAT_MSHR, c[j].consumer);
+    end
+
+    // each count is 1 in the new epoch, so no load is hot
+    for (int j = 0; j < 32; j++) begin
+      step_until(last + 24 + j);
+      drive_retire(0, consumer_load(c[j], R_PRODUCER));
+    end
+    next(8);
+    reg_write(A_EPOCH, 32'h0);
+    if (cycle > last + 200) fail("bench hazard: EPOCH written too close to the next epoch end");
+    next(32);
+    events_since(formed);
+    note($sformatf("%0d events after the epoch end, expected 0", formed));
+    if (formed != 0) fail($sformatf("%0d loads hot after the epoch end, expected none", formed));
+
+    // one more miss makes hot exactly the loads whose earlier miss counted in the new epoch
+    for (int j = 0; j < 32; j++) begin
+      step();
+      drive_miss(HEAT_MSHR, c[j].consumer);
+    end
+    next(10);
+    for (int j = 0; j < 32; j++) begin
+      step();
+      drive_retire(0, consumer_load(c[j], R_PRODUCER));
+      if (j >= 16) model.train(event_of(key_of(b), c[j]));
+      next(7);
+    end
+    next(32);
+    events_since(formed);
+    note($sformatf("%0d loads hot after one more miss, expected 16", formed));
+    if (formed != 16) fail($sformatf("%0d loads hot after one more miss, expected 16", formed));
+
+    // a second miss makes every load hot
+    for (int j = 0; j < 32; j++) begin
+      step();
+      drive_miss(HEAT_MSHR, c[j].consumer);
+    end
+    next(10);
+    for (int j = 0; j < 32; j++) begin
+      step();
+      drive_retire(0, consumer_load(c[j], R_PRODUCER));
+      model.train(event_of(key_of(b), c[j]));
+      next(7);
+    end
+    next(32);
+    events_since(formed);
+    note($sformatf("%0d loads hot after two more misses, expected 32", formed));
+    if (formed != 32) fail($sformatf("%0d loads hot after two more misses, expected 32", formed));
+  endtask
+
+  // the epoch ends at its last cycle, for a swept miss and for every sampler entry
+  task automatic sweep_epoch_ends(producer_t b);
+    learn(b);
+    step();
+    drive_retire(0, retire_op(b.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(b.line, 2)));
+    next(12);
+    epoch_alignment(b);
+    epoch_entries(b);
+    reg_write(A_HOT, 32'h1);
+    fill_producer(b, random_data::learnable_line());
+    settle();
+    check_counters("epoch ends");
   endtask
 
   // least confident way replaced in a full set, at confidence 0, 1 and 2
@@ -213,6 +361,7 @@
     producer_t e;
     producer_t z;
     producer_t r;
+    producer_t b;
     chain_t c;
     setup_directed();
     p = make_producer(16'h4321, 3);
@@ -220,12 +369,14 @@
     e = make_producer(16'h6543, 9);
     z = make_producer(16'h0033, 12);
     r = make_producer(16'h7654, 13);
+    b = make_producer(16'h2E5D, 14);
     sweep_registers(p);
     c = make_chain(5, operation(K_ADD, 12'h018), '0, 16'hB2B2, 12'h008);
     train(p, c, 2);
     sweep_pending(p, z);
     sweep_sampler(q);
     sweep_epochs(e);
+    sweep_epoch_ends(b);
     sweep_replacement(r);
     sweep_prefetch_hits(r);
     check_status("end of sweeps");
