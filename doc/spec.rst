@@ -436,8 +436,12 @@ Figure (run r08, routed, without derates)        Slow corner  Fast corner
 ================================================ ============ ============
 Latest clock pin                                 269 ps       161 ps
 Spread over all clock pins, SRAMs included       61.7 ps      39.8 ps
+Mean clock arrival at the registers (sign-off)   236 ps       140 ps
 Register skew as built, before routing           17.6 ps
 ================================================ ============ ============
+
+Sign-off reads 34.4 ps of skew between the registers and 27 ps of clock slew
+at the typical corner for the same run.
 
 Power grid
 ----------

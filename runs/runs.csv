@@ -6,3 +6,4 @@ r04,23b3f2c,clock tree and detailed route,0.029,0.000,0.010,0,11,10063
 r05,76ab2d1,routed and streamed,0.041,0.000,0.005,0,0,10380
 r06,7347a14,routed and streamed with test-mode hold,0.043,0.000,0.005,0,0,10380
 r07,6cf9bea,routed and streamed with SRAM clocks capped,0.021,0.000,0.009,0,0,10396
+r08,55c1c80,routed and streamed after the reset-bypass RTL change,0.070,0.000,0.008,0,0,10360
