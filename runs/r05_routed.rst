@@ -29,7 +29,7 @@ Figure                         abutted macros      2.16 um apart
 =============================  ==================  ==================
 Global route overflow          0                   0
 Router violations              11                  0
-Wire length (um)               303,622             see runs.csv
+Wire length (um)               303,622             not read
 Setup WNS, flow, slow (ps)     not read            +41.0
 Hold WNS, flow (ps)            not read            +4.6
 =============================  ==================  ==================
