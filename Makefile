@@ -147,7 +147,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # Global route, which must end without overflow before detailed routing starts, detailed route, filler cells,
 # and a timing ECO on the extracted wires where a check still fails
-ROUTE_INPUTS := flow/route.mk flow/eco.tcl
+ROUTE_INPUTS := flow/route.mk flow/eco.tcl flow/layer_rc.tcl
 
 $(STAMP_DIR)/route: $(STAMP_DIR)/cts FORCE
 	@$(STAMP) $@ $(STAMP_DIR)/cts $(ROUTE_INPUTS)
