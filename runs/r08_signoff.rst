@@ -53,5 +53,14 @@ utilization, 301,679 um of signal wire, router violations 0, DRC 0 (21,084 marke
 stock blocks break too). Without derates, the spread over all clock pins with the SRAMs is 61.7 ps
 at SS and 39.8 ps at FF.
 
-Not run on this layout: power and static drop (last judged on r06: 2.28% on VSS against 3%), and
-the bench, coverage, mutants and gate-level simulation.
+Once the bench built again, power and static drop were run on the same layout alone
+(``signoff run ... --only power,ir --out build/signoff/r08_ir``, 13 minutes)::
+
+   PASS  power        4 of 4 items passed, 601 s
+   PASS  ir           2 of 2 items passed, 774 s
+   figures: power_mw=45.056
+
+The drop is 1.87% on VDD (13.1 mV at the east filter way) and 2.28% on VSS (16.0 mV at the pending
+table in the north-west corner), against 3%, with the sources at the 40 assumed M9 landing points
+of each rail. The macros' stated figures are 33.4 mW of the 45.1 mW. Not run on this layout: the
+bench, coverage, mutants and gate-level simulation.
