@@ -195,7 +195,7 @@ package cianjur_pf_tb_reference;
       b.fill = fills_started;
       fills_started++;
       if (sure) pend_valid[mshr] = 1'b0;
-      else pend_sure[mshr] = 1'b0;
+      else if (pend_valid[mshr]) pend_sure[mshr] = 1'b0;
       beats.push_back(b);
     endfunction
 

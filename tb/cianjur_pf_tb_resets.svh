@@ -22,6 +22,7 @@
   endtask
 
   // power-up with fills from the first cycle, training held back by the init walk
+  // Fills up to 115 cycles after the release have a pending entry and must still skip their lookup.
   task automatic resets_power_up(producer_t p, chain_t c);
     bit [511:0] lines [16];
     bit [31:0] status;
@@ -46,8 +47,10 @@
           if (i > 0) step();
           if (i >= 40 && i < 56) drive_fill(i - 40, lines[i - 40]);
           else if (i < 100) drive_fill(32 + i % 16, random_data::line());
+          else if (i < 116) drive_fill(i - 84, random_data::learnable_line());
           if (i >= 10 && i < 26) drive_miss(i - 10, p.pc);
           if (i >= 60 && i < 64) drive_miss(HEAT_MSHR, c.consumer);
+          if (i >= 64 && i < 80) drive_miss(i - 48, p.pc);
           if (i == 75) drive_retire(0, retire_op(p.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(lines[15], 3)));
           if (i == 80) begin
             drive_retire(0, retire_op(c.consumer, C_LOAD, R_SCRATCH, R_PRODUCER, c.imm, random_data::word()));
