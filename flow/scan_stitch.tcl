@@ -114,6 +114,45 @@ proc bands {flops count} {
   return $result
 }
 
+# Tell whether a flop's data input sees the synchronized core reset within three gates
+proc has_reset {inst} {
+  set inputs [list [$inst findITerm D]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach iterm $inputs {
+      set source [source_of $iterm]
+      if {[lindex $source 0] ne "cell"} {
+        continue
+      }
+      set driver [lindex $source 1]
+      if {[string match *reset_sync.u_bypass [$driver getName]]} {
+        return 1
+      }
+      if {[info exists ::domain($driver)]} {
+        continue
+      }
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal]} {
+          lappend next $candidate
+        }
+      }
+    }
+    set inputs $next
+  }
+  return 0
+}
+
+# End a chain on a flop that the reset sets, so that its scan output is known in function mode
+proc end_on_reset_flop {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    if {[has_reset $inst] && ![first_stage $inst]} {
+      return [concat [lreplace $chain $index $index] [list $inst]]
+    }
+  }
+  error "scan stitch: no flop with a reset in a chain of [llength $chain]"
+}
+
 # Put falling-edge flops first, then move a first synchronizer stage off the end
 proc finish_chain {chain} {
   set falling {}
@@ -136,7 +175,7 @@ proc finish_chain {chain} {
   }
   set last [lindex $chain $index]
   set chain [lreplace $chain $index $index]
-  return [concat $chain [list $last]]
+  return [end_on_reset_flop [concat $chain [list $last]]]
 }
 
 # Net behind an input port's buffer, or the port's own net
