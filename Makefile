@@ -198,8 +198,10 @@ handoff: $(HANDOFF_DIR)/cianjur_pf_slow.lib $(HANDOFF_DIR)/cianjur_pf_fast.lib
 	ls -l $(HANDOFF_DIR)
 
 # Whole sign-off of the routed layout, then the project's own checks
+SIGNOFF_ARGS ?=
+
 signoff: final
-	status=0; signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	  if grep -q "^own-checks:" checks/checks.mk 2>/dev/null; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
 	  exit $$status
 
