@@ -1,0 +1,213 @@
+Cianjur-PF verification
+=======================
+
+The block is checked by one self-checking top-level testbench,
+``cianjur_pf_tb``, written from the specification and the interface
+specification. It drives every input port of ``cianjur_pf``, plays the L2's
+side of the credit interface and the register port, and judges only what
+the ports show: requests, their cycles, register values and counters. It
+never reaches inside the design.
+
+Running the bench
+-----------------
+
+Each run is one simulation of the same bench, selected by a plusarg. The
+runs are listed in the design description, and sign-off runs all of them in
+its bench, coverage and mutant checks::
+
+    signoff run signoff/cianjur_pf.toml --only design,bench,coverage,mutants -j 4
+
+A run prints its progress with the cycle number, ends with ``BENCH PASS`` or
+``BENCH FAIL (n errors)``, and stops after 20 errors or when its watchdog
+(200 us of simulated time) expires. You can give ``+period_ns=`` for the
+clock period, ``+credit_delay=`` for the cycles the L2 takes to return a
+credit (4 by default) and ``+fills=`` for the length of the workload's
+window.
+
+Runs
+----
+
+============================ ================================================
+Run                          Covers
+============================ ================================================
+``+test=workload``           2,400 fills one a cycle on a trained producer,
+                             with random retire traffic in both slots and
+                             random prefetch-hit flags; training events
+                             during the fills; issue rate and
+                             fill-to-request latency; the activity for the
+                             power analysis
+``+test=resets``             Power-up with fills from the first cycle and
+                             fills with a pending entry until 115 cycles
+                             after the release, which must skip their
+                             lookup; a core reset alone in mid-traffic with
+                             credits outstanding and a register read held;
+                             a register-port reset alone, after and just
+                             after a request
+``+test=collisions``         Every case of the meeting-requests table that
+                             concerns lookups, training and the filter:
+                             matches ranked by confidence then way, the three
+                             training rules, a miss and a fill of one MSHR,
+                             a training write under lookups every cycle, the
+                             filter bypasses, the training queue with one
+                             free entry, and both retire slots
+``+test=credits``            Credits held until the queue overflows, lines
+                             dropped and asked for again, credit errors, a
+                             counter write against an increment, register
+                             fields and masks, ``PF_EN``, ``TRAIN_EN``,
+                             thresholds and epochs
+``+test=sweeps``             Chains in every register x1 to x31, every MSHR
+                             re-allocated right after its fill, all 32
+                             sampler entries at the threshold and under
+                             replacement, epoch ends (see below), replacement
+                             in a full set at every confidence, and
+                             prefetch-hit saturation
+``+case=chains``             Every operation kind and three-operation chains
+``+case=dup_filter``         Repeated lines, two lanes giving one line,
+                             filter replacement and eviction
+``+case=learner_reach``      A producer seven and eight recorded fills back
+``+case=linked_list``        Linked-list traversal through a merged miss
+``+case=matches``            One to five confident correlations of one
+                             producer
+``+case=registers``          Every register, write-1-to-clear and unmapped
+                             addresses
+``+case=threshold0``         ``CONF_THRESH`` of 0 over cleared entries and
+                             through every threshold
+============================ ================================================
+
+In the ``+test=`` runs every input that is not in use carries random data,
+so the block must ignore a retire slot, miss, fill or beat that is not
+valid. The ``+case=`` runs drive idle inputs at zero.
+
+The two epoch sweeps of ``+test=sweeps`` time a miss against the epoch end.
+The first epoch starts in the first cycle that is closed by an edge out of
+reset, two edges after ``rst_n`` is released, and a miss updates the sampler
+at the second edge after the port. With an ``EPOCH`` of 1, the miss driven
+256 cycles after the release, and every 256 cycles after that, therefore
+updates the sampler in the last cycle of an epoch and must count in the new
+one. One miss is swept from 3 cycles before that cycle to 2 after it at a
+hot threshold of 1, and exactly the misses from that cycle on must make the
+load hot. Then all 32 sampler entries cross one epoch end, each with one miss
+in the old epoch and one miss between 16 cycles before and 15 cycles after
+the end. None may then be hot at a threshold of 2, and one more miss makes
+exactly the 16 entries hot whose second miss counted in the new epoch.
+
+Reference models
+----------------
+
+The ``+test=`` runs are checked against the bench's own reference model, a
+SystemVerilog class that follows each fill from its beat. It holds the
+pending table, the correlation table and its training rules, the lane
+results, the request queue, the duplicate filter and the credit count, and
+predicts every request with the cycle in which it must appear on
+``pf_vline``. A missing, late, early or extra request is an error in the
+cycle it happens. The sampler and the dependency tracker are not modelled.
+Each test decides from the specification which retiring loads form training
+events and enters them into the model, and checks the outcome in
+``TRAIN_EVENTS`` and in the requests of later fills. Every counter is
+expected within a range, which is a single value except in the cases listed
+below.
+
+The ``+case=`` runs replay case files generated by the transaction-level
+reference model, a Python program in the model folder written from the
+specification. A stimulus file holds one record per active cycle with the
+idle cycles before it, and its expectation file holds the requests in order
+and the register values to read at the end. The bench compares the requests
+in order without their cycles and then reads the registers. Each file says
+in its first line that it is generated.
+
+Outcomes the bench accepts
+--------------------------
+
+Where the specification leaves an outcome open, the bench accepts each
+outcome that it allows and no other.
+
+================================== ==================================== ===========================================
+Case                               Accepted                             Reason
+================================== ==================================== ===========================================
+Miss or fill in the first 4        Taken or ignored (counted in a       The specification does not say in which
+cycles after ``rst_n`` rises       range, and the fill is not judged)   cycle after the release the first input is
+                                                                        taken.
+End of the init walk               Fills looked up up to 120 cycles     The walk's 128 cycles are counted from the
+                                   after the release must be skipped,   release, which reaches the logic through
+                                   and ``INIT_DONE`` must not read 1    the reset synchronizer.
+                                   before 128 cycles. The bench puts
+                                   no fill with a pending entry
+                                   between the two.
+Training events during lookups     4 or 5 of six events accepted,       The engine takes an event out of the queue
+every cycle                        the rest dropped                     only when it reads, which depends on when
+                                                                        the lookups begin.
+Training events during the         4 or 5 queued, the rest dropped      As above.
+workload window
+Loads across four epoch ends       6 to 20 of 68 loads not hot          The loads are not timed against the epoch
+under a miss every cycle                                                ends. The exact end is checked by the
+                                                                        epoch sweeps.
+Counter written while it counts    Between the fills after the          The access reaches the ``clk`` domain about
+                                   acknowledge and the fills from 3     two ``reg_clk`` and three ``clk`` cycles
+                                   cycles before the request            after the request.
+Register-port reset just after a   ``EPOCH`` keeps its value or takes   The access is carried out only if the
+write request                      the write                            ``clk`` side had taken the request.
+================================== ==================================== ===========================================
+
+The bench avoids, and reports as a bench hazard, a stimulus whose outcome it
+cannot predict: a fill whose pending entry may or may not be set, a fill
+looked up near the end of the walk, two credits registered in one cycle, and
+a line compared at the filter just after its eviction.
+
+Figures
+-------
+
+The figures come from the sign-off run of the design, bench, coverage and
+mutant checks at commit ``37b3a08``.
+
+=================================== ===========================================
+Figure                              Value
+=================================== ===========================================
+Bench runs                          12 of 12 pass
+Line coverage                       100% (664 of 664 lines)
+Branch coverage                     100% (225 of 225 branches)
+Mutants caught                      30 of 30 (100%)
+Control mutants caught              19 of 20 (95%), one more set aside
+Simulation time of the 12 runs      0.93 s
+Bench check, build and runs         180 s
+Issue rate, sustained               100 requests per 100 cycles
+Fill to first request               8 cycles
+=================================== ===========================================
+
+Surviving mutants
+-----------------
+
+The sign-off run above draws 30 mutants from the whole design and 20 from
+its control logic. One control mutant survives.
+
+Mutant 107 removes the reset of lane 2's ``out_valid`` (``replay_lane``), so
+that the flop keeps loading ``second_valid`` in reset. Because
+``second_valid`` is reset, ``out_valid`` is low from the second reset edge
+on, and in function mode the reset synchronizer always gives at least two
+reset edges. Over both edges the queue's pointers and occupancy are held in
+reset, so a stale lane result is neither written nor counted, and no port or
+register can differ. Only a reset of a single edge in test mode, where the
+synchronizer is bypassed, could let it through, and the bench does not run
+test mode.
+
+Mutant 99 was set aside by sign-off's own rule without a proof, because it
+changes only a RAM's idle pins, unused reads, the order of words or scan
+mode, and was replaced by another draw.
+
+Mutants 12, 27 and 105 survived the previous bench and are caught now.
+Mutant 12 kept clearing the pending bit of the MSHR last shown on the fill
+bus, and is caught by the re-allocation sweep. Mutant 27 kept one sampler
+entry's miss count over an epoch end, and is caught by the epoch sweep of all
+32 entries. Mutant 105 inverts bit 5 of the next walk set, so the walk visits
+96 sets and ends 32 cycles early. It is caught by the fills with a pending
+entry up to 115 cycles after the release, which must skip their lookup.
+
+Known weaknesses
+----------------
+
+The simulator starts the SRAM models with every word invalid (all zeros or
+all ones, whose first kind reads as none), and the bench cannot write them
+from outside. A walk that skipped a set, as mutant 105 does, therefore looks
+the same as one that cleared it. Only the walk's length and its effect on
+fills are checked.
+
+Test mode, scan shift and capture are not run in this bench.
