@@ -26,22 +26,23 @@ Serious findings
      - The queue takes up to ``LANES`` addresses a cycle; the filter sits at
        the queue head with one lookup a cycle; the k-th request of a fill
        reaches the port in cycle 7 + k.
-     - Bench runs ``matches`` (one, two and three matches per fill) and
-       ``collisions`` (queue overflow burst).
+     - Bench runs ``+case=matches`` (one to five matches per fill, with
+       three lanes) and ``+test=credits`` (queue overflow while credits are
+       held).
    * - 2
      - A chain of a shift-3-add of 0x40 then an add of 8 needs five
        operation kinds plus none; a 2-bit kind could not encode it.
      - 3-bit kinds with a none code, a 5-bit consumer tag, and an entry
        whose first kind is none is invalid at any threshold.
-     - Bench runs ``chains`` (every kind, a three-operation chain) and
-       ``threshold0``.
+     - Bench runs ``+case=chains`` (every kind, three-operation chains) and
+       ``+case=threshold0``.
    * - 3
      - A producer's line fills, eight newer fills follow, then the producer
        retires and finds no record: no word offset and no training.
      - Only fills with a valid pending entry are recorded; the specification
        states the learner's reach of eight such fills.
-     - Bench run ``learner_reach`` (inside the reach trains, beyond it does
-       not).
+     - Bench run ``+case=learner_reach`` (seven recorded fills back trains,
+       eight does not).
    * - 4
      - Linked list, A = ``ld x5,0(x6)`` allocates MSHR 7 and B = ``ld
        x6,8(x6)`` merges into it. The fill presents hash(A) while B's
@@ -49,7 +50,7 @@ Serious findings
      - The learner matches on the folded value alone and hands the fill's
        pending key to the tracker, so correlations are keyed by the PC that
        the fill path presents.
-     - Bench run ``linked_list``.
+     - Bench run ``+case=linked_list``.
    * - 5
      - Reset ends at cycle R and a beat for set 100 arrives at R+40, before
        the walk clears it: the random entry can match and send a random
@@ -57,8 +58,9 @@ Serious findings
      - The walk owns the SRAMs for 128 cycles and clears all eight ways of a
        set each cycle; fills skip the lookup and are counted; training
        waits.
-     - Bench run ``resets`` (fills from the first cycle after reset);
-       sign-off ``gatesim`` from all-ones memories; the four-state run.
+     - Bench run ``+test=resets`` (fills from the first cycle after
+       reset); sign-off ``gatesim`` from all-ones and random starts; the
+       four-state check (``make check-four-state``).
    * - 6
      - Ten requests outstanding (count 6), ``rst_n`` low for 20 cycles while
        the L2 runs: the count returns to 16 while the L2 has 9 free slots,
@@ -66,16 +68,17 @@ Serious findings
      - ``rst_n`` is also the reset of the L2's request interface, stated in
        the interface specification and the integration notes; the counter
        saturates at 16 and a credit at 16 sets ``CREDIT_ERR``.
-     - Bench run ``resets`` (``rst_n`` alone with credits outstanding, a
-       credit at 16).
+     - Bench runs ``+test=resets`` (``rst_n`` alone with credits
+       outstanding) and ``+test=credits`` (a credit at 16).
    * - 7
      - The base used one term for ``pf_valid``, the credit decrement and the
        pop; a B0 change that gates only ``pf_valid`` still decrements, and
        credits leak until every request is dropped.
      - Two named, preserved signals: ``issue`` (``pf_valid``, decrement,
        filter insert) and ``pop`` (read pointer).
-     - The B0 bench run ending with 16 credits after all returns, and the
-       B0 equivalence proof against the patched RTL (not yet run).
+     - Base: the two signals are kept by synthesis and named in the routed
+       netlist. The B0 bench run ending with 16 credits and the B0
+       equivalence proof belong to the respin and are not yet written.
    * - 8
      - The macros' Liberty charges about 2.4 mW a clock pin at 900 MHz, on
        top of the stated 1.2 and 1.0 mW: about 48 mW of macros against the
@@ -83,14 +86,15 @@ Serious findings
      - The grid is sized for the Liberty power at the workload's activity
        plus the stated figures; each wrapper gates its macro's clocks with
        the access enable.
-     - Sign-off ``power`` and ``ir`` at the workload (not yet run).
+     - Sign-off ``power`` and ``ir`` at the ``+test=workload`` activity.
    * - 9
      - Supply pins on M6 under signals on M7 leave the core's grid no way
        down, and feeding every strap gives an optimistic drop.
      - M7 straps between signal tracks, M8 straps as the supply pins,
        sources at the core grid's landing points.
-     - Sign-off ``grid`` and ``ir``, and the floorplan check of pin layers
-       (not yet run).
+     - Sign-off ``grid`` and ``ir`` fed at the M9 landing points, and the
+       floorplan check of the supply pins' layer (``make
+       check-floorplan``).
 
 Minor findings
 --------------
@@ -108,30 +112,32 @@ Minor findings
        resets.
      - The clock-gate wrapper forces its enable on while its domain is in
        reset.
-     - The four-state run after reset.
+     - The four-state check of the RTL and the routed netlist (``make
+       check-four-state``).
    * - 11
      - An insert before the issue decision left a dropped line marked as
        requested.
      - A line is inserted only when it is issued.
-     - Bench run ``collisions`` (a dropped line asked for again is issued).
+     - Bench run ``+test=credits`` (a dropped line asked for again is
+       issued).
    * - 12
      - Spare pitches of 28 and 56 um give 19.8 and 39.6 um worst distances
        before legalization.
      - Pitches of 24 and 50 um, and a script checks the placed distances.
-     - The floorplan check, seen to fail on a layout with one spare
-       removed.
+     - ``make check-spares`` on the routed layout, and ``make
+       check-floorplan-bad``, which fails with one spare NAND2 removed.
    * - 13
      - The register files have separate read and write clocks: 14 macro
        clock pins, not 11.
      - The tree and power plans count 14 macro sinks.
-     - The insertion and skew script, which lists every macro clock pin
-       (not yet written).
+     - ``make check-clock-tree``, which lists the arrival at every one of
+       the 14 macro clock pins at each corner.
    * - 14
      - Each training event needs two SRAM cycles without a lookup, so
        training starves under back-to-back fills.
      - No change: fill lookups keep priority because they carry the
        latency bound. Drops are counted, and the specification says so.
-     - The ``TRAIN_DROPS`` counter checked in the ``workload`` run.
+     - The ``TRAIN_DROPS`` counter checked in the ``+test=workload`` run.
    * - 15
      - The operation class and the prefetch-hit flag are not in the
        statement of work's field list, and the tracker and sampler rest on
