@@ -72,9 +72,9 @@ Test
 Eight scan chains run on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and
 one on ``reg_clk`` (``scan_reg_in`` to ``scan_reg_out``). Hold ``test_mode``
 at 1 for shift and capture, and at 0 in function. ``scan_en`` is 1 in shift.
-Both clocks run at 10 ns in the test modes. The flops of the scan cells of
-ASAP7 have an inverted output, so each chain inverts an even or odd number
-of times as the chain report states.
+Both clocks run at 10 ns in the test modes. ASAP7's scan flops have only an
+inverted output, so a chain may pass its data inverted. ``make check-scan-shift`` prints each chain's length and
+polarity.
 
 Power
 -----
