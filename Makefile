@@ -48,9 +48,9 @@ LAYOUT_DONT_USE := $(PLATFORM_BARRED) $(NO_SCAN_TWIN) ICG*
 PRESERVE ?= u_pf_issue.issue u_pf_issue.pop u_pf_issue.credit_count* queue_overflow \
             u_reg_port.status_sel
 
-.PHONY: ci ci-signoff ci-early model-test all synth synth-units unit-count floorplan place ci-place check-floorplan check-floorplan-bad eqcheck \
+.PHONY: ci ci-signoff ci-early model-test all synth synth-units unit-count floorplan place ci-place check-floorplan check-floorplan-bad equiv \
   image clean FORCE cts route final handoff signoff signoff-timing
-all: ci-place check-floorplan-bad eqcheck image
+all: ci-place check-floorplan-bad equiv image
 
 # Synthesis
 export SYNTH_TOP        = $(TOP)
@@ -233,7 +233,7 @@ EQUIV_NETLIST := $(RESULTS)/3_place.v
 EQUIV_LIBS    := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SLOW_GROUPS)))) \
                  $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
-eqcheck: $(FLOW_DIR)/placed.def
+equiv: $(FLOW_DIR)/placed.def
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(run_equiv_reference)
 	$(run_equiv)
@@ -253,7 +253,7 @@ FORCE:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_CHECKS      := lock,design,bench,coverage,mutants
 
-ci: model-test ci-signoff ci-place check-floorplan-bad eqcheck ci-early
+ci: model-test ci-signoff ci-place check-floorplan-bad equiv ci-early
 	@echo "CI: every step passed"
 
 model-test:

@@ -53,7 +53,7 @@ queue's pop back to the counter, +11.6 ps) and the replay lanes' last add into `
 
 Checks run on r03: ``make check-floorplan`` passed all 20 items, ``make check-floorplan-bad``
 failed as it must on the same layout less ``spare_logic_3_0_nand2`` (a cell 24.5 um from the next
-NAND2), ``make eqcheck`` proved the placed netlist equal to the RTL with ``scan_en`` held at 0,
+NAND2), ``make equiv`` proved the placed netlist equal to the RTL with ``scan_en`` held at 0,
 and the early sign-off run on the placed DEF (``signoff run signoff/cianjur_pf.toml --early``,
 4.5 minutes) passed every group that it runs::
 
