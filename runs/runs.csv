@@ -7,3 +7,4 @@ r05,76ab2d1,routed and streamed,0.041,0.000,0.005,0,0,10380
 r06,7347a14,routed and streamed with test-mode hold,0.043,0.000,0.005,0,0,10380
 r07,6cf9bea,routed and streamed with SRAM clocks capped,0.021,0.000,0.009,0,0,10396
 r08,55c1c80,routed and streamed after the reset-bypass RTL change,0.070,0.000,0.008,0,0,10360
+r09,3870a45,routed and streamed with chains ending on reset flops; whole sign-off PASS,0.045,0.000,0.005,0,0,10330
