@@ -57,4 +57,5 @@ Register skew 23.7 ps and port register skew 13.6 ps at sign-off, clock slew 29.
 (20,708 markers in rules that stock blocks break too).
 
 The macros' timing and power views are typical only, so every figure that involves them is an
-estimate. Hold at the fast corner is the smallest margin, +4.8 ps, on register-file inputs.
+estimate. The smallest margin is hold at the fast corner, +4.8 ps, from ``scan_in[6]`` to the
+first flop of its chain, ``u_offset_learner.g_record[2].stored_fold[73]`` (SI), in every mode.
