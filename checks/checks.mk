@@ -159,3 +159,17 @@ check-spares-bad:
 	  --floorplan-log $(CHECKS_DIR)/floorplan.log)
 	grep -q "spare_flop_1_1 is not linked into a chain" $(CASES_DIR)/spare_flop_unlinked.log
 	@echo "check-spares-bad: the spares fail with one spare flop out of its chain, as they must"
+	$(call spare_moved,gated,spare_flop_1_1 is clocked from)
+	$(call spare_moved,reg_clk,spare_flop_1_1 is clocked from)
+	$(call spare_moved,reg_chain,spare_flop_1_1 is in the reg_clk chain)
+	@echo "check-spares-bad: the spares fail with a spare flop behind a clock gate, on reg_clk or in the reg_clk chain, as they must"
+
+# Run the spare check on one moved spare flop case: case, expected message
+define spare_moved
+	$(PYTHON) $(CHECK_CASES)/spare_flop_moved.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --case $(1) \
+	  --out-netlist $(CASES_DIR)/spare_$(1).v --out-chains $(CASES_DIR)/spare_$(1)_chains.txt
+	$(call expect_failure,check-spares,$(CASES_DIR)/spare_$(1).log,\
+	  $(PYTHON) checks/spares.py --netlist $(CASES_DIR)/spare_$(1).v --chains $(CASES_DIR)/spare_$(1)_chains.txt \
+	  --floorplan-log $(CHECKS_DIR)/floorplan.log)
+	grep -q "$(2)" $(CASES_DIR)/spare_$(1).log
+endef

@@ -42,11 +42,17 @@ def main():
     # Find each spare flop's place in the chains
     previous = {}
     chain_of = {}
+    chain_clock = {}
     chain = None
     for line in open(args.chains):
         words = line.split()
         if words and words[0] == "chain":
+            if len(words) < 4:
+                print(f"spares: unparsed chain line: {line.strip()}")
+                print("FAIL check-spares")
+                sys.exit(1)
             chain = words[1]
+            chain_clock[chain] = words[3]
             last = ("port", words[1])
         elif words and chain:
             flop = unescape(words[0])
@@ -54,7 +60,7 @@ def main():
             chain_of[flop] = chain
             last = ("cell", flop)
 
-    # Every spare flop on a clock leaf that also clocks working flops, in a chain, data tied low
+    # Every spare flop on an ungated clk leaf that also clocks working flops, in a clk chain, data tied low
     spares = sorted(name for name in netlist.cells if re.match(r"^spare_flop_\d+_\d+$", name))
     if not spares:
         failed.append("no spare flops")
@@ -77,6 +83,8 @@ def main():
             problems.append(f"{flop} data comes from {data[1]}")
         if flop not in previous or scan[:2] != previous[flop]:
             problems.append(f"{flop} is not linked into a chain")
+        elif chain_clock.get(chain_of[flop]) != "clk":
+            problems.append(f"{flop} is in the {chain_clock.get(chain_of[flop])} chain {chain_of[flop]}")
     for flop in spares:
         print(f"spares: {flop} ({netlist.cells[flop][0]}) on clock net {netlist.cells[flop][1].get('CLK')} "
               f"with {len(loads.get(netlist.cells[flop][1].get('CLK'), []))} flops, chain {chain_of.get(flop, '-')}")
