@@ -145,3 +145,65 @@ Minor findings
      - The interface specification lists both as additions with their
        reason.
      - The bench, which drives both.
+
+Second review
+-------------
+
+The plan was reviewed a second time in the same way, by working cases
+through it. The cases below held against the design as it then stood. Each
+new directed test was first run on that design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - 16
+     - A program walks the same 100 consumer lines again after the L2 has
+       evicted them. Filter entries left only when two newer lines were
+       inserted in their set, so every later pass was dropped as duplicates
+       and nothing was prefetched again.
+     - Filter ageing: at the end of each ``FILTER_AGE`` interval (4,096
+       cycles at reset) one way's valid bits are cleared, the ways in turn.
+       A clear meeting an insert or a lookup is specified.
+     - Case ``filter_age`` and bench run ``+test=ageing``.
+   * - 17
+     - An older load blocks retirement while the producer's line and eight
+       other lines fill. The eighth overwrote the producer's learner record
+       before the producer retired, so the correlation was never learned in
+       miss-heavy code.
+     - Each learner record is held for ``LEARN_HOLD`` cycles (128 at
+       reset); a fill that meets a held oldest record is not recorded and
+       is counted in ``LEARN_SKIPS``.
+     - Case ``learner_hold`` and bench run ``+test=ageing`` (delayed
+       in-order retirement).
+   * - 18
+     - A loop over ``a[i]->f`` trains one producer and consumer at word
+       offsets 0 to 7. With the entry identified by producer and consumer
+       alone, each offset undid the last and confidence never rose.
+     - The word offset is part of an entry's identity, and only different
+       operations conflict. A conflict at confidence 0 replaces the
+       operations.
+     - Case ``pointer_array`` and bench run ``+test=ageing``.
+   * - 19
+     - The L2 reuses an MSHR for a prefetch after a load's fill. A valid
+       pending entry left behind would apply the old load's correlations to
+       the prefetched line.
+     - Already handled: a fill clears its pending valid bit. The
+       specification now says that a fill without a pending entry is
+       ignored and counted in ``FILLS_SKIPPED``.
+     - Case ``mshr_reuse`` and bench run ``+test=ageing``.
+   * - 20
+     - A spare flop on a gated leaf or on ``reg_clk`` would lose the B0
+       overflow flag's clear or miss a one-cycle overflow, and a distance
+       check alone would not see it.
+     - Already handled: every spare flop is clocked from the ``clk`` root
+       and linked into a ``clk`` chain. The check now also rejects a spare
+       flop in the ``reg_clk`` chain, and the specification states the
+       rule.
+     - ``make check-spares``, and ``make check-spares-bad``, which fails on
+       a spare flop behind a clock gate, on ``reg_clk`` and in the
+       ``reg_clk`` chain.

@@ -138,6 +138,11 @@ Address Name              Access Reset     Fields
                                            [12:8] ``CREDITS``, the credit
                                            count (RO); [17:16] ``LANES``
                                            (RO)
+0x14    ``FILTER_AGE``    RW     0x10      [7:0] interval in units of 256
+                                           cycles at whose end one filter way
+                                           is forgotten; 0 never forgets
+0x18    ``LEARN_HOLD``    RW     0x80      [7:0] cycles for which a learner
+                                           record is kept from replacement
 0x20    ``FILLS``         RO/WC  0         fills started
 0x24    ``FILLS_SKIPPED`` RO/WC  0         fills without a lookup: no pending
                                            entry, init walk or ``PF_EN`` 0
@@ -152,6 +157,9 @@ Address Name              Access Reset     Fields
                                            queue
 0x44    ``TRAIN_WRITES``  RO/WC  0         correlation entries written by
                                            training
+0x48    ``LEARN_SKIPS``   RO/WC  0         fills with a pending entry that
+                                           the learner did not record,
+                                           because its oldest record was held
 ======= ================= ====== ========= ===================================
 
 Counters (RO/WC) are 32 bits, wrap, and clear on any write; a read does
@@ -200,6 +208,20 @@ Two training events in one cycle with one   Slot 0's event is taken, slot 1's
 free queue entry                            is dropped and counted.
 Both retire slots write one register        Slot 1's result stays.
 Slot 1 reads the register slot 0 writes     Slot 1 sees slot 0's result.
+Filter way cleared at the end of an age     The insert's line stays valid;
+interval, and an insert into that way at    every other line of the way is
+the same edge                               forgotten for later heads.
+Filter way cleared while the head's line    The head is a duplicate: the
+was issued at one of the two previous       in-flight comparison holds it.
+edges
+Fill offered to the learner while its      The fill is not recorded and is
+oldest record is held                       counted in ``LEARN_SKIPS``.
+Fill of an MSHR without a miss allocation   The fill is ignored and counted
+since its last fill (the L2 used the MSHR   in ``FILLS_SKIPPED``.
+for a prefetch)
+Training event with the producer,           No conflict, since offsets
+consumer and operations of an entry but     differ: the event trains an
+another word offset                         entry of its own.
 Register request during ``rst_n`` low       Held; served after the release,
                                             with reset values.
 ``reg_rst_n`` low during an access          ``reg_ack`` goes low; the access

@@ -28,8 +28,9 @@ Module              Function
                     prefetch hits per load PC hash
 ``dep_tracker``     One chain record per integer register, updated by two
                     retired operations a cycle; emits training events
-``offset_learner``  Folded words of the last eight fills that had a pending
-                    entry, matched against retiring load results
+``offset_learner``  Folded words of eight recent fills that had a pending
+                    entry, each held for a set time, matched against
+                    retiring load results
 ``corr_table``      Eight 128x64 SRAM ways, fill lookup, training
                     read-modify-write, init walk
 ``pending_table``   Producer key by MSHR number in one 64x64 register file,
@@ -154,7 +155,7 @@ Edge Action
 2    Tag compare over eight ways, the first ``LANES`` matches chosen by
      confidence (higher first) then way number (lower first), each lane's
      word selected by its entry's offset; lane input registers; the fill is
-     recorded in the offset learner
+     offered to the offset learner
 3    Lane operation 0
 4    Lane operation 1
 5    Lane operation 2; each lane holds its line address
@@ -170,6 +171,13 @@ bound is 9 cycles. A way matches when it is valid, its ``ptag`` equals the
 fill key's tag and its ``conf`` is at least ``CONF_THRESH``. Matches beyond
 ``LANES`` are dropped and counted in ``LANE_DROPS``. The block takes one fill
 and issues one request a cycle.
+
+A fill reads and clears its MSHR's pending valid bit, so each miss allocation
+serves exactly one fill. The L2 can use an MSHR for one of this block's
+prefetches after a load's fill, and a prefetch has no miss allocation. A fill
+whose MSHR has no valid pending entry is therefore ignored: it is counted in
+``FILLS`` and ``FILLS_SKIPPED``, its beat is not loaded, it makes no lookup
+and it is not offered to the learner.
 
 Request queue
 -------------
@@ -203,6 +211,28 @@ dropped for any reason was never inserted, so a later request for it is
 issued. A line evicted by an insert written at edge N still reads as held
 for the heads compared at edges N+1 and N+2, since their reads were made
 before the write.
+
+The filter must also forget lines, because the L2 evicts prefetched lines
+and a line that stayed held would never be asked for again. The age interval
+is ``FILTER_AGE`` times 256 cycles, timed from the release of ``rst_n`` in
+the same way as the sampler's epoch, and ends at the same edge as an epoch
+of that length would. At the edge that ends an interval the valid bits of
+one whole way are cleared, way 0 at the end of the first interval, then way
+1, then way 0 again. A register-file write into that way at the same edge
+still sets its own valid bit, in the way chosen from the valid bits before
+the clear. Heads compared at the following edges find no
+other line of the cleared way, also not one evicted at that edge, while the
+lines issued at the two previous edges remain duplicates through the
+in-flight comparison. Victim bits are not changed by a clear. A line is
+therefore held for at most two intervals, and for less when its way is
+cleared soon after its insert. A write of ``FILTER_AGE`` does not restart the
+timer, a value at or below the units already run ends the interval at the
+next multiple of 256 cycles, and 0 never clears. Units are counted also
+while ``FILTER_AGE`` is 0, and the count stops at 255, so a value written after a long time at 0 ends the interval at the next
+multiple of 256 cycles. The reset value of 16
+(4,096 cycles, 4.6 us) is far shorter than a line's life in the L2, so a
+prefetch that the L2 dropped or evicted is asked for again on the next
+fill of its producer after at most 9.2 us.
 
 Credits and issue
 -----------------
@@ -252,20 +282,37 @@ Offset learner
 --------------
 
 The learner keeps eight records in a ring. A fill whose MSHR had a valid
-pending entry writes one record at edge 2: its key and the 16-bit fold of
-each of its eight words, where ``fold(w) = w[15:0] ^ w[31:16] ^ w[47:32] ^
-w[63:48]``. A retiring LOAD whose folded result equals the fold of word k of
-a record gets that record's key as its producer key and k as its word offset.
-The newest record wins, then the lowest word.
+pending entry is offered to the learner at edge 2: its key and the 16-bit
+fold of each of its eight words, where ``fold(w) = w[15:0] ^ w[31:16] ^
+w[47:32] ^ w[63:48]``. A retiring LOAD whose folded result equals the fold of
+word k of a record gets that record's key as its producer key and k as its
+word offset. The newest record wins, then the lowest word.
 
 A loaded value of 0 matches the first zero word of a record. Null pointers
 therefore can train chains, which then need the usual confidence before
 they are used.
 
-The learner's reach is the last eight fills with a pending entry. A producer
-that retires after eight newer such fills has no record and does not train.
-Under back-to-back fills this is eight cycles, so learning waits for a phase
-with fewer fills.
+A producer load often retires long after its own line has filled, because
+an older load still blocks retirement, and in miss-heavy code many other
+fills arrive meanwhile. Each record is therefore held for ``LEARN_HOLD``
+cycles. The offered fill replaces the oldest record, the one at the ring's
+write position, only when that record is free: it was written at edge N and
+the fill is offered at edge N + ``LEARN_HOLD`` or later, or it was never
+written. Otherwise the fill is not recorded, the write position stays, and
+the fill is counted in ``LEARN_SKIPS``. The hold is the value of
+``LEARN_HOLD`` at the edge that writes the record. While ``LEARN_HOLD`` is not
+lowered, the oldest record is the first to become free, so a fill is skipped
+only while all eight are held. After it is lowered, a newer record can be
+free while the oldest is still held, and a fill is skipped all the same.
+Every record matches retiring loads, held or not, until it is replaced.
+
+With the reset value of 128 cycles, which covers one memory access of the
+load that blocks retirement, a record lives at least 128 cycles, and under
+fills every cycle the learner samples eight fills in each 128 cycles. A ring
+position is written again no sooner than eight offered fills later, so a
+``LEARN_HOLD`` of 8 or less records every offered fill, and the learner's
+reach is then the last eight such fills. A producer that retires after the record
+of its fill has been replaced does not train.
 
 Dependency tracker
 ------------------
@@ -315,14 +362,21 @@ of the event's set in a cycle without a fill lookup, then writes one way in a
 later cycle without a fill lookup. A fill lookup therefore always gets the
 SRAMs once the init walk is done. The write is chosen as follows:
 
-#. A valid way with the event's ``ptag`` and ``ctag`` (the lowest such way)
-   whose offset and operations equal the event's gains one confidence,
+#. A valid way with the event's ``ptag``, ``ctag`` and offset (the lowest
+   such way) whose operations equal the event's gains one confidence,
    saturating at 3.
-#. Such a way whose offset or operations differ loses one confidence when
-   its confidence is above 0. At 0 it is replaced by the event's chain with
-   confidence 0.
+#. Such a way whose operations differ loses one confidence when its
+   confidence is above 0. At 0 its operations are replaced by the event's,
+   with confidence 0.
 #. Otherwise the event's chain, with confidence 0, replaces the lowest
    invalid way, else the lowest way of least confidence.
+
+The word offset is part of an entry's identity, because one producer line
+often holds several pointers that the same consumer follows. A loop over
+``a[i]->f`` with eight pointers a line trains eight entries of one set,
+offsets 0 to 7, each with its own confidence, and every fill of a line of
+``a`` then sends up to ``LANES`` of the eight requests. Only different
+operations for one producer, consumer and offset conflict.
 
 Every event writes exactly one way and is counted in ``TRAIN_WRITES``, also
 when rule 1 finds the way already at confidence 3. A new correlation is
@@ -335,7 +389,7 @@ Init walk
 SRAM contents are random after reset. For 128 cycles after ``rst_n`` is
 released the init walk owns the correlation SRAMs and writes the all-zero
 word into all eight ways of one set each cycle, sets 0 to 127 in order.
-Fills in that time are taken and recorded by the learner, skip the lookup
+Fills in that time are taken and offered to the learner, skip the lookup
 and are counted in ``FILLS_SKIPPED``. Training events wait in their queue.
 ``STATUS.INIT_DONE`` is set when the walk ends.
 
@@ -461,6 +515,24 @@ block's M8 straps, 40 points on each rail, and adds 1.2 mW on each 128x64
 SRAM and 1.0 mW on each register file to their own power. The limit is 3% of
 the supply on each rail.
 
+Spare cells
+-----------
+
+Logic clusters of a NAND2, a NOR2, an inverter and an AO22 (which serves as
+a 2:1 multiplexer with the spare inverter) stand on a 24 um grid, and spare
+scan flops (SDFHx1) on a 50 um grid. Each is placed after global placement
+with its inputs tied low and kept through every later step.
+
+Every spare flop is clocked from the ungated ``clk`` tree, through clock
+buffers only, never behind a clock gate and never on ``reg_clk``, and is
+linked into one of the eight ``clk`` scan chains. A late change that keeps
+state in a spare flop, such as the B0 overflow flag, therefore sees every
+``clk`` edge, so a clear that arrives while the rest of the block is idle is
+never lost, and an event one ``clk`` cycle long is never missed. The spare
+check traces each spare flop's clock pin to the ``clk`` port and its scan
+input to its place in a ``clk`` chain, and it measures the distances from
+every cell to the nearest spare of each kind.
+
 Derivation of sizes
 -------------------
 
@@ -500,3 +572,21 @@ reserved for a sticky queue-overflow flag and reads 0, the
 ``queue_overflow`` event signal and the decoded status-register select exist
 as named signals, the credit counter's bits are plain register outputs, and
 ``issue`` and ``pop`` are separate named signals.
+
+In B0 a head that is not a duplicate and finds fewer than three credits is
+popped without a request, so that the L2 keeps two credits for demand misses.
+It is not counted and was never inserted into the filter, so a later request
+for the line is issued. The credit count then stays between 2 and 16. The
+change re-drives ``issue`` from the comparison with 3 in place of the
+comparison with 0, and ``pop`` from the head's valid bit.
+
+B0 also sets ``STATUS`` bit 2 (``QUEUE_OVFL_FLAG``) one edge after the
+registered queue-overflow event, as ``CREDIT_ERR`` is set from the credit
+error, and clears it when a 1 is written to bit 2. A new overflow in the
+cycle of the clear wins, so the flag stays set. The flag is held in a spare
+scan flop, which is clocked from the ungated ``clk`` tree (see Spare cells),
+so a clear written while the queue is idle is never lost.
+
+Each change is a metal-only script on the routed base that connects spare
+gates and, for the flag, one spare flop. No cell is added, moved or resized,
+and the layers below M1 are unchanged.
