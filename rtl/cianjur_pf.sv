@@ -135,6 +135,7 @@ module cianjur_pf
   logic [1:0] ev_train_events;
   logic [1:0] ev_train_drops;
   logic       ev_train_writes;
+  logic       ev_learn_skips;
   logic       ev_credit_err;
 
   // Synchronize the resets, bypassed in test mode
@@ -211,16 +212,18 @@ module cianjur_pf
   );
 
   offset_learner u_offset_learner (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .test_en     (scan_en),
-    .fs_s1_valid (fs_s1_valid),
-    .fs_s1_key   (fs_s1_key),
-    .beat        (beat),
-    .lookup_fold (lookup_fold),
-    .learn_match (learn_match),
-    .learn_key   (learn_key),
-    .learn_offset(learn_offset)
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .test_en       (scan_en),
+    .learn_hold    (cfg.learn_hold),
+    .fs_s1_valid   (fs_s1_valid),
+    .fs_s1_key     (fs_s1_key),
+    .beat          (beat),
+    .ev_learn_skips(ev_learn_skips),
+    .lookup_fold   (lookup_fold),
+    .learn_match   (learn_match),
+    .learn_key     (learn_key),
+    .learn_offset  (learn_offset)
   );
 
   dep_tracker u_dep_tracker (
@@ -342,6 +345,7 @@ module cianjur_pf
     .clk         (clk),
     .rst_n       (core_rst_n),
     .test_en     (scan_en),
+    .filter_age  (cfg.filter_age),
     .lookup_valid(lookup_valid),
     .lookup_set  (lookup_set),
     .head_valid  (head_valid),
@@ -392,6 +396,7 @@ module cianjur_pf
     .ev_train_events(ev_train_events),
     .ev_train_drops (ev_train_drops),
     .ev_train_writes(ev_train_writes),
+    .ev_learn_skips (ev_learn_skips),
     .ev_credit_err  (ev_credit_err)
   );
 

@@ -51,6 +51,8 @@ package cianjur_pkg;
     logic [1:0]  conf_thresh;
     logic [6:0]  hot_thresh;
     logic [15:0] epoch;
+    logic [7:0]  filter_age;
+    logic [7:0]  learn_hold;
   } pf_config_t;
 
   function automatic logic [15:0] pc_hash(input logic [47:0] pc);

@@ -35,7 +35,6 @@ module corr_table
   localparam int WAYS = 8;
 
   typedef struct packed {
-    logic [2:0] offset;
     chain_op_t  op0;
     chain_op_t  op1;
     chain_op_t  op2;
@@ -76,7 +75,7 @@ module corr_table
   logic [WAYS-1:0]           match_q;
   logic [3:0]                match_count;
 
-  logic [WAYS-1:0]           consumer_hit;
+  logic [WAYS-1:0]           identity_hit;
   logic [WAYS-1:0]           chain_hit;
   logic [WAYS-1:0]           first_hit;
   logic                      hit_same;
@@ -138,7 +137,7 @@ module corr_table
     end
   end
 
-  assign event_chain = {event_q.offset, event_q.op0, event_q.op1, event_q.op2};
+  assign event_chain = {event_q.op0, event_q.op1, event_q.op2};
 
   // Drive the SRAMs, a lookup taking them first
   assign train_idle = ~train_check & ~train_decide & ~train_write;
@@ -239,15 +238,15 @@ module corr_table
   assign ev_lookup_hits = (match_count > 4'(LANES)) ? 2'(LANES) : match_count[1:0];
   assign ev_lane_drops = (match_count > 4'(LANES)) ? match_count - 4'(LANES) : 4'd0;
 
-  // Compare the event with every way
+  // Compare the event with every way, the offset being part of the identity
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      consumer_hit[w] = tag_hit[w] && (entry[w].ctag == event_q.ctag);
-      chain_hit[w] = ({entry[w].offset, entry[w].op0, entry[w].op1, entry[w].op2} == event_chain);
+      identity_hit[w] = tag_hit[w] && (entry[w].ctag == event_q.ctag) && (entry[w].offset == event_q.offset);
+      chain_hit[w] = ({entry[w].op0, entry[w].op1, entry[w].op2} == event_chain);
     end
   end
 
-  assign first_hit = lowest_way(consumer_hit);
+  assign first_hit = lowest_way(identity_hit);
 
   always_comb begin
     hit_same = 1'b0;
@@ -256,7 +255,7 @@ module corr_table
     for (int w = 0; w < WAYS; w++) begin
       hit_same = hit_same | (first_hit[w] & chain_hit[w]);
       hit_conf = hit_conf | ({2{first_hit[w]}} & entry[w].conf);
-      hit_chain = hit_chain | ({48{first_hit[w]}} & {entry[w].offset, entry[w].op0, entry[w].op1, entry[w].op2});
+      hit_chain = hit_chain | ({45{first_hit[w]}} & {entry[w].op0, entry[w].op1, entry[w].op2});
     end
   end
 
@@ -318,7 +317,8 @@ module corr_table
   // Build the written entry
   assign chosen_entry.ptag = event_q.key[15:7];
   assign chosen_entry.ctag = event_q.ctag;
-  assign {chosen_entry.offset, chosen_entry.op0, chosen_entry.op1, chosen_entry.op2} = keep_old ? hit_chain_q : event_chain;
+  assign chosen_entry.offset = event_q.offset;
+  assign {chosen_entry.op0, chosen_entry.op1, chosen_entry.op2} = keep_old ? hit_chain_q : event_chain;
   assign chosen_entry.conf = write_conf;
 
   // Register the write, since its nets reach all eight SRAMs

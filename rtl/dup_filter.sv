@@ -4,6 +4,7 @@ module dup_filter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_en,
+  input  logic [7:0]  filter_age,
   input  logic        lookup_valid,
   input  logic [5:0]  lookup_set,
   input  logic        head_valid,
@@ -19,6 +20,13 @@ module dup_filter (
   logic [SETS-1:0] way1_valid;
   logic [SETS-1:0] victim;
 
+  logic [7:0]      age_cycle;
+  logic [7:0]      age_units;
+  logic            age_tick;
+  logic            age_end;
+  logic            clear_way;
+  logic [1:0]      clear;
+
   logic [5:0]  insert_set;
   logic        insert_way;
   logic [63:0] insert_word;
@@ -28,7 +36,7 @@ module dup_filter (
   logic        written_valid;
   logic [41:0] written_vline;
   logic        written_way;
-  logic        written_full;
+  logic        written_held;
 
   logic [5:0]  head_set;
   logic        written_head_set;
@@ -72,19 +80,67 @@ module dup_filter (
     .wdata  (insert_word)
   );
 
-  // Mark the written way and point the victim at the other one
+  // Count age intervals in units of 256 cycles, in step with the epoch. The
+  // unit count stops at 255, so a long run at FILTER_AGE 0 ends the interval
+  // at the next unit once a value is written, as the epoch's wider count does.
+  assign age_tick = age_cycle == 8'hff;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_cycle <= 8'd0;
+      age_units <= 8'd0;
+    end else begin
+      age_cycle <= age_cycle + 8'd1;
+      if (age_end) begin
+        age_units <= 8'd0;
+      end else if (age_tick && age_units != 8'hff) begin
+        age_units <= age_units + 8'd1;
+      end
+    end
+  end
+
+  // Flag the last cycle of an interval a cycle ahead
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_end <= 1'b0;
+    end else begin
+      age_end <= age_cycle == 8'hfe && filter_age != 8'd0 && {1'b0, age_units} + 9'd1 >= {1'b0, filter_age};
+    end
+  end
+
+  // Alternate the way to clear, way 0 first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_way <= 1'b0;
+    end else if (age_end) begin
+      clear_way <= ~clear_way;
+    end
+  end
+
+  assign clear[0] = age_end & ~clear_way;
+  assign clear[1] = age_end & clear_way;
+
+  // Clear the way, then mark the written way and point the victim at the other one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       way0_valid <= '0;
       way1_valid <= '0;
       victim <= '0;
-    end else if (insert_valid) begin
-      if (insert_way) begin
-        way1_valid[insert_set] <= 1'b1;
-      end else begin
-        way0_valid[insert_set] <= 1'b1;
+    end else begin
+      if (clear[0]) begin
+        way0_valid <= '0;
       end
-      victim[insert_set] <= ~insert_way;
+      if (clear[1]) begin
+        way1_valid <= '0;
+      end
+      if (insert_valid) begin
+        if (insert_way) begin
+          way1_valid[insert_set] <= 1'b1;
+        end else begin
+          way0_valid[insert_set] <= 1'b1;
+        end
+        victim[insert_set] <= ~insert_way;
+      end
     end
   end
 
@@ -100,16 +156,16 @@ module dup_filter (
   always_ff @(posedge clk) begin
     written_vline <= insert_vline;
     written_way <= insert_way;
-    written_full <= insert_full;
+    written_held <= insert_full & ~(clear[0] & ~insert_way) & ~(clear[1] & insert_way);
   end
 
   // Take the valid bits as they were when the array was read. The way written
-  // at the last edge still reads its old word, so it counts as valid only if
-  // the set was full before that write.
+  // at the last edge still reads its old word, the evicted line, which counts
+  // as held only if the set was full and that way was not cleared at the write.
   assign head_set = head_vline[5:0];
   assign written_head_set = written_valid & (written_vline[5:0] == head_set);
-  assign read_valid[0] = (written_head_set & ~written_way) ? written_full : way0_valid[head_set];
-  assign read_valid[1] = (written_head_set & written_way) ? written_full : way1_valid[head_set];
+  assign read_valid[0] = (written_head_set & ~written_way) ? written_held : way0_valid[head_set];
+  assign read_valid[1] = (written_head_set & written_way) ? written_held : way1_valid[head_set];
 
   // Compare the head with both ways and the lines in flight
   assign way0_hit = read_valid[0] & (way0_word[35:0] == head_vline[41:6]);

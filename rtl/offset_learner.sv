@@ -6,11 +6,13 @@ module offset_learner
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_en,
+  input  logic [7:0]       learn_hold,
 
-  // fill with a pending entry, recorded at edge 2
+  // fill with a pending entry, offered at edge 2
   input  logic             fs_s1_valid,
   input  logic [15:0]      fs_s1_key,
   input  logic [511:0]     beat,
+  output logic             ev_learn_skips,
 
   // retire lookups
   input  logic [1:0][15:0] lookup_fold,
@@ -27,6 +29,10 @@ module offset_learner
   logic [RECORDS-1:0][7:0][15:0]       record_fold;
   logic [2:0]                          write_pointer;
   logic [RECORDS-1:0]                  write_enable;
+  logic                                record_write;
+  logic [RECORDS-1:0][7:0]             hold_count;
+  logic [RECORDS-1:0]                  record_free;
+  logic                                hold_short;
 
   logic [RECORDS-1:0][2:0]             record_age;
   logic [RECORDS-1:0][RECORDS-1:0]     newer;
@@ -42,20 +48,45 @@ module offset_learner
     end
   end
 
-  // Write records in a ring
+  // Write the record at the ring's position only when it is free
   always_comb begin
     for (int index = 0; index < RECORDS; index++) begin
-      write_enable[index] = fs_s1_valid && write_pointer == 3'(index);
+      write_enable[index] = fs_s1_valid && record_free[index] && write_pointer == 3'(index);
     end
   end
+
+  assign record_write = write_enable != '0;
+  assign ev_learn_skips = fs_s1_valid & ~record_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       record_valid <= '0;
-    end else if (fs_s1_valid) begin
+    end else if (record_write) begin
       write_pointer <= write_pointer + 3'd1;
       record_valid <= record_valid | write_enable;
+    end
+  end
+
+  // Hold each record for LEARN_HOLD cycles after its write. The free flag is
+  // registered for the next edge: a record written at edge N is free for a
+  // fill offered at edge N + hold, when the count has come down to 1.
+  assign hold_short = learn_hold[7:1] == 7'd0;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < RECORDS; index++) begin
+      if (!rst_n) begin
+        hold_count[index] <= 8'd0;
+        record_free[index] <= 1'b1;
+      end else if (write_enable[index]) begin
+        hold_count[index] <= learn_hold;
+        record_free[index] <= hold_short;
+      end else begin
+        if (hold_count[index] != 8'd0) begin
+          hold_count[index] <= hold_count[index] - 8'd1;
+        end
+        record_free[index] <= (hold_count[index] <= 8'd2);
+      end
     end
   end
 

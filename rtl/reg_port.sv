@@ -31,10 +31,11 @@ module reg_port
   input  logic [1:0]  ev_train_events,
   input  logic [1:0]  ev_train_drops,
   input  logic        ev_train_writes,
+  input  logic        ev_learn_skips,
   input  logic        ev_credit_err
 );
 
-  localparam int COUNTERS = 10;
+  localparam int COUNTERS = 11;
 
   // Register words (byte address / 4)
   localparam logic [5:0] WORD_CTRL = 6'h00;
@@ -42,6 +43,8 @@ module reg_port
   localparam logic [5:0] WORD_HOT_THRESH = 6'h02;
   localparam logic [5:0] WORD_EPOCH = 6'h03;
   localparam logic [5:0] WORD_STATUS = 6'h04;
+  localparam logic [5:0] WORD_FILTER_AGE = 6'h05;
+  localparam logic [5:0] WORD_LEARN_HOLD = 6'h06;
   localparam logic [5:0] WORD_COUNTERS = 6'h08;
 
   // Handshake, register port side
@@ -67,6 +70,8 @@ module reg_port
   logic [1:0]  conf_thresh;
   logic [6:0]  hot_thresh;
   logic [15:0] epoch;
+  logic [7:0]  filter_age;
+  logic [7:0]  learn_hold;
   logic        credit_err;
   logic [31:0] status_value;
 
@@ -76,6 +81,8 @@ module reg_port
   logic                hot_thresh_sel;
   logic                epoch_sel;
   logic                status_sel;
+  logic                filter_age_sel;
+  logic                learn_hold_sel;
   logic [COUNTERS-1:0] counter_sel;
 
   // Counters
@@ -89,6 +96,7 @@ module reg_port
   logic [1:0]  train_events_q;
   logic [1:0]  train_drops_q;
   logic        train_writes_q;
+  logic        learn_skips_q;
   logic        credit_err_q;
   logic [3:0]  increment [COUNTERS];
   logic [31:0] counter [COUNTERS];
@@ -164,6 +172,8 @@ module reg_port
   assign hot_thresh_sel = held_word == WORD_HOT_THRESH;
   assign epoch_sel = held_word == WORD_EPOCH;
   assign status_sel = held_word == WORD_STATUS;
+  assign filter_age_sel = held_word == WORD_FILTER_AGE;
+  assign learn_hold_sel = held_word == WORD_LEARN_HOLD;
 
   always_comb begin
     for (int index = 0; index < COUNTERS; index++) begin
@@ -179,6 +189,8 @@ module reg_port
       conf_thresh <= 2'd1;
       hot_thresh <= 7'd4;
       epoch <= 16'h0040;
+      filter_age <= 8'h10;
+      learn_hold <= 8'h80;
     end else if (write) begin
       if (ctrl_sel) begin
         pf_en <= held_wdata[0];
@@ -193,6 +205,12 @@ module reg_port
       if (epoch_sel) begin
         epoch <= held_wdata[15:0];
       end
+      if (filter_age_sel) begin
+        filter_age <= held_wdata[7:0];
+      end
+      if (learn_hold_sel) begin
+        learn_hold <= held_wdata[7:0];
+      end
     end
   end
 
@@ -201,6 +219,8 @@ module reg_port
   assign cfg.conf_thresh = conf_thresh;
   assign cfg.hot_thresh = hot_thresh;
   assign cfg.epoch = epoch;
+  assign cfg.filter_age = filter_age;
+  assign cfg.learn_hold = learn_hold;
 
   // Register events before the adders
   always_ff @(posedge clk) begin
@@ -215,6 +235,7 @@ module reg_port
       train_events_q <= 2'd0;
       train_drops_q <= 2'd0;
       train_writes_q <= 1'b0;
+      learn_skips_q <= 1'b0;
       credit_err_q <= 1'b0;
     end else begin
       fill_q <= ev_fill;
@@ -227,6 +248,7 @@ module reg_port
       train_events_q <= ev_train_events;
       train_drops_q <= ev_train_drops;
       train_writes_q <= ev_train_writes;
+      learn_skips_q <= ev_learn_skips;
       credit_err_q <= ev_credit_err;
     end
   end
@@ -241,6 +263,7 @@ module reg_port
   assign increment[7] = {2'd0, train_events_q};
   assign increment[8] = {2'd0, train_drops_q};
   assign increment[9] = {3'd0, train_writes_q};
+  assign increment[10] = {3'd0, learn_skips_q};
 
   // Count events, clear on a write
   always_ff @(posedge clk) begin
@@ -275,6 +298,8 @@ module reg_port
     read_value = read_value | ({32{hot_thresh_sel}} & {25'd0, hot_thresh});
     read_value = read_value | ({32{epoch_sel}} & {16'd0, epoch});
     read_value = read_value | ({32{status_sel}} & status_value);
+    read_value = read_value | ({32{filter_age_sel}} & {24'd0, filter_age});
+    read_value = read_value | ({32{learn_hold_sel}} & {24'd0, learn_hold});
     for (int index = 0; index < COUNTERS; index++) begin
       read_value = read_value | ({32{counter_sel[index]}} & counter[index]);
     end
