@@ -6,13 +6,17 @@ The model follows the Cianjur-PF specification and the Cianjur-PF interface
 document. It works on transactions (a retire cycle, a miss allocation, a
 fill, a register access) rather than on clock edges, so its results hold for
 stimulus whose events are separated by the idle gaps that ``run_records``
-checks. The main entry points are:
+checks. The learner's hold and the filter's age interval are kept in clock
+cycles, and ``check_timing`` runs a stimulus over the start cycles and
+register write lengths that the testbench leaves open. The main entry
+points are:
 
 * ``pc_hash``, ``consumer_tag``, ``fold``, ``evaluate_chain``,
   ``encode_entry`` and ``decode_entry`` for single values;
 * ``CianjurModel`` for a sequence of transactions;
-* ``run_records`` and ``run_stimulus`` for a stimulus file in the format of
-  the testbench, giving the expected requests and register values.
+* ``run_records``, ``check_timing`` and ``run_stimulus`` for a stimulus
+  file in the format of the testbench, giving the expected requests and
+  register values.
 
 Run ``python3 cianjur_model.py CASE.stim [--exp CASE.exp]`` to print the
 expected requests of a stimulus file or to compare them with an expectation
@@ -21,6 +25,7 @@ file.
 
 import argparse
 import collections
+import random
 import sys
 from dataclasses import dataclass, field
 
@@ -60,6 +65,8 @@ REG_CONF_THRESH = 0x04
 REG_HOT_THRESH = 0x08
 REG_EPOCH = 0x0C
 REG_STATUS = 0x10
+REG_FILTER_AGE = 0x14
+REG_LEARN_HOLD = 0x18
 REG_FILLS = 0x20
 REG_FILLS_SKIPPED = 0x24
 REG_LOOKUP_HITS = 0x28
@@ -70,6 +77,7 @@ REG_QUEUE_OVFL = 0x38
 REG_TRAIN_EVENTS = 0x3C
 REG_TRAIN_DROPS = 0x40
 REG_TRAIN_WRITES = 0x44
+REG_LEARN_SKIPS = 0x48
 
 COUNTER_NAMES = {
     REG_FILLS: "FILLS",
@@ -82,6 +90,7 @@ COUNTER_NAMES = {
     REG_TRAIN_EVENTS: "TRAIN_EVENTS",
     REG_TRAIN_DROPS: "TRAIN_DROPS",
     REG_TRAIN_WRITES: "TRAIN_WRITES",
+    REG_LEARN_SKIPS: "LEARN_SKIPS",
 }
 
 REGISTER_NAMES = {
@@ -90,6 +99,8 @@ REGISTER_NAMES = {
     REG_HOT_THRESH: "HOT_THRESH",
     REG_EPOCH: "EPOCH",
     REG_STATUS: "STATUS",
+    REG_FILTER_AGE: "FILTER_AGE",
+    REG_LEARN_HOLD: "LEARN_HOLD",
     **COUNTER_NAMES,
 }
 
@@ -106,6 +117,11 @@ FILTER_WAYS = 2
 FILTER_HIDDEN_EDGES = 2
 CREDITS = 16
 COUNT_MAX = 63
+
+# pipeline edges after a fill's beat cycle, and the timers' unit
+LEARNER_EDGE = 2
+COMPARE_EDGE = 8
+TIMER_UNIT = 256
 
 
 class TimingHazard(Exception):
@@ -270,6 +286,7 @@ class FillResult:
     key: int
     pending: bool
     lookup: bool
+    recorded: bool = False
     lanes: list = field(default_factory=list)
     dropped: list = field(default_factory=list)
     lines: list = field(default_factory=list)
@@ -318,28 +335,59 @@ class Sampler:
 
 
 class DuplicateFilter:
-    """Two ways of 64 sets of issued line addresses."""
+    """Two ways of 64 sets of issued line addresses; an invalid entry holds None."""
 
     def __init__(self):
         self.tags = [[None] * FILTER_WAYS for _ in range(FILTER_SETS)]
-        # victim bits reset to way 0
+        # victim bits and the way to clear next reset to way 0
         self.victim = [0] * FILTER_SETS
+        self.next_clear = 0
 
     def contains(self, line):
         return (line >> 6) in self.tags[line & 0x3F]
 
-    def insert(self, line):
-        """Insert a line; returns the line it evicted, or None."""
+    def choose(self, line):
+        """Way an insert of a line takes: the first invalid way, else the victim way."""
+        ways = self.tags[line & 0x3F]
+        return ways.index(None) if None in ways else self.victim[line & 0x3F]
+
+    def write(self, line, way):
+        """Write a line into a way; returns the valid line it evicted, or None."""
         index = line & 0x3F
         ways = self.tags[index]
-        if None in ways:
-            way = ways.index(None)
-        else:
-            way = self.victim[index]
         evicted = None if ways[way] is None else (ways[way] << 6) | index
         ways[way] = line >> 6
         self.victim[index] = 1 - way
         return evicted
+
+    def clear(self):
+        """Forget every line of the next way to clear; returns that way."""
+        way = self.next_clear
+        for ways in self.tags:
+            ways[way] = None
+        self.next_clear = 1 - way
+        return way
+
+
+@dataclass
+class LearnerRecord:
+    """One offset learner record: key, word folds, the edge that wrote it and its hold."""
+
+    key: int
+    folds: list
+    edge: int
+    hold: int
+
+
+@dataclass(frozen=True)
+class LearnerDecision:
+    """A fill offered to the learner: its edge, whether it was recorded, and the
+    age and hold of the record at the write position (None when never written)."""
+
+    edge: int
+    recorded: bool
+    age: int = None
+    hold: int = None
 
 
 class CianjurModel:
@@ -347,28 +395,35 @@ class CianjurModel:
 
     Call ``miss``, ``fill`` (or ``fill_capture`` then ``fill_complete``),
     ``retire``, ``write_register`` and ``read_register`` in the order the
-    block sees them. ``requests`` lists every issued line address in order.
-    The model starts as the block is when the init walk has ended.
+    block sees them, and ``advance`` to let clock cycles pass. ``requests``
+    lists every issued line address in order. The model starts as the block
+    is when the init walk has ended, ``start_cycle`` cycles after the
+    release of ``rst_n``, which sets the phase of the epoch and filter age
+    timers. A fill's beat is taken to be at the port in the current cycle.
     """
 
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, start_cycle=0):
         if not 1 <= lanes <= 3:
             raise ValueError("LANES is 1 to 3")
         self.lanes = lanes
-        self.reset()
+        self.reset(start_cycle)
 
-    def reset(self):
+    def reset(self, start_cycle=0):
         """Core reset followed by the init walk."""
         self.ctrl = 0x3
         self.conf_thresh = 0x1
         self.hot_thresh = 0x4
         self.epoch = 0x40
+        self.filter_age = 0x10
+        self.learn_hold = 0x80
         self.init_done = True
         self.credit_err = False
         self.credits = CREDITS
         self.counters = {address: 0 for address in COUNTER_NAMES}
         self.sampler = Sampler()
-        self.learner = collections.deque(maxlen=LEARNER_RECORDS)
+        self.learner = [None] * LEARNER_RECORDS
+        self.learner_position = 0
+        self.learner_log = []
         self.tracker = [None] * 32
         self.train_queue = collections.deque()
         self.auto_train = True
@@ -376,11 +431,29 @@ class CianjurModel:
         self.pending_valid = [False] * 64
         self.pending_key = [0] * 64
         self.queue = collections.deque()
-        self.unsettled = []
         self.filter = DuplicateFilter()
-        self.epoch_cycles = 0
         self.requests = []
         self.training_log = []
+
+        # timers, counted in edges after the release of rst_n
+        self.cycle = 0
+        self.epoch_edge = 0
+        self.epoch_units = 0
+        self.filter_edge = 0
+        self.filter_units = 0
+        self.clear_log = []
+
+        # issue and compare bookkeeping of the filter
+        self.pending_inserts = []
+        self.hidden = []
+        self.issue_edges = {}
+        self.last_compare = -COMPARE_EDGE
+        self.waiting_edge = None
+        self.inserted = False
+        self.aged_with_lines = False
+        self.phase_sensitive = False
+        self.longest_age = self.filter_age
+        self.advance(start_cycle)
 
     # configuration
 
@@ -412,6 +485,10 @@ class CianjurModel:
         if address == REG_STATUS:
             return (int(self.init_done) | (int(self.credit_err) << 1)
                     | (self.credits << 8) | (self.lanes << 16))
+        if address == REG_FILTER_AGE:
+            return self.filter_age
+        if address == REG_LEARN_HOLD:
+            return self.learn_hold
         return self.counters.get(address, 0)
 
     def write_register(self, address, data):
@@ -429,27 +506,88 @@ class CianjurModel:
         elif address == REG_STATUS:
             if data & 0x2:
                 self.credit_err = False
+        elif address == REG_FILTER_AGE:
+            self.filter_age = data & 0xFF
+            if self.filter_age and self.inserted:
+                self.aged_with_lines = True
+            self.longest_age = max(self.longest_age, self.filter_age)
+        elif address == REG_LEARN_HOLD:
+            self.learn_hold = data & 0xFF
         elif address in self.counters:
             self.counters[address] = 0
 
-    # epochs
+    # timers
 
     def advance(self, cycles):
-        """Let clock cycles pass for the epoch timer, counted from reset.
+        """Let clock cycles pass for the epoch and filter age timers.
 
-        The timer runs from the core reset and is not restarted by a write of
-        EPOCH; a new EPOCH value only changes the length it is compared with.
+        Both timers count units of 256 cycles from the release of rst_n and
+        are not restarted by a write. At every multiple of 256 cycles a unit
+        is added, and a timer whose register is not 0 ends its epoch or
+        interval once its units reach the register value, so a value at or
+        below the units already run ends it at that edge.
         """
-        for _ in range(cycles):
-            self.epoch_cycles += 1
-            if self.epoch and self.epoch_cycles >= self.epoch * 256:
+        self.cycle += cycles
+        self.run_epoch_timer(self.cycle)
+        self.run_filter_timer(self.cycle)
+
+    def unit_edges(self, after, upto):
+        """Edges in (after, upto] that end a 256-cycle unit."""
+        first = (after // TIMER_UNIT + 1) * TIMER_UNIT
+        return range(first, upto + 1, TIMER_UNIT)
+
+    def run_epoch_timer(self, edge):
+        if edge < (self.epoch_edge // TIMER_UNIT + 1) * TIMER_UNIT:
+            self.epoch_edge = max(self.epoch_edge, edge)
+            return
+        for _ in self.unit_edges(self.epoch_edge, edge):
+            self.epoch_units += 1
+            if self.epoch and self.epoch_units >= self.epoch:
                 self.sampler.end_epoch()
-                self.epoch_cycles = 0
+                self.epoch_units = 0
+        self.epoch_edge = max(self.epoch_edge, edge)
+
+    def run_filter_timer(self, edge):
+        """Filter clears and inserts of every edge up to ``edge``, in edge order.
+
+        At one edge the insert's way is chosen first, from the valid bits
+        left by the previous edge, then the way that the interval's end
+        clears is cleared, and then the insert is written and sets its own
+        valid bit.
+        """
+        while True:
+            unit = (self.filter_edge // TIMER_UNIT + 1) * TIMER_UNIT
+            moment = unit
+            if self.pending_inserts:
+                moment = min(moment, self.pending_inserts[0][1])
+            if moment > edge:
+                break
+            writes = []
+            while self.pending_inserts and self.pending_inserts[0][1] == moment:
+                line, _, issue = self.pending_inserts.pop(0)
+                writes.append((line, self.filter.choose(line), issue))
+            if moment == unit:
+                self.filter_units += 1
+                if self.filter_age and self.filter_units >= self.filter_age:
+                    self.clear_log.append((moment, self.filter.clear()))
+                    self.filter_units = 0
+            for line, way, issue in writes:
+                evicted = self.filter.write(line, way)
+                if evicted is not None:
+                    self.hidden.append((evicted, way, issue))
+            self.filter_edge = moment
+        self.filter_edge = max(self.filter_edge, edge)
+
+    def cleared(self, way, after, before):
+        """True when a way was cleared at an edge in [after, before)."""
+        return any(after <= edge < before and cleared == way for edge, cleared in self.clear_log)
 
     # miss allocation
 
     def miss(self, mshr, pc):
         """L2 miss allocation: pending entry and sampler count."""
+        # A miss in an epoch's last cycle counts in the new epoch.
+        self.run_epoch_timer(self.cycle + 1)
         key = pc_hash(pc)
         self.pending_valid[mshr] = True
         self.pending_key[mshr] = key
@@ -465,14 +603,15 @@ class CianjurModel:
         return token
 
     def fill_complete(self, token, words):
-        """Fill beat: learner record, lookup, lanes, queue and issue.
+        """Fill beat: learner offer, lookup, lanes, queue and issue.
 
-        ``words`` holds the eight 64-bit words of the line, word 0 first.
+        ``words`` holds the eight 64-bit words of the line, word 0 first. A
+        fill without a pending entry is ignored but for its counts.
         """
         words = [word & MASK64 for word in words]
         result = FillResult(token.mshr, token.key, token.pending, lookup=False)
         if token.pending:
-            self.learner.append((token.key, [fold(word) for word in words]))
+            result.recorded = self.offer(token.key, [fold(word) for word in words])
         if not (token.pending and self.init_done and self.pf_en):
             self.count(REG_FILLS_SKIPPED)
             return result
@@ -498,11 +637,47 @@ class CianjurModel:
         ptag = key >> 7
         matches = []
         for way, word in enumerate(self.table[key & 0x7F]):
+            if word >> 55 != ptag:
+                continue
             entry = decode_entry(word)
             if entry.valid and entry.ptag == ptag and entry.conf >= self.conf_thresh:
                 matches.append((way, entry))
         matches.sort(key=lambda match: (-match[1].conf, match[0]))
         return matches[:self.lanes], matches[self.lanes:]
+
+    # offset learner
+
+    def offer(self, key, folds):
+        """Fill offered to the learner at edge 2; returns True when it is recorded.
+
+        The record at the write position is replaced only when it was never
+        written or its own hold, the LEARN_HOLD value when it was written,
+        has run out. Otherwise the fill is counted in LEARN_SKIPS and the
+        write position stays.
+        """
+        edge = self.cycle + LEARNER_EDGE
+        held = self.learner[self.learner_position]
+        if held is None:
+            decision = LearnerDecision(edge, True)
+        else:
+            age = edge - held.edge
+            decision = LearnerDecision(edge, age >= held.hold, age, held.hold)
+        self.learner_log.append(decision)
+        if not decision.recorded:
+            self.count(REG_LEARN_SKIPS)
+            return False
+        self.learner[self.learner_position] = LearnerRecord(key, folds, edge, self.learn_hold)
+        self.learner_position = (self.learner_position + 1) % LEARNER_RECORDS
+        return True
+
+    def learner_match(self, data):
+        """(key, word offset) of the newest record holding the fold of data, or None."""
+        target = fold(data)
+        for back in range(1, LEARNER_RECORDS + 1):
+            record = self.learner[(self.learner_position - back) % LEARNER_RECORDS]
+            if record is not None and target in record.folds:
+                return record.key, record.folds.index(target)
+        return None
 
     # queue, filter and issue
 
@@ -517,49 +692,80 @@ class CianjurModel:
     def drain(self):
         """Issue or drop queue heads until the queue is empty or a head waits for a credit.
 
-        Returns (line, 'issued' | 'duplicate') pairs. Heads of one call are
-        compared back to back, one an edge. A line evicted by an issue still
-        reads as held for the next FILTER_HIDDEN_EDGES compares, because
-        their register-file reads were made before the insert was written.
+        Returns (line, 'issued' | 'duplicate') pairs. The first head of a
+        fill is compared at edge 8 after its beat cycle and the next heads
+        one an edge later; calls made without time passing are taken as
+        four edges apart. A head is a duplicate when its line was issued at
+        one of the two previous edges, or when a valid way holds it. A line
+        evicted by an issue still reads as held for the next
+        FILTER_HIDDEN_EDGES compares, unless its way was cleared meanwhile.
         Whether the compare right after that still reads the evicted line
         is not settled, so a head equal to it there raises TimingHazard.
 
-        A head that waits for a credit ends the call. The next head is then
-        compared at least three edges after the last issue, exactly three
-        when the credit comes at once. A line evicted by an issue just before
-        the wait is therefore unsettled for that next head in the following
-        call.
+        A head that waits for a credit ends the call, and the next call
+        starts with it. Since the edge at which the credit arrives is not
+        known, a resumed head equal to a line evicted within the three
+        edges before the wait raises TimingHazard too.
         """
         outcomes = []
-        evicted = dict.fromkeys(self.unsettled, -FILTER_HIDDEN_EDGES + 1)
-        self.unsettled = []
-        edge = 0
+        resumed = self.waiting_edge is not None
+        if resumed:
+            edge = self.waiting_edge + 1
+            self.waiting_edge = None
+        else:
+            edge = max(self.cycle + COMPARE_EDGE, self.last_compare + 4)
         while self.queue:
-            edge += 1
             line = self.queue[0]
-            issued_at = evicted.get(line)
-            if issued_at is not None and edge - issued_at > FILTER_HIDDEN_EDGES:
-                if edge - issued_at == FILTER_HIDDEN_EDGES + 1:
-                    raise TimingHazard(f"line {line:#x} compared just after the window "
-                                       "in which its eviction is hidden")
-                issued_at = None
-            if issued_at is not None or self.filter.contains(line):
+            self.run_filter_timer(edge - 1)
+            if self.held(line, edge, resumed):
                 self.queue.popleft()
                 self.count(REG_DUPLICATES)
                 outcomes.append((line, "duplicate"))
-                continue
-            if self.credits < 1:
-                self.unsettled = [old for old, at in evicted.items() if at == edge - 1]
+            elif self.credits < 1:
+                self.waiting_edge = edge
+                self.last_compare = edge
                 break
-            self.queue.popleft()
-            self.credits -= 1
-            self.count(REG_REQUESTS)
-            self.requests.append(line)
-            outcomes.append((line, "issued"))
-            victim = self.filter.insert(line)
-            if victim is not None:
-                evicted[victim] = edge
+            else:
+                self.queue.popleft()
+                self.credits -= 1
+                self.count(REG_REQUESTS)
+                self.requests.append(line)
+                outcomes.append((line, "issued"))
+                self.issue_edges[line] = edge
+                self.pending_inserts.append((line, edge + 1, edge))
+                if self.filter_age:
+                    self.aged_with_lines = True
+                self.inserted = True
+            self.last_compare = edge
+            edge += 1
+        self.run_filter_timer(max([self.filter_edge] + [at for _, at, _ in self.pending_inserts]))
+        self.hidden = [item for item in self.hidden if item[2] >= self.last_compare - 3]
+        self.clear_log = [item for item in self.clear_log if item[0] >= self.last_compare - 8]
         return outcomes
+
+    def held(self, line, edge, resumed=False):
+        """True when the head compared at an edge is a duplicate."""
+        issued = self.issue_edges.get(line)
+        if issued is not None and edge - issued <= FILTER_HIDDEN_EDGES:
+            return True
+
+        # A repeated line may have been forgotten at an unknown edge.
+        if issued is not None and self.aged_with_lines:
+            self.phase_sensitive = True
+
+        for evicted, way, issue in self.hidden:
+            if evicted != line or self.cleared(way, issue + 1, edge):
+                continue
+            distance = edge - issue
+            if resumed and distance <= FILTER_HIDDEN_EDGES + 1:
+                raise TimingHazard(f"line {line:#x} compared after a credit wait, "
+                                   "at an unknown edge after its eviction")
+            if distance <= FILTER_HIDDEN_EDGES:
+                return True
+            if distance == FILTER_HIDDEN_EDGES + 1:
+                raise TimingHazard(f"line {line:#x} compared just after the window "
+                                   "in which its eviction is hidden")
+        return self.filter.contains(line)
 
     def credit_return(self, count=1):
         """Credits returned on ``pf_credit``; the heads waiting for them are issued."""
@@ -618,14 +824,6 @@ class CianjurModel:
             self.drain_training()
         return accepted
 
-    def learner_match(self, data):
-        """(key, word offset) of the newest record holding the fold of data, or None."""
-        target = fold(data)
-        for key, folds in reversed(self.learner):
-            if target in folds:
-                return key, folds.index(target)
-        return None
-
     def track(self, slot, hot, learned):
         """Tracker update of one slot; returns a training event or None."""
         base = self.tracker[slot.rs1] if slot.rs1 else None
@@ -670,13 +868,14 @@ class CianjurModel:
         entries = [decode_entry(word) for word in ways]
         owner = None
         for way, entry in enumerate(entries):
-            if entry.valid and entry.ptag == ptag and entry.ctag == event.ctag:
+            if (entry.valid and entry.ptag == ptag and entry.ctag == event.ctag
+                    and entry.offset == event.offset):
                 owner = way
                 break
         if owner is not None:
             entry = entries[owner]
             way = owner
-            # Compare offset and all three operations as stored, bits 49:2.
+            # Compare all three operations as stored, bits 46:2.
             if (ways[way] ^ fresh) & CHAIN_FIELDS == 0:
                 word = (ways[way] & ~0x3) | min(3, entry.conf + 1)
             elif entry.conf > 0:
@@ -863,8 +1062,28 @@ LEARNER_WINDOW = (-2, 10)
 SAMPLER_WINDOW = (-8, 2)
 TRAINING_QUIET = 32
 REGISTER_QUIET = 32
+
+# timing that the testbench does not fix: the cycle of record 0 after the
+# release of rst_n, and the clk cycles that one register write takes
+START_CYCLE_MIN = 128
 START_CYCLE_MAX = 400
+REGISTER_ACCESS_MIN = 1
 REGISTER_ACCESS_MAX = 256
+TIMING_SAMPLES = 12
+
+
+@dataclass(frozen=True)
+class Timing:
+    """Cycle of record 0 after the release of rst_n, and the clk cycles of each
+    register write: one number for all, or a tuple used in turn."""
+
+    start: int = START_CYCLE_MIN
+    register: object = REGISTER_ACCESS_MIN
+
+    def access(self, number):
+        if isinstance(self.register, int):
+            return self.register
+        return self.register[number % len(self.register)]
 
 
 @dataclass
@@ -874,30 +1093,52 @@ class RunResult:
     requests: list
     fills: list
     model: CianjurModel
+    timing: Timing = None
+    trace: list = field(default_factory=list)
+
+    def signature(self):
+        """Everything a run decides: requests, registers, each fill, learner and training."""
+        registers = tuple(self.model.read_register(address) for address in range(0, 0x100, 4))
+        fills = tuple((fill.mshr, fill.pending, fill.recorded, fill.lookup,
+                       tuple(way for way, _ in fill.lanes), tuple(fill.outcomes))
+                      for fill in self.fills)
+        learner = tuple(decision.recorded for decision in self.model.learner_log)
+        return (tuple(self.requests), registers, fills, learner,
+                tuple(self.model.training_log))
 
 
-def run_records(records, lanes=LANES):
+def run_records(records, lanes=LANES, timing=None):
     """Apply records to a fresh model and return a RunResult.
 
     Raises TimingHazard when the stimulus breaks a gap that the transaction
-    view needs: fills at least FILL_SPACING cycles apart; no retired load
-    within LEARNER_WINDOW of a recorded fill's valid cycle (-2 to +10); no
-    miss or prefetch hit within SAMPLER_WINDOW of a load whose base record
-    is valid, except a prefetch hit in that load's own cycle; TRAINING_QUIET
-    cycles after a cycle with training events before the next fill or event;
-    REGISTER_QUIET cycles without any activity before a register write; and,
-    while EPOCH is not 0, no such load once an epoch end could have passed.
-    Register writes are taken as lasting at most REGISTER_ACCESS_MAX cycles
-    and record 0 as coming at most START_CYCLE_MAX cycles after reset.
+    view needs: fills at least FILL_SPACING cycles apart around a fill that
+    sends a line to the queue; no retired load within LEARNER_WINDOW of a
+    recorded fill's valid cycle (-2 to +10); no miss or prefetch hit within
+    SAMPLER_WINDOW of a load whose base record is valid, except a prefetch
+    hit in that load's own cycle; TRAINING_QUIET cycles after a cycle with
+    training events before the next fill or event; REGISTER_QUIET cycles
+    without any activity before a register write; and, while EPOCH is not
+    0, no such load once an epoch end could have passed. Register writes
+    are taken as lasting at most REGISTER_ACCESS_MAX cycles and record 0 as
+    coming at most START_CYCLE_MAX cycles after reset.
+
+    The learner's hold and the filter's age are timed exactly, from the
+    cycle of record 0 and the register write lengths that ``timing`` gives.
+    ``check_timing`` runs the records over a spread of timings.
     """
-    model = CianjurModel(lanes)
+    timing = timing or Timing()
+    model = CianjurModel(lanes, start_cycle=timing.start)
     cycle = 0
     latest_cycle = START_CYCLE_MAX
     epoch_may_have_ended = False
     beats = {}
     fills = []
+    writes = 0
+    owed = 0
+    trace = []
     last_activity = None
-    last_fill = None
+    fill_starts = []
+    lane_fill_starts = []
     recorded_fills = []
     load_cycles = []
     sampler_changes = []
@@ -915,9 +1156,16 @@ def run_records(records, lanes=LANES):
                 hazard(index, "register write too soon after activity")
             if beats:
                 hazard(index, "register write during a fill")
+            model.advance(owed + timing.access(writes))
+            owed = 0
+            writes += 1
             model.write_register(*record.reg_write)
+            if record.reg_write[0] & 0xFC == REG_FILTER_AGE:
+                trace.append((model.cycle - timing.start, record.reg_write[1], None))
             latest_cycle += REGISTER_ACCESS_MAX
         cycle += record.idle
+        model.advance(owed + record.idle)
+        owed = 1
         latest_cycle += record.idle + 1
         if model.epoch and latest_cycle >= model.epoch * 256:
             epoch_may_have_ended = True
@@ -925,18 +1173,26 @@ def run_records(records, lanes=LANES):
         # fill beat
         token = beats.pop(cycle, None)
         if token is not None:
-            fills.append(model.fill_complete(token, line_words(record.fill_data)))
+            fill = model.fill_complete(token, line_words(record.fill_data))
+            fills.append(fill)
             model.return_all_credits()
+            if fill.lines:
+                trace.append((model.cycle - timing.start, None, fill.lines))
+            if fill.lines:
+                start = cycle - 2
+                if any(0 < abs(other - start) < FILL_SPACING for other in fill_starts):
+                    hazard(index, "fill that sends lines too close to another fill")
+                lane_fill_starts.append(start)
 
         # fill start
         if record.fill is not None:
-            if last_fill is not None and cycle - last_fill < FILL_SPACING:
-                hazard(index, "fills closer than the fill spacing")
+            if any(cycle - start < FILL_SPACING for start in lane_fill_starts):
+                hazard(index, "fill too soon after a fill that sent lines")
             if last_training is not None and cycle - last_training < TRAINING_QUIET:
                 hazard(index, "fill too soon after a training event")
             token = model.fill_capture(record.fill)
             beats[cycle + 2] = token
-            last_fill = cycle
+            fill_starts.append(cycle)
             if token.pending:
                 recorded_fills.append(cycle)
                 if any(LEARNER_WINDOW[0] <= load - cycle <= LEARNER_WINDOW[1]
@@ -976,7 +1232,7 @@ def run_records(records, lanes=LANES):
             if events:
                 if last_training is not None and cycle - last_training < TRAINING_QUIET:
                     hazard(index, "training events too close together")
-                if last_fill is not None and cycle - last_fill < 4:
+                if fill_starts and cycle - fill_starts[-1] < 4:
                     hazard(index, "training event too close to a fill")
                 last_training = cycle
 
@@ -984,10 +1240,80 @@ def run_records(records, lanes=LANES):
             last_activity = cycle
         cycle += 1
 
+    model.advance(owed)
     if beats:
         raise TimingHazard("stimulus ends before a fill's beat")
     model.return_all_credits()
-    return RunResult(list(model.requests), fills, model)
+    return RunResult(list(model.requests), fills, model, timing, trace)
+
+
+def timings(seed=1):
+    """Timings to run a stimulus at besides the default.
+
+    The shortest and the longest start and register writes, so every
+    learner hold that spans a register write is seen at both ends of its
+    range, and a few random mixes.
+    """
+    generator = random.Random(seed)
+    chosen = [Timing(START_CYCLE_MIN, REGISTER_ACCESS_MIN),
+              Timing(START_CYCLE_MAX, REGISTER_ACCESS_MAX),
+              Timing(START_CYCLE_MIN, REGISTER_ACCESS_MAX),
+              Timing(START_CYCLE_MAX, REGISTER_ACCESS_MIN)]
+    for _ in range(TIMING_SAMPLES):
+        durations = tuple(generator.randint(REGISTER_ACCESS_MIN, REGISTER_ACCESS_MAX)
+                          for _ in range(7))
+        chosen.append(Timing(generator.randint(START_CYCLE_MIN, START_CYCLE_MAX), durations))
+    return chosen
+
+
+def replay_filter(trace, lanes, start):
+    """Requests and head outcomes of a run's filter trace at another start cycle.
+
+    The trace holds every fill's lines and every FILTER_AGE write at its
+    cycle after record 0. Nothing but the requests and the REQUESTS and
+    DUPLICATES counts depends on the filter, so replaying the trace through
+    the queue and filter of a model started at another cycle gives what the
+    whole run would give there.
+    """
+    model = CianjurModel(lanes, start_cycle=start)
+    outcomes = []
+    for cycle, age, lines in trace:
+        model.advance(start + cycle - model.cycle)
+        if lines is None:
+            model.write_register(REG_FILTER_AGE, age)
+            continue
+        for line in lines:
+            model.enqueue(line)
+        outcomes.append(tuple(model.drain()))
+        model.return_all_credits()
+    return tuple(model.requests), tuple(outcomes)
+
+
+def check_timing(records, lanes=LANES):
+    """RunResult at the default timing, after checking that other timings decide the same.
+
+    Every timing of ``timings`` is run in full. A run whose filter may have
+    forgotten a line that a later head repeats is also replayed at every
+    start cycle over two whole age intervals of the longest FILTER_AGE it
+    uses, so at every phase of the interval and with either way cleared
+    first. Raises TimingHazard when any of them differs.
+    """
+    result = run_records(records, lanes)
+    expected = result.signature()
+    for timing in timings():
+        other = run_records(records, lanes, timing)
+        if other.signature() != expected:
+            raise TimingHazard(f"the outcome changes with the timing: start cycle "
+                               f"{timing.start}, register writes {timing.register}")
+    if result.model.phase_sensitive:
+        filtered = (tuple(result.requests),
+                    tuple(tuple(fill.outcomes) for fill in result.fills if fill.lines))
+        period = 2 * TIMER_UNIT * result.model.longest_age
+        for start in range(START_CYCLE_MIN, START_CYCLE_MIN + period):
+            if replay_filter(result.trace, lanes, start) != filtered:
+                raise TimingHazard(f"the filter's outcome changes with the phase of the "
+                                   f"age interval: start cycle {start}")
+    return result
 
 
 def guarded_load(model, slots):

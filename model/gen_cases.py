@@ -11,8 +11,9 @@ model disagrees with it.
 
 Gap rules, so that no expected value depends on cycle timing:
 
-* A fill starts at least 16 cycles after the previous fill, so its requests
-  leave the queue before the next fill's requests arrive.
+* A fill that sends lines to the queue is at least 16 cycles from any other
+  fill, so its requests leave the queue before the next fill's requests
+  arrive. Fills that send nothing may come one a cycle.
 * A retired load comes at least 13 cycles after the last fill and at least
   9 cycles after the last miss allocation or prefetch hit, so the learner
   and the sampler have seen them. A prefetch hit in the load's own cycle is
@@ -25,6 +26,21 @@ Gap rules, so that no expected value depends on cycle timing:
   cycle the testbench starts at.
 
 The model's own run checks these gaps again and stops on a breach.
+
+Two rules are timed in cycles: the learner's hold and the filter's age
+interval. Records between two register writes are applied one a cycle, so
+a hold that ends between two fills with no register write between them is
+decided exactly, and a case may test it to the cycle. A register write
+takes an unknown number of cycles (taken as 1 to 256), and record 0 comes
+an unknown number of cycles after the release of rst_n (taken as 128 to
+400), which is also the phase of the age interval. Every case is therefore
+run at the shortest and longest of both and at random mixes, and a case
+whose filter may forget a line that a later head repeats is also run at
+every start cycle over two whole intervals, so at every phase of the
+interval and with either way cleared first. The generator stops when any
+of these runs decides one fill, learner offer, training write, request or
+register value differently. Apart from the cases that test the hold, no
+learner offer comes within 8 cycles of a record's hold running out.
 
 Queue overflow and training-queue drops are timing-dependent, so no case
 here reaches them and QUEUE_OVFL and TRAIN_DROPS read 0 throughout. A full
@@ -46,22 +62,27 @@ from cianjur_model import (  # noqa: E402
     CLASS_ADDI, CLASS_ANDI, CLASS_LOAD, CLASS_NONE, CLASS_OTHER, CLASS_SH1ADD,
     CLASS_SH2ADD, CLASS_SH3ADD, END_IDLE, KIND_ADD, KIND_AND, KIND_SH1ADD,
     KIND_SH2ADD, KIND_SH3ADD, MASK64, RECORD_DIGITS, REG_CONF_THRESH, REG_CTRL,
-    REG_DUPLICATES, REG_EPOCH, REG_FILLS, REG_FILLS_SKIPPED, REG_HOT_THRESH,
-    REG_LANE_DROPS, REG_LOOKUP_HITS, REG_STATUS, REG_TRAIN_EVENTS, REG_TRAIN_WRITES,
-    REGISTER_NAMES, Record, Retire, consumer_tag, evaluate_chain, pack_record,
-    pc_hash, read_stim, run_records, words_to_beat,
+    REG_DUPLICATES, REG_EPOCH, REG_FILLS, REG_FILLS_SKIPPED, REG_FILTER_AGE,
+    REG_HOT_THRESH, REG_LANE_DROPS, REG_LEARN_HOLD, REG_LEARN_SKIPS, REG_LOOKUP_HITS,
+    REG_STATUS, REG_TRAIN_EVENTS, REGISTER_NAMES, Record, Retire,
+    TimingHazard, check_timing, consumer_tag, evaluate_chain, fold, pack_record, pc_hash, read_stim,
+    words_to_beat,
 )
 
 LANES = 3
 HEAT_MSHR = 63
 HOT_MISSES = 4
 FILL_SPACING = 16
+HOLD_MARGIN = 8
+RESET_HOLD = 0x80
+RESET_AGE_CYCLES = 0x10 * 256
 LOAD_AFTER_FILL = 13
 LOAD_AFTER_SAMPLER = 9
 LOAD_SETTLE = 40
 REGISTER_QUIET = 33
 REGISTER_SETTLE = 8
 MAPPED = sorted(REGISTER_NAMES)
+LEARNER_SPAN = 8
 
 
 class CaseMismatch(Exception):
@@ -106,6 +127,10 @@ class Case:
         self.intended = []
         self.intended_counters = {}
         self.checks = list(MAPPED)
+        self.allocated = set()
+        self.offered = []
+        self.folds = set()
+        self.hold_boundaries = 0
 
     # placement
 
@@ -136,6 +161,7 @@ class Case:
         self.record(self.now).miss = (mshr, pc)
         self.mark(self.now)
         self.last_sampler = self.now
+        self.allocated.add(mshr)
         self.now += 1
 
     def heat(self, pc, misses=HOT_MISSES):
@@ -143,15 +169,24 @@ class Case:
         for _ in range(misses):
             self.miss(HEAT_MSHR, pc)
 
-    def fill(self, mshr, words):
+    def fill(self, mshr, words, spacing=FILL_SPACING):
+        """Fill start and its beat; ``spacing`` after the last fill start at the least."""
         self.advance_to(self.settle)
         if self.last_fill is not None:
-            self.advance_to(self.last_fill + FILL_SPACING)
+            self.advance_to(self.last_fill + spacing)
         self.record(self.now).fill = mshr
         self.record(self.now + 2).fill_data = words_to_beat(words)
         self.last_fill = self.now
+        if mshr in self.allocated:
+            self.offered.append(self.now)
+            self.allocated.discard(mshr)
         self.mark(self.now + 2)
-        self.now += 3
+        self.now += 3 if spacing == FILL_SPACING else 1
+
+    def free_learner(self, hold):
+        """Wait until every record that the last eight offered fills wrote has a free hold."""
+        if self.offered:
+            self.advance_to(max(self.offered[-LEARNER_SPAN:]) + hold + HOLD_MARGIN)
 
     def retire(self, slot0, slot1=None):
         slots = [slot0, slot1]
@@ -199,6 +234,27 @@ class Case:
         for name, value in placed.items():
             words[int(name[1:])] = value & MASK64
         return words
+
+    def unique_line(self, **placed):
+        """Like line, with every word's fold new to the case, so that a load of a
+        word matches this line only."""
+        words = []
+        for position in range(8):
+            value = placed.get(f"w{position}")
+            while value is None or fold(value) in self.folds:
+                if value is not None and f"w{position}" in placed:
+                    raise CaseMismatch(f"{self.name}: a placed word repeats a fold")
+                value = self.word()
+            self.folds.add(fold(value))
+            words.append(value & MASK64)
+        return words
+
+    def unique_pointer(self, align=8):
+        """A pointer whose fold is new to the case."""
+        while True:
+            value = self.pointer(align)
+            if fold(value) not in self.folds:
+                return value
 
     # output
 
@@ -472,6 +528,8 @@ def case_threshold0():
     case.heat(consumer)
     state = {"chain": None, "conf": None, "thresh": 0}
 
+    # The conflicting chain adds 0x80 instead of 0x40 to the same word, since
+    # a chain on another word is an entry of its own.
     def iterate(train=None):
         words = case.line(w1=case.pointer(), w3=case.pointer())
         case.miss(mshr, producer)
@@ -481,12 +539,10 @@ def case_threshold0():
             case.expect(evaluate_chain(words[offset], ops))
         if train is None:
             return
-        offset = train
         case.run([[load(producer, 10, base, 8, words[1]), load(field3, 12, base, 24, words[3])]])
-        register = 10 if offset == 1 else 12
-        case.run([[alu(0x0000000000030000, CLASS_ADDI, 13, register, 0x40)],
+        case.run([[alu(0x0000000000030000, CLASS_ADDI, 13, 10, train)],
                   [load(consumer, 14, 13, 8, case.word())]])
-        chain = (offset, (add(0x40), add(8)))
+        chain = (1, (add(train), add(8)))
         if state["chain"] is None:
             state["chain"], state["conf"] = chain, 0
         elif state["chain"] == chain:
@@ -500,25 +556,25 @@ def case_threshold0():
         case.write(REG_CONF_THRESH, value)
         state["thresh"] = value
 
-    iterate(train=1)
+    iterate(train=0x40)
     iterate()
-    iterate(train=1)
+    iterate(train=0x40)
     threshold(2)
     iterate()
-    iterate(train=1)
+    iterate(train=0x40)
     iterate()
     threshold(3)
     iterate()
-    iterate(train=1)
+    iterate(train=0x40)
     iterate()
-    iterate(train=1)
-    iterate(train=3)
+    iterate(train=0x40)
+    iterate(train=0x80)
     iterate()
     threshold(2)
     iterate()
-    iterate(train=3)
-    iterate(train=3)
-    iterate(train=3)
+    iterate(train=0x80)
+    iterate(train=0x80)
+    iterate(train=0x80)
     iterate()
     threshold(0)
     iterate()
@@ -529,9 +585,10 @@ def case_threshold0():
 
 
 def case_learner_reach():
-    case = Case("learner_reach", "a producer retiring after seven newer recorded fills trains, "
-                "one after eight does not", 0xC1A4)
+    case = Case("learner_reach", "with LEARN_HOLD 0 a producer retiring after seven newer "
+                "recorded fills trains, one after eight does not", 0xC1A4)
     case.write(REG_EPOCH, 0)
+    case.write(REG_LEARN_HOLD, 0)
 
     producers = pick_pcs(0x0000777700000000, 2, distinct_sets)
     consumers = pick_pcs(0x0000777700100000, 2, distinct_ctags)
@@ -574,7 +631,7 @@ def case_learner_reach():
     use(1)
 
     case.expect_counters(TRAIN_EVENTS=2, TRAIN_WRITES=2, REQUESTS=1, LOOKUP_HITS=1,
-                         FILLS_SKIPPED=12)
+                         FILLS_SKIPPED=12, LEARN_SKIPS=0, LEARN_HOLD=0)
     return case
 
 
@@ -606,8 +663,14 @@ def case_linked_list():
 def case_dup_filter():
     case = Case("dup_filter", "repeated lines dropped as duplicates, two lanes giving one "
                 "line, filter replacement with three lines of one set, and an evicted line "
-                "still held for the next two heads", 0xC1A6)
+                "still held for the next two heads, with FILTER_AGE and LEARN_HOLD 0", 0xC1A6)
     case.write(REG_EPOCH, 0)
+
+    # Lines are asked for again thousands of cycles later, and the filter
+    # sequences fill every 16 cycles, which puts every ninth fill exactly at
+    # the end of the reset hold.
+    case.write(REG_FILTER_AGE, 0)
+    case.write(REG_LEARN_HOLD, 0)
 
     producer = 0x0000555530000800
     field1 = producer + 4
@@ -693,7 +756,7 @@ def case_dup_filter():
 
     case.expect_counters(REQUESTS=requests, DUPLICATES=10 + 48 + duplicates + 1 + 2 + 1,
                          LOOKUP_HITS=2 * (8 + 48) + 2 + 2 + 3 + 3 * 3, TRAIN_EVENTS=7,
-                         TRAIN_WRITES=7, LANE_DROPS=0)
+                         TRAIN_WRITES=7, LANE_DROPS=0, LEARN_SKIPS=0)
     return case
 
 
@@ -705,6 +768,8 @@ def case_registers():
 
     producer = 0x0000555540000c00
     consumers = pick_pcs(0x0000555540100000, LANES + 1, distinct_ctags)
+    fillers = pick_pcs(0x0000555540200000, 10,
+                       lambda chosen, pc: distinct_sets(chosen + [producer], pc))
     mshr = 2
     base = 11
 
@@ -717,10 +782,19 @@ def case_registers():
             case.retire(load(consumers[index], 12 + index, 10, 8 * index, case.word()))
         return value
 
+    # fills 4 cycles apart under the reset hold: eight recorded, the rest skipped
+    def burst(count):
+        for index in range(count):
+            case.miss(20 + index, fillers[index])
+        for index in range(count):
+            case.fill(20 + index, case.line(), spacing=4)
+        case.free_learner(RESET_HOLD)
+
     for consumer in consumers:
         case.heat(consumer)
 
     # traffic for every counter the stimulus can reach
+    burst(10)
     iterate()
     iterate()
     value = iterate(train=())
@@ -729,12 +803,13 @@ def case_registers():
 
     # clear every counter with a different pattern
     patterns = [0xFFFFFFFF, 0x00000000, 0xA5A5A5A5, 0x5A5A5A5A, 0x00000001,
-                0x80000000, 0x0000FFFF, 0xFFFF0000, 0x12345678, 0xEDCBA987]
-    for address, pattern in zip(range(REG_FILLS, REG_TRAIN_WRITES + 4, 4), patterns):
+                0x80000000, 0x0000FFFF, 0xFFFF0000, 0x12345678, 0xEDCBA987, 0x0F0F0F0F]
+    for address, pattern in zip(range(REG_FILLS, REG_LEARN_SKIPS + 4, 4), patterns):
         case.write(address, pattern)
 
     # traffic after the clear, then clears through address aliases
     case.fill(41, case.line())
+    burst(9)
     value = iterate(train=())
     case.expect(value >> 6)
     case.write(REG_LOOKUP_HITS | 3, 0)
@@ -756,26 +831,283 @@ def case_registers():
     case.write(REG_HOT_THRESH, 0x12345AAA)
     case.write(REG_EPOCH, 0x00005A3C)
     case.write(REG_EPOCH, 0xFFFFA5C3)
+    case.write(REG_FILTER_AGE, 0xFFFFFF00)
+    case.write(REG_FILTER_AGE | 1, 0x5A5A5AC3)
+    case.write(REG_LEARN_HOLD, 0xFFFFFF01)
+    case.write(REG_LEARN_HOLD | 3, 0xA5A5A53C)
     case.write(REG_STATUS, 0xFFFFFFFF)
-    for address in (0x14, 0x18, 0x1C, 0x48, 0x4C, 0x80, 0xFC):
+    for address in (0x1C, 0x4C, 0x80, 0xFC):
         case.write(address, 0xFFFFFFFF)
 
     case.checks = [address for address in MAPPED if address != REG_FILLS_SKIPPED]
     case.checks += [REG_FILLS_SKIPPED | 3, REG_CTRL | 1, REG_CONF_THRESH | 1,
-                    REG_HOT_THRESH | 3, REG_EPOCH | 2, REG_STATUS | 3,
-                    0x14, 0x18, 0x1C, 0x48, 0x4C, 0x80, 0xFC]
+                    REG_HOT_THRESH | 3, REG_EPOCH | 2, REG_STATUS | 3, REG_FILTER_AGE | 2,
+                    REG_LEARN_HOLD | 1, REG_LEARN_SKIPS | 3, 0x1C, 0x4C, 0x80, 0xFC]
 
     # read every counter a second time, which must find it unchanged
-    case.checks += list(range(REG_FILLS, REG_TRAIN_WRITES + 4, 4))
+    case.checks += list(range(REG_FILLS, REG_LEARN_SKIPS + 4, 4))
     case.expect_counters(CTRL=0x2, CONF_THRESH=0x2, HOT_THRESH=0x2A, EPOCH=0xA5C3,
-                         STATUS=0x00031001, FILLS=5, FILLS_SKIPPED=2, LOOKUP_HITS=6,
-                         LANE_DROPS=3, REQUESTS=3, DUPLICATES=4, QUEUE_OVFL=0,
-                         TRAIN_EVENTS=2, TRAIN_DROPS=0, TRAIN_WRITES=2)
+                         STATUS=0x00031001, FILTER_AGE=0xC3, LEARN_HOLD=0x3C, FILLS=14,
+                         FILLS_SKIPPED=2, LOOKUP_HITS=6, LANE_DROPS=3, REQUESTS=3,
+                         DUPLICATES=4, QUEUE_OVFL=0, TRAIN_EVENTS=2, TRAIN_DROPS=0,
+                         TRAIN_WRITES=2, LEARN_SKIPS=1)
+    return case
+
+
+def case_mshr_reuse():
+    case = Case("mshr_reuse", "a load miss and its fill in MSHR 5, then a second fill of MSHR 5 "
+                "without a miss allocation, as for a prefetch of the L2: no lookup and no "
+                "learner record", 0xC1A8)
+    case.write(REG_EPOCH, 0)
+
+    producer = 0x0000555560000200
+    consumer = 0x0000555560100040
+    chain = [add(0x10)]
+    mshr = 5
+    base = 11
+
+    def pair(value, offset):
+        case.retire(load(producer, 10, base, 8 * offset, value))
+        case.retire(load(consumer, 12, 10, 0x10, case.word()))
+
+    def use():
+        value = case.unique_pointer()
+        case.miss(mshr, producer)
+        case.fill(mshr, case.unique_line(w3=value))
+        case.expect(evaluate_chain(value, chain))
+
+    case.heat(consumer)
+
+    # the chain on word 3, trained twice
+    for _ in range(2):
+        value = case.unique_pointer()
+        case.miss(mshr, producer)
+        case.fill(mshr, case.unique_line(w3=value))
+        pair(value, 3)
+
+    # a miss and its fill send the request
+    use()
+
+    # The L2 fills MSHR 5 again for a prefetch. The fill finds no pending
+    # entry, so it sends nothing and is not recorded, and a load of one of its
+    # words has no producer: the consumer after it does not train.
+    reused, stray = case.unique_pointer(), case.unique_pointer()
+    case.fill(mshr, case.unique_line(w3=reused, w6=stray))
+    pair(stray, 6)
+    pair(reused, 3)
+
+    # the next miss allocation serves the next fill
+    use()
+
+    # The old rules give the same result; the case guards the pending valid
+    # bit that a fill clears.
+    case.expect_counters(FILLS=5, FILLS_SKIPPED=1, REQUESTS=2, LOOKUP_HITS=2, TRAIN_EVENTS=2,
+                         TRAIN_WRITES=2, LEARN_SKIPS=0, DUPLICATES=0)
+    return case
+
+
+def case_pointer_array():
+    case = Case("pointer_array", "a loop over a[i]->f: one producer PC, eight pointers in a "
+                "line, eight entries of one set, offsets 0 to 7, then LANES requests "
+                "from one fill", 0xC1A9)
+    case.write(REG_EPOCH, 0)
+
+    producer = 0x0000555570000300
+    consumer = 0x0000555570000304
+    field = 0x28
+    chain = [add(field)]
+    mshr = 6
+    base = 11
+
+    case.heat(consumer)
+
+    # Two passes over a line of a, each training all eight offsets. The
+    # second pass retires each pair in one cycle, slot 1 reading slot 0.
+    for single_cycle in (False, True):
+        pointers = [case.unique_pointer() for _ in range(8)]
+        case.miss(mshr, producer)
+        case.fill(mshr, case.unique_line(**{f"w{k}": value for k, value in enumerate(pointers)}))
+        for offset, value in enumerate(pointers):
+            element = load(producer, 10, base, 8 * offset, value)
+            follow = load(consumer, 12, 10, field, case.word())
+            if single_cycle:
+                case.retire(element, follow)
+            else:
+                case.retire(element)
+                case.retire(follow)
+
+    # Each entry is at confidence 1, so the lowest three ways, offsets 0 to
+    # 2, take the lanes. The old rules kept one entry for the producer and
+    # consumer, which each new offset replaced at confidence 0, so the old
+    # design sends nothing here.
+    pointers = [case.unique_pointer() for _ in range(8)]
+    case.miss(mshr, producer)
+    case.fill(mshr, case.unique_line(**{f"w{k}": value for k, value in enumerate(pointers)}))
+    for offset in range(LANES):
+        case.expect(evaluate_chain(pointers[offset], chain))
+
+    case.expect_counters(TRAIN_EVENTS=16, TRAIN_WRITES=16, LOOKUP_HITS=LANES,
+                         LANE_DROPS=8 - LANES, REQUESTS=LANES, DUPLICATES=0, FILLS=3,
+                         FILLS_SKIPPED=0, LEARN_SKIPS=0)
+    return case
+
+
+def case_learner_hold():
+    case = Case("learner_hold", "a producer retiring after twelve newer fills trains under "
+                "the reset LEARN_HOLD and not under LEARN_HOLD 0, the hold's last cycle, "
+                "and the hold taken when a record is written", 0xC1AA)
+    case.write(REG_EPOCH, 0)
+
+    producers = pick_pcs(0x0000888800000000, 2, distinct_sets)
+    consumers = pick_pcs(0x0000888800100000, 2, distinct_ctags)
+    fillers = pick_pcs(0x0000888800200000, 12,
+                       lambda chosen, pc: distinct_sets(chosen + producers, pc))
+    chain = [add(0x40), add(8)]
+    base = 11
+
+    for consumer in consumers:
+        case.heat(consumer)
+
+    def allocate(count):
+        for index in range(count):
+            case.miss(20 + index, fillers[index])
+
+    def fills(count, spacing=8):
+        for index in range(count):
+            case.fill(20 + index, case.unique_line(), spacing=spacing)
+
+    # The producer's fill is followed by twelve fills 8 cycles apart, as
+    # when an older load blocks retirement. Seven take the free records and
+    # the last five meet the producer's record, at most 96 cycles old.
+    def iterate(index, hold):
+        producer, consumer = producers[index], consumers[index]
+        case.free_learner(hold)
+        value = case.unique_pointer()
+        case.miss(1 + index, producer)
+        allocate(12)
+        case.fill(1 + index, case.unique_line(w5=value))
+        fills(12)
+        case.run([[load(producer, 10, base, 40, value)],
+                  [alu(0x0000888800300000, CLASS_ADDI, 12, 10, 0x40)],
+                  [load(consumer, 13, 12, 8, case.word())]])
+
+    def use(index, hold):
+        case.free_learner(hold)
+        value = case.unique_pointer()
+        case.miss(1 + index, producers[index])
+        case.fill(1 + index, case.unique_line(w5=value))
+        return value
+
+    # With the reset hold the producer trains and ten fills are skipped. The
+    # old rules replaced its record with the eighth newer fill, so the old
+    # design sends no request in this case.
+    iterate(0, RESET_HOLD)
+    iterate(0, RESET_HOLD)
+    case.expect(evaluate_chain(use(0, RESET_HOLD), chain))
+
+    # With LEARN_HOLD 0 the eighth newer fill replaces the producer's record
+    case.free_learner(RESET_HOLD)
+    case.write(REG_LEARN_HOLD, 0)
+    iterate(1, 0)
+    iterate(1, 0)
+    use(1, 0)
+
+    # Eight records written with a hold of 64, 8 cycles apart: a fill 63
+    # cycles after the first is skipped, one 64 cycles after it is recorded.
+    case.free_learner(0)
+    case.write(REG_LEARN_HOLD, 64)
+    allocate(10)
+    fills(8)
+    case.fill(28, case.unique_line(), spacing=7)
+    case.fill(29, case.unique_line(), spacing=1)
+    case.hold_boundaries = 2
+
+    # Records written with a hold of 2 stay free after LEARN_HOLD is raised
+    # to 255, since a record keeps the hold it was written with. The records
+    # written after the raise hold 255 cycles, so the ninth fill meets the
+    # first of them and is skipped.
+    case.free_learner(64)
+    case.write(REG_LEARN_HOLD, 2)
+    allocate(8)
+    fills(8)
+    case.write(REG_LEARN_HOLD, 255)
+    allocate(9)
+    fills(9)
+
+    case.expect_counters(TRAIN_EVENTS=2, TRAIN_WRITES=2, REQUESTS=1, LOOKUP_HITS=1,
+                         LEARN_SKIPS=10 + 1 + 1, FILLS_SKIPPED=0, LEARN_HOLD=255)
+    return case
+
+
+def case_filter_age():
+    case = Case("filter_age", "lines asked for again after the filter forgot them, under the "
+                "reset FILTER_AGE and under FILTER_AGE 1, and held for good under "
+                "FILTER_AGE 0", 0xC1AB)
+    case.write(REG_EPOCH, 0)
+
+    producer = 0x0000555580000500
+    consumers = pick_pcs(0x0000555580100000, 2, distinct_ctags)
+    mshr = 8
+    base = 11
+
+    for consumer in consumers:
+        case.heat(consumer)
+
+    # Two chains on word 0, adding 0 and 8 to a pointer aligned to its line,
+    # so each fill sends one line twice. The second is a duplicate through
+    # the in-flight comparison, also when a way is cleared between the two.
+    for _ in range(2):
+        value = case.pointer(align=64)
+        case.miss(mshr, producer)
+        case.fill(mshr, case.line(w0=value))
+        case.retire(load(producer, 10, base, 0, value))
+        case.retire(load(consumers[0], 12, 10, 0, case.word()))
+        case.retire(load(consumers[1], 13, 10, 8, case.word()))
+
+    def ask(value, issued):
+        case.miss(mshr, producer)
+        case.fill(mshr, case.line(w0=value))
+        if issued:
+            case.expect(value >> 6)
+
+    # The phase of the age interval against these records is not known, so
+    # every line is asked for again only after more than two whole intervals
+    # have passed since its insert. Both ways have then been cleared at least
+    # once after it, whatever the phase and whichever way is cleared first,
+    # so the line is issued again. The old rules held every line for good,
+    # so the old design sends 4 of the case's 7 requests.
+    line_x = case.pointer(align=64)
+    ask(line_x, True)
+    case.wait(2 * RESET_AGE_CYCLES + 256)
+    ask(line_x, True)
+
+    # FILTER_AGE 1: two lines of one set, in both ways, forgotten 576 cycles later
+    case.write(REG_FILTER_AGE, 1)
+    line_y = case.pointer(align=64)
+    line_z = line_y + (3 << 12)
+    ask(line_y, True)
+    ask(line_z, True)
+    case.wait(2 * 256 + 64)
+    ask(line_y, True)
+    ask(line_z, True)
+
+    # After 576 idle cycles the filter is empty at any phase, and with
+    # FILTER_AGE 0 a line stays held however long it waits.
+    case.wait(2 * 256 + 64)
+    case.write(REG_FILTER_AGE, 0)
+    line_w = case.pointer(align=64)
+    ask(line_w, True)
+    case.wait(2 * RESET_AGE_CYCLES + 256)
+    ask(line_w, False)
+
+    case.expect_counters(REQUESTS=7, DUPLICATES=8 + 1, LOOKUP_HITS=16, TRAIN_EVENTS=4,
+                         TRAIN_WRITES=4, FILTER_AGE=0, LEARN_SKIPS=0)
     return case
 
 
 CASES = [case_chains, case_matches, case_threshold0, case_learner_reach, case_linked_list,
-         case_dup_filter, case_registers]
+         case_dup_filter, case_registers, case_mshr_reuse, case_pointer_array, case_learner_hold,
+         case_filter_age]
 
 
 # files
@@ -799,9 +1131,18 @@ def write_case(case, folder):
             handle.write(f"{pack_record(record):0{RECORD_DIGITS}x}\n")
         handle.write(f"{pack_record(Record(idle=END_IDLE)):0{RECORD_DIGITS}x}\n")
 
-    # expected values from the file as written
-    result = run_records(read_stim(stim_path), LANES)
+    # expected values from the file as written, the same at every timing tried
+    try:
+        result = check_timing(read_stim(stim_path), LANES)
+    except TimingHazard as error:
+        raise CaseMismatch(f"{case.name}: {error}") from error
     model = result.model
+    near = [decision for decision in model.learner_log
+            if decision.age is not None and decision.hold > 1
+            and abs(decision.age - decision.hold) < HOLD_MARGIN]
+    if len(near) != case.hold_boundaries:
+        raise CaseMismatch(f"{case.name}: {len(near)} learner offers within {HOLD_MARGIN} "
+                           f"cycles of a hold's end, intended {case.hold_boundaries}")
     if result.requests != case.intended:
         raise CaseMismatch(f"{case.name}: the model's requests differ from the intended "
                            f"{len(case.intended)} (model {len(result.requests)})")
@@ -840,9 +1181,10 @@ def main(argv=None):
         counters = result.model.counters
         size = os.path.getsize(os.path.join(args.out, f"{case.name}.stim"))
         print(f"{case.name}: {len(records)} records ({size // 1024} KB), "
-              f"{len(result.requests)} requests, "
+              f"{len(result.requests)} requests, {len(case.checks)} register checks, "
               f"{counters[REG_DUPLICATES]} duplicates, {counters[REG_LANE_DROPS]} lane drops, "
-              f"{counters[REG_TRAIN_EVENTS]} training events")
+              f"{counters[REG_TRAIN_EVENTS]} training events, "
+              f"{counters[REG_LEARN_SKIPS]} learner skips, {result.model.cycle} cycles")
     return 0
 
 

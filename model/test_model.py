@@ -257,25 +257,46 @@ def test_training_rules():
         assert model.entries(key)[0].ops == chain
     model.train(TrainingEvent(key, 1, other_chain, 5))
     assert model.entries(key)[0] == cm.Entry(ptag, 5, 1, other_chain, 0)
-    # a different offset also conflicts
-    model.train(TrainingEvent(key, 1, other_chain, 5))
-    model.train(TrainingEvent(key, 2, other_chain, 5))
-    assert model.entries(key)[0].conf == 0 and model.entries(key)[0].offset == 1
+
+    # another offset is an entry of its own, and conflicts only with itself
+    assert model.train(TrainingEvent(key, 2, other_chain, 5))[1] == 1
+    assert model.train(TrainingEvent(key, 2, chain, 5))[1] == 1
+    assert model.entries(key)[0] == cm.Entry(ptag, 5, 1, other_chain, 0)
+    assert model.entries(key)[1] == cm.Entry(ptag, 5, 2, chain, 0)
 
     # another consumer tag or producer tag takes a new way
-    assert model.train(TrainingEvent(key, 1, chain, 6))[1] == 1
-    assert model.train(TrainingEvent(key ^ 0x80, 1, chain, 5))[1] == 2
+    assert model.train(TrainingEvent(key, 1, chain, 6))[1] == 2
+    assert model.train(TrainingEvent(key ^ 0x80, 1, chain, 5))[1] == 3
 
     # a full set replaces the lowest way of least confidence
-    for ctag in (7, 8, 9, 10, 11):
+    for ctag in (7, 8, 9, 10):
         model.train(TrainingEvent(key, 1, chain, ctag))
     model.train(TrainingEvent(key, 1, other_chain, 5))
     model.train(TrainingEvent(key, 1, chain, 6))
-    model.train(TrainingEvent(key, 1, chain, 7))
+    model.train(TrainingEvent(key, 2, chain, 5))
     confidences = [entry.conf for entry in model.entries(key)]
-    assert confidences == [1, 1, 0, 1, 0, 0, 0, 0]
-    assert model.train(TrainingEvent(key, 0, chain, 20))[1] == 2
-    assert model.counters[cm.REG_TRAIN_WRITES] == 22
+    assert confidences == [1, 1, 1, 0, 0, 0, 0, 0]
+    assert model.train(TrainingEvent(key, 0, chain, 20))[1] == 3
+    assert model.counters[cm.REG_TRAIN_WRITES] == 21
+
+
+def test_training_offsets_of_one_line():
+    # a[i]->f: one producer, one consumer, one chain, eight word offsets
+    model = CianjurModel()
+    key = 0x1234
+    chain = ((KIND_ADD, 0x28),)
+    for _ in range(2):
+        for offset in range(8):
+            assert model.train(TrainingEvent(key, offset, chain, 9))[1] == offset
+    assert [(entry.offset, entry.conf) for entry in model.entries(key)] == [
+        (offset, 1) for offset in range(8)]
+    # pc[17:2] is the key
+    model.miss(3, key << 2)
+    result = model.fill(3, [0x1000 + 0x100 * k for k in range(8)])
+    # lanes take ways 0 to 2, the other five matches are dropped
+    assert [way for way, _ in result.lanes] == [0, 1, 2]
+    assert result.lines == [(0x1028 + 0x100 * k) >> 6 for k in range(3)]
+    assert model.counters[cm.REG_LANE_DROPS] == 5
 
 
 def test_training_compares_stored_fields():
@@ -373,7 +394,9 @@ def test_epochs():
 # offset learner
 
 def test_learner():
+    # with no hold, so that the reach is the last eight recorded fills
     model = CianjurModel()
+    model.write_register(cm.REG_LEARN_HOLD, 0)
     model.miss(1, PRODUCER)
     model.fill(1, [0, 0, 0x0000_7F00_0000_1000, 0, 0, 0, 0, 0x0000_7F00_0000_1000])
     # lowest word wins, and a zero word matches a zero load
@@ -394,6 +417,128 @@ def test_learner():
     model.miss(10, 0x2000)
     model.fill(10, [99] * 8)
     assert model.learner_match(0x0000_7F00_0000_1000) is None
+
+
+# learner hold
+
+def offer(model, cycle, mshr, pc, words):
+    """A fill with a pending entry whose beat is at the port in a given cycle."""
+    model.advance(cycle - model.cycle)
+    model.miss(mshr, pc)
+    return model.fill(mshr, words)
+
+
+def line_of(first):
+    return [first + k for k in range(8)]
+
+
+def test_learner_hold():
+    model = CianjurModel()
+    assert model.read_register(cm.REG_LEARN_HOLD) == 0x80
+    key = cm.pc_hash(PRODUCER)
+
+    # the producer, then seven fills 8 cycles apart, take the eight free records
+    assert offer(model, 0, 1, PRODUCER, line_of(0x5000)).recorded
+    for index in range(7):
+        assert offer(model, 8 + 8 * index, 20 + index, 0x1000 + 4 * index,
+                     line_of(0x6000 + 0x10 * index)).recorded
+
+    # all eight are held, so fills 64 and 127 cycles after the producer are skipped
+    for cycle in (64, 127):
+        assert not offer(model, cycle, 30, 0x2000, line_of(0x7000)).recorded
+    assert model.counters[cm.REG_LEARN_SKIPS] == 2
+    assert model.learner_match(0x7003) is None
+
+    # every held record still matches, the newest first
+    assert model.learner_match(0x5003) == (key, 3)
+    assert model.learner_match(0x6063) == (cm.pc_hash(0x1000 + 4 * 6), 3)
+
+    # 128 cycles after its write the producer's record is replaced
+    assert offer(model, 128, 30, 0x2000, line_of(0x7000)).recorded
+    assert model.learner_match(0x5003) is None
+    assert model.learner_match(0x7000) == (cm.pc_hash(0x2000), 0)
+
+    # the write position moved on: the next record is free 128 cycles after its own write
+    assert not offer(model, 135, 31, 0x2004, line_of(0x7100)).recorded
+    assert offer(model, 136, 31, 0x2004, line_of(0x7100)).recorded
+    assert model.counters[cm.REG_LEARN_SKIPS] == 3
+    assert [decision.age for decision in model.learner_log[-4:]] == [127, 128, 127, 128]
+
+
+def test_learner_hold_zero_and_one():
+    for hold in (0, 1):
+        model = CianjurModel()
+        model.write_register(cm.REG_LEARN_HOLD, hold)
+        for index in range(20):
+            assert offer(model, index, 20 + index % 8, 0x1000 + 4 * index,
+                         line_of(0x100 * index)).recorded
+        assert model.counters[cm.REG_LEARN_SKIPS] == 0
+        # the reach is the last eight fills
+        assert model.learner_match(0x100 * 12) == (cm.pc_hash(0x1000 + 4 * 12), 0)
+        assert model.learner_match(0x100 * 11) is None
+
+
+def test_learner_hold_taken_at_write():
+    model = CianjurModel()
+    model.write_register(cm.REG_LEARN_HOLD, 2)
+    for index in range(8):
+        offer(model, index, 20 + index, 0x1000 + 4 * index, line_of(0x100 * index))
+    model.write_register(cm.REG_LEARN_HOLD, 255)
+
+    # the records keep the hold of 2 they were written with
+    for index in range(8):
+        assert offer(model, 20 + index, 20 + index, 0x2000 + 4 * index,
+                     line_of(0x4000 + 0x100 * index)).recorded
+
+    # the new records hold 255 cycles
+    assert not offer(model, 20 + 254, 30, 0x3000, line_of(0x9000)).recorded
+    assert offer(model, 20 + 255, 30, 0x3000, line_of(0x9000)).recorded
+    assert model.counters[cm.REG_LEARN_SKIPS] == 1
+
+
+def test_learner_hold_at_write_position_only():
+    # A record written under a longer hold blocks the ring at the write
+    # position, though the newer records behind it are free.
+    model = CianjurModel()
+    model.write_register(cm.REG_LEARN_HOLD, 0)
+    for index in range(7):
+        offer(model, index, 20 + index, 0x1000 + 4 * index, line_of(0x100 * index))
+    model.write_register(cm.REG_LEARN_HOLD, 200)
+    offer(model, 7, 27, 0x1100, line_of(0x800))
+    model.write_register(cm.REG_LEARN_HOLD, 0)
+    for index in range(7):
+        assert offer(model, 8 + index, 20 + index, 0x2000 + 4 * index,
+                     line_of(0x1000 + 0x100 * index)).recorded
+    assert not offer(model, 15, 28, 0x3000, line_of(0x9000)).recorded
+    assert model.counters[cm.REG_LEARN_SKIPS] == 1
+
+
+def test_fill_of_a_reused_mshr():
+    model = CianjurModel()
+    install(model, cm.pc_hash(PRODUCER), 1, 3, [(KIND_ADD, 0)], 1)
+
+    # a load miss and its fill in MSHR 5
+    assert offer(model, 0, 5, PRODUCER, line_of(0x4000)).lines == [0x4003 >> 6]
+    for index in range(7):
+        offer(model, 1 + index, 20 + index, 0x1000 + 4 * index, line_of(0x100 * index))
+
+    # The L2 fills MSHR 5 again for a prefetch. Though all eight records are
+    # held, the fill is not offered to the learner, so nothing is skipped.
+    decisions = len(model.learner_log)
+    model.advance(20)
+    result = model.fill(5, line_of(0x9990))
+    assert not (result.pending or result.lookup or result.recorded) and result.lines == []
+    assert len(model.learner_log) == decisions
+    assert model.learner_match(0x9993) is None
+    assert model.counters[cm.REG_FILLS] == 9
+    assert model.counters[cm.REG_FILLS_SKIPPED] == 1
+    assert model.counters[cm.REG_LEARN_SKIPS] == 0
+    assert model.requests == [0x4003 >> 6]
+
+    # the next miss allocation serves the next fill
+    model.advance(200)
+    model.miss(5, PRODUCER)
+    assert model.fill(5, line_of(0x8000)).lines == [0x8003 >> 6]
 
 
 # fill path and lookup
@@ -514,6 +659,118 @@ def test_evicted_line_held_two_compares():
     assert model.credit_return(2) == [(0x2001, "issued"), (0x1000, "issued")]
 
 
+# filter age
+
+def compare_at(model, edge, *lines):
+    """Queue lines so that the first head is compared at an edge; returns the outcomes."""
+    model.advance(edge - cm.COMPARE_EDGE - model.cycle)
+    for line in lines:
+        model.enqueue(line)
+    outcomes = model.drain()
+    model.return_all_credits()
+    return outcomes
+
+
+def test_filter_age_reset_interval():
+    model = CianjurModel()
+    assert model.read_register(cm.REG_FILTER_AGE) == 0x10
+    compare_at(model, 100, 0x1000)
+    compare_at(model, 200, 0x1040)
+    model.advance(4095 - model.cycle)
+    assert model.filter.contains(0x1000) and model.filter.contains(0x1040)
+
+    # way 0 at the end of the first interval of 4,096 cycles, then way 1
+    model.advance(1)
+    assert not model.filter.contains(0x1000) and model.filter.contains(0x1040)
+    assert model.clear_log == [(4096, 0)]
+    model.advance(4096)
+    assert not model.filter.contains(0x1040)
+    assert model.clear_log == [(4096, 0), (8192, 1)]
+    assert model.filter.next_clear == 0
+
+
+def test_filter_age_writes():
+    # a write does not restart the interval
+    model = CianjurModel()
+    model.advance(300)
+    model.write_register(cm.REG_FILTER_AGE, 0xFFFF_FF10)
+    assert model.read_register(cm.REG_FILTER_AGE) == 0x10
+    model.advance(4096 - 300)
+    assert model.clear_log == [(4096, 0)]
+
+    # a value at or below the units already run ends it at the next 256 cycles
+    model = CianjurModel()
+    model.advance(1000)
+    model.write_register(cm.REG_FILTER_AGE, 2)
+    model.advance(1600 - 1000)
+    assert model.clear_log == [(1024, 0), (1536, 1)]
+
+    # 0 never clears, and the units go on counting
+    model = CianjurModel()
+    model.write_register(cm.REG_FILTER_AGE, 0)
+    model.advance(1 << 17)
+    assert model.clear_log == []
+    model.write_register(cm.REG_FILTER_AGE, 3)
+    model.advance(300)
+    assert model.clear_log == [((1 << 17) + 256, 0)]
+
+    # the interval runs from the release of rst_n, not from record 0
+    model = CianjurModel(start_cycle=200)
+    model.write_register(cm.REG_FILTER_AGE, 1)
+    model.advance(56)
+    assert model.clear_log == [(256, 0)]
+
+
+def test_filter_clear_and_insert_at_one_edge():
+    # D in set 2, E and F in set 0, the victim pointing to E's way 0
+    d_line, e_line, f_line, a_line, x_line = 0x2002, 0x1000, 0x1040, 0x1080, 0x3005
+    for age, outcomes in ((1, ["issued", "issued", "issued", "duplicate", "issued", "duplicate"]),
+                          (0, ["issued", "issued", "duplicate", "duplicate", "duplicate",
+                               "duplicate"])):
+        model = CianjurModel()
+        model.write_register(cm.REG_FILTER_AGE, age)
+        for edge, line in ((20, d_line), (30, e_line), (40, f_line)):
+            compare_at(model, edge, line)
+        victims = list(model.filter.victim)
+
+        # A, issued at 255, evicts E from way 0 at 256, where way 0 is cleared
+        result = compare_at(model, 255, a_line, x_line, e_line, f_line, d_line, a_line)
+        assert [outcome for _, outcome in result] == outcomes, age
+        if age:
+            assert model.clear_log[-1] == (256, 0)
+            assert model.filter.victim[2] == victims[2]
+
+
+def test_filter_in_flight_across_clear():
+    # Issued at 254, A is written at 255 and its way cleared at 256. The
+    # in-flight comparison holds it for the heads at 255 and 256, and the
+    # head at 257 finds it forgotten.
+    model = CianjurModel()
+    model.write_register(cm.REG_FILTER_AGE, 1)
+    result = compare_at(model, 254, 0x1000, 0x1000, 0x1000, 0x1000, 0x1000)
+    assert [outcome for _, outcome in result] == [
+        "issued", "duplicate", "duplicate", "issued", "duplicate"]
+
+    # issued at 255, it is written at the clearing edge and stays
+    model = CianjurModel()
+    model.write_register(cm.REG_FILTER_AGE, 1)
+    result = compare_at(model, 255, 0x1000, 0x1000, 0x1000, 0x1000)
+    assert [outcome for _, outcome in result] == ["issued"] + ["duplicate"] * 3
+
+
+def test_filter_phase_sensitivity():
+    model = CianjurModel()
+    model.write_register(cm.REG_FILTER_AGE, 0)
+    compare_at(model, 100, 0x1000)
+    compare_at(model, 200, 0x1000)
+    assert not model.phase_sensitive
+    model.write_register(cm.REG_FILTER_AGE, 1)
+    compare_at(model, 300, 0x1040)
+    assert not model.phase_sensitive
+    compare_at(model, 400, 0x1000)
+    assert model.phase_sensitive and model.longest_age == 0x10
+
+
 def test_credits_and_queue_overflow():
     model = CianjurModel()
     for line in range(16):
@@ -569,8 +826,9 @@ def test_registers():
     model.counters[cm.REG_DUPLICATES] = 7
     model.write_register(0x37, 0x1234)
     assert model.read_register(cm.REG_DUPLICATES) == 0
-    model.write_register(0x14, 0xFFFF_FFFF)
-    assert model.read_register(0x14) == 0 and model.read_register(0xFC) == 0
+    model.write_register(0x1C, 0xFFFF_FFFF)
+    model.write_register(0xFC, 0xFFFF_FFFF)
+    assert model.read_register(0x1C) == 0 and model.read_register(0xFC) == 0
     assert CianjurModel(lanes=2).read_register(0x10) == 0x00021001
     expect_raises(ValueError, CianjurModel, 4)
 
@@ -613,11 +871,43 @@ def test_same_cycle_miss_and_fill():
     assert [fill.pending for fill in result.fills] == [False, True]
 
 
+def trained_case(seed=5):
+    """Case whose producer has a chain at confidence 1 on word 0, adding 0x40."""
+    case = gen_cases.Case("probe", "probe", seed)
+    case.write(cm.REG_EPOCH, 0)
+    case.heat(CONSUMER)
+    for _ in range(2):
+        value = case.pointer(align=64)
+        case.miss(1, PRODUCER)
+        case.fill(1, case.line(w0=value))
+        case.retire(gen_cases.load(PRODUCER, 10, 11, 0, value))
+        case.retire(gen_cases.load(CONSUMER, 12, 10, 0x40, case.word()))
+    return case
+
+
 def test_run_records_hazards():
     words = cm.words_to_beat([0] * 8)
-    close_fills = [Record(fill=1), Record(), Record(fill_data=words),
-                   Record(fill=2, idle=3), Record(), Record(fill_data=words)]
-    expect_raises(TimingHazard, cm.run_records, close_fills)
+
+    # fills that send nothing may come one a cycle
+    quiet_fills = [Record(fill=1), Record(fill=2), Record(fill_data=words),
+                   Record(fill_data=words)]
+    assert len(cm.run_records(quiet_fills).fills) == 2
+
+    # a fill that sends lines needs 16 cycles to any other fill, before or after it
+    for before in (True, False):
+        case = trained_case()
+        if before:
+            case.fill(40, case.line())
+        case.miss(1, PRODUCER)
+        case.fill(1, case.line(w0=case.pointer()), spacing=3)
+        if not before:
+            case.fill(40, case.line(), spacing=3)
+        expect_raises(TimingHazard, cm.run_records, case.records())
+    case = trained_case()
+    case.miss(1, PRODUCER)
+    case.fill(1, case.line(w0=case.pointer()))
+    case.fill(40, case.line())
+    assert len(cm.run_records(case.records()).requests) == 1
     busy_write = [Record(miss=(1, PRODUCER)), Record(reg_write=(0x04, 0), idle=5)]
     expect_raises(TimingHazard, cm.run_records, busy_write)
     late_beat = [Record(fill=1)]
@@ -638,6 +928,58 @@ def test_run_records_same_cycle_prefetch_hit():
 
     assert cm.run_records(records(None)).model.sampler.counts(cm.pc_hash(CONSUMER)) == (1, 1)
     expect_raises(TimingHazard, cm.run_records, records((2, CONSUMER)))
+
+
+def age_records(wait):
+    """A line issued under FILTER_AGE 1 and asked for again ``wait`` cycles later."""
+    case = trained_case()
+    case.write(cm.REG_FILTER_AGE, 1)
+    value = case.pointer(align=64)
+    for _ in range(2):
+        case.miss(1, PRODUCER)
+        case.fill(1, case.line(w0=value))
+        case.wait(wait)
+    return case.records()
+
+
+def test_timing_check_phase():
+    # after two whole intervals every phase forgets the line
+    result = cm.check_timing(age_records(2 * 256 + 64))
+    assert len(result.requests) == 2 and result.model.phase_sensitive
+    # after 300 cycles it depends on the phase and on the way cleared first
+    expect_raises(TimingHazard, cm.check_timing, age_records(300))
+    # the replay of the trace gives what the whole run gives
+    records = age_records(300)
+    for start in (128, 200, 300, 400):
+        full = cm.run_records(records, timing=cm.Timing(start, cm.REGISTER_ACCESS_MIN))
+        replayed = cm.replay_filter(full.trace, cm.LANES, start)
+        assert replayed[0] == tuple(full.requests)
+
+
+def test_timing_check_register_write():
+    # eight records under a hold of 200, then a fill past an unknown write length
+    def records(hold):
+        case = gen_cases.Case("probe", "probe", 3)
+        case.write(cm.REG_EPOCH, 0)
+        case.write(cm.REG_LEARN_HOLD, hold)
+        for index in range(9):
+            case.miss(20 + index, 0x1000 + 4 * index)
+        for index in range(8):
+            case.fill(20 + index, case.line(), spacing=4)
+        case.write(cm.REG_CONF_THRESH, 1)
+        case.fill(28, case.line(), spacing=4)
+        return case.records()
+
+    expect_raises(TimingHazard, cm.check_timing, records(200))
+    assert cm.check_timing(records(20)).model.counters[cm.REG_LEARN_SKIPS] == 0
+
+
+def test_generator_stops_on_hold_edge():
+    # the learner_hold case decides two offers at a hold's last cycle on purpose
+    case = gen_cases.case_learner_hold()
+    case.hold_boundaries = 0
+    with tempfile.TemporaryDirectory() as folder:
+        expect_raises(gen_cases.CaseMismatch, gen_cases.write_case, case, folder)
 
 
 # generated cases
@@ -664,7 +1006,8 @@ def exp_mismatches(name, lanes=cm.LANES):
 def test_cases_catch_model_faults():
     """Each reading that a case depends on, turned wrong in the model, fails that case."""
     retire, track = CianjurModel.retire, CianjurModel.track
-    read, insert = CianjurModel.read_register, cm.DuplicateFilter.insert
+    read, write = CianjurModel.read_register, cm.DuplicateFilter.write
+    offer_original, capture = CianjurModel.offer, CianjurModel.fill_capture
 
     def retire_seeing_hits(self, *slots):
         for slot in slots:
@@ -682,13 +1025,27 @@ def test_cases_catch_model_faults():
             self.counters[address & 0xFC] = 0
         return value
 
-    def insert_forgetting(self, line):
-        insert(self, line)
+    def write_forgetting(self, line, way):
+        write(self, line, way)
+
+    # a record free only one cycle after its hold has run out
+    def offer_late(self, key, folds):
+        held = self.learner[self.learner_position]
+        if held is not None and self.cycle + cm.LEARNER_EDGE - held.edge == held.hold:
+            held.hold += 1
+        return offer_original(self, key, folds)
+
+    def capture_keeping(self, mshr):
+        token = capture(self, mshr)
+        self.pending_valid[mshr] = token.pending
+        return token
 
     faults = [("matches", CianjurModel, "retire", retire_seeing_hits),
               ("chains", CianjurModel, "track", track_without_x0),
               ("registers", CianjurModel, "read_register", read_clearing),
-              ("dup_filter", cm.DuplicateFilter, "insert", insert_forgetting)]
+              ("dup_filter", cm.DuplicateFilter, "write", write_forgetting),
+              ("learner_hold", CianjurModel, "offer", offer_late),
+              ("mshr_reuse", CianjurModel, "fill_capture", capture_keeping)]
     for name, owner, attribute, fault in faults:
         assert exp_mismatches(name) == 0
         original = getattr(owner, attribute)
@@ -699,6 +1056,62 @@ def test_cases_catch_model_faults():
             setattr(owner, attribute, original)
     assert exp_mismatches("matches", lanes=2) == 1
     assert exp_mismatches("registers", lanes=2) == 1
+
+
+def test_new_cases_under_old_rules():
+    """The rules before the second review: every offered fill recorded, no
+    filter ageing, and one entry per producer and consumer whatever the word
+    offset. Each new case but mshr_reuse expects other requests than these
+    give; mshr_reuse guards a rule that did not change."""
+    train, timer = CianjurModel.train, CianjurModel.run_filter_timer
+
+    def offer_always(self, key, folds):
+        self.learner[self.learner_position] = cm.LearnerRecord(key, folds, self.cycle, 0)
+        self.learner_position = (self.learner_position + 1) % cm.LEARNER_RECORDS
+        return True
+
+    def timer_without_age(self, edge):
+        age, self.filter_age = self.filter_age, 0
+        try:
+            timer(self, edge)
+        finally:
+            self.filter_age = age
+
+    # Rules 1 and 2 took the way of the producer and consumer tags, and
+    # compared the offset with the operations.
+    def train_without_offset(self, event):
+        ways = self.table[event.key & 0x7F]
+        fresh = cm.encode_entry(event.key >> 7, event.ctag, event.offset,
+                                cm.normalize_ops(event.ops), 0)
+        for way, word in enumerate(ways):
+            entry = cm.decode_entry(word)
+            if entry.valid and entry.ptag == event.key >> 7 and entry.ctag == event.ctag:
+                if (word ^ fresh) & (cm.CHAIN_FIELDS | (0x7 << 47)) == 0:
+                    ways[way] = (word & ~0x3) | min(3, entry.conf + 1)
+                elif entry.conf:
+                    ways[way] = (word & ~0x3) | (entry.conf - 1)
+                else:
+                    ways[way] = fresh
+                self.count(cm.REG_TRAIN_WRITES)
+                return event.key & 0x7F, way, ways[way]
+        return train(self, event)
+
+    patches = [("offer", offer_always), ("run_filter_timer", timer_without_age),
+               ("train", train_without_offset)]
+    for name, differs in (("pointer_array", True), ("learner_hold", True),
+                          ("filter_age", True), ("mshr_reuse", False)):
+        stim = os.path.join(CASES, f"{name}.stim")
+        expected, _ = cm.read_exp(os.path.join(CASES, f"{name}.exp"))
+        assert cm.run_stimulus(stim).requests == expected
+        originals = {attribute: getattr(CianjurModel, attribute) for attribute, _ in patches}
+        for attribute, patch in patches:
+            setattr(CianjurModel, attribute, patch)
+        try:
+            old = cm.run_stimulus(stim).requests
+        finally:
+            for attribute, original in originals.items():
+                setattr(CianjurModel, attribute, original)
+        assert (old != expected) == differs, name
 
 
 def test_generator_stops_on_wrong_intent():
