@@ -23,12 +23,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cianjur_pf_tb",
@@ -50,13 +66,10 @@
       "+test=collisions",
       "+test=credits",
       "+test=sweeps",
-      "+case=chains",
-      "+case=dup_filter",
-      "+case=learner_reach",
-      "+case=linked_list",
-      "+case=matches",
-      "+case=registers",
-      "+case=threshold0"
+      "+test=ageing",
+      "+case=chains,dup_filter,learner_reach,linked_list",
+      "+case=matches,registers,threshold0",
+      "+case=mshr_reuse,pointer_array,learner_hold,filter_age"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,8 +21,12 @@ A run prints its progress with the cycle number, ends with ``BENCH PASS`` or
 ``BENCH FAIL (n errors)``, and stops after 20 errors or when its watchdog
 (200 us of simulated time) expires. You can give ``+period_ns=`` for the
 clock period, ``+credit_delay=`` for the cycles the L2 takes to return a
-credit (4 by default) and ``+fills=`` for the length of the workload's
-window.
+credit (4 by default), ``+fills=`` for the length of the workload's
+window and ``+max_errors=`` to let a run go on past 20 errors. The
+``+test=ageing`` run takes ``+part=filter``, ``learner``, ``pointers`` or
+``mshr`` to run one of its four parts alone. A ``+case=`` plusarg can list
+several cases separated by commas, such as ``+case=chains,matches``, and each
+is then replayed after its own power-up.
 
 Runs
 ----
@@ -39,28 +43,45 @@ Run                          Covers
 ``+test=resets``             Power-up with fills from the first cycle and
                              fills with a pending entry until 115 cycles
                              after the release, which must skip their
-                             lookup; a core reset alone in mid-traffic with
-                             credits outstanding and a register read held;
-                             a register-port reset alone, after and just
+                             lookup, of which the learner records the
+                             first eight; a core reset alone in mid-traffic
+                             with credits outstanding and a register read
+                             held, which returns ``FILTER_AGE`` and
+                             ``LEARN_HOLD`` to their reset values; a
+                             register-port reset alone, after and just
                              after a request
 ``+test=collisions``         Every case of the meeting-requests table that
                              concerns lookups, training and the filter:
                              matches ranked by confidence then way, the three
-                             training rules, a miss and a fill of one MSHR,
+                             training rules, equal operations at another
+                             word offset, a miss and a fill of one MSHR,
                              a training write under lookups every cycle, the
                              filter bypasses, the training queue with one
                              free entry, and both retire slots
 ``+test=credits``            Credits held until the queue overflows, lines
                              dropped and asked for again, credit errors, a
                              counter write against an increment, register
-                             fields and masks, ``PF_EN``, ``TRAIN_EN``,
-                             thresholds and epochs
+                             fields and masks, ``FILTER_AGE`` and
+                             ``LEARN_HOLD`` included, ``PF_EN``,
+                             ``TRAIN_EN``, thresholds and epochs
 ``+test=sweeps``             Chains in every register x1 to x31, every MSHR
                              re-allocated right after its fill, all 32
                              sampler entries at the threshold and under
                              replacement, epoch ends (see below), replacement
                              in a full set at every confidence, and
                              prefetch-hit saturation
+``+test=ageing``             Filter clears timed to the edge (see below)
+                             under the reset ``FILTER_AGE``, at 3, and at 2
+                             written after four units had run; a line
+                             forgotten one interval after its insert and a
+                             line kept over twelve units at 0; a producer
+                             that retires after eight or more newer fills
+                             under the reset ``LEARN_HOLD``, at 40 with
+                             fills 39 and 40 edges after its record, at 0
+                             and at 1; one producer and consumer trained at
+                             word offsets 0 to 7; an MSHR filled again
+                             without a miss allocation, with the learner
+                             free and with every record held
 ``+case=chains``             Every operation kind and three-operation chains
 ``+case=dup_filter``         Repeated lines, two lanes giving one line,
                              filter replacement and eviction
@@ -72,7 +93,17 @@ Run                          Covers
                              addresses
 ``+case=threshold0``         ``CONF_THRESH`` of 0 over cleared entries and
                              through every threshold
+``+case=mshr_reuse``         Fills of an MSHR without a miss allocation
+``+case=pointer_array``      One consumer over the eight pointers of a
+                             producer line
+``+case=learner_hold``       Fills offered while learner records are held
+``+case=filter_age``         Lines asked for again after the filter forgot
+                             them, and held with ``FILTER_AGE`` 0
 ============================ ================================================
+
+The meeting-requests rows on filter clears, held learner records, fills
+without a miss allocation and equal chains at another word offset are run
+in ``+test=ageing``.
 
 In the ``+test=`` runs every input that is not in use carries random data,
 so the block must ignore a retire slot, miss, fill or beat that is not
@@ -91,21 +122,63 @@ in the old epoch and one miss between 16 cycles before and 15 cycles after
 the end. None may then be hot at a threshold of 2, and one more miss makes
 exactly the 16 entries hot whose second miss counted in the new epoch.
 
+The filter's age intervals end at the same edges, so with the release in
+bench cycle R an interval can end only at edge R + 2 + 256n. The bench
+therefore knows the edge of every clear. ``+test=ageing`` places ten fills,
+one a cycle, so that their heads are compared from three edges before a
+clear of way 0 to six edges after it, each head ten cycles after its fill:
+
+========= ========================== ==========================================
+Edge      Head                       Outcome
+========= ========================== ==========================================
+X - 3     C, a new line              Issued
+X - 2     D, a new line              Issued, written at X - 1
+X - 1     A, a new line              Issued, written at X into way 0 of a full
+                                     set, evicting P
+X         C again                    Duplicate: the clear acts after this edge
+X + 1     P, or A in the late order  P issued, since the clear forgets the
+                                     evicted line too. A is a duplicate through
+                                     the in-flight comparison.
+X + 2     A, or P in the late order  A is a duplicate: its insert at X kept its
+                                     valid bit.
+X + 3     Q, way 1 of another set    Duplicate: way 1 is not cleared
+X + 4     C                          Issued
+X + 5     D                          Issued
+X + 6     F, way 0 beside Q          Issued
+========= ========================== ==========================================
+
+Afterwards A is a duplicate and R, which stood in way 1 beside P, is issued,
+because P's new insert took the victim way.
+
 Reference models
 ----------------
 
 The ``+test=`` runs are checked against the bench's own reference model, a
 SystemVerilog class that follows each fill from its beat. It holds the
-pending table, the correlation table and its training rules, the lane
-results, the request queue, the duplicate filter and the credit count, and
-predicts every request with the cycle in which it must appear on
-``pf_vline``. A missing, late, early or extra request is an error in the
-cycle it happens. The sampler and the dependency tracker are not modelled.
-Each test decides from the specification which retiring loads form training
-events and enters them into the model, and checks the outcome in
-``TRAIN_EVENTS`` and in the requests of later fills. Every counter is
+pending table, the correlation table and its training rules with the word
+offset in an entry's identity, the lane results, the request queue, the
+duplicate filter with its age timer, the offset learner's eight records and
+the credit count, and predicts every request with the cycle in which it
+must appear on ``pf_vline``. A missing, late, early or extra request is an
+error in the cycle it happens. The sampler and the dependency tracker are
+not modelled. Each test decides from the specification which retiring loads
+form training events and enters them into the model, and checks the outcome
+in ``TRAIN_EVENTS`` and in the requests of later fills. Every counter is
 expected within a range, which is a single value except in the cases listed
 below.
+
+The filter model keeps the issue edge of every inserted line. At the end of
+an interval the comparison of that edge still sees the old valid bits, then
+the cleared way loses every line but the one issued at the edge before,
+whose insert is written at the clear's edge, and an eviction from that way
+no longer counts as held. Victim bits are kept. The learner model records a
+fill offered at edge 2 only when the record at the write position is free,
+and otherwise counts it in ``LEARN_SKIPS``, so that counter is expected
+exactly in every run. Before it drives a producer load, a test asks the
+learner model whether the load matches the record that the test trains
+from, or no record where the test expects no event. A test that trains from
+its next fill first waits until the write position is free, because with a
+hold of 128 cycles a flow with many fills finds all eight records held.
 
 The ``+case=`` runs replay case files generated by the transaction-level
 reference model, a Python program in the model folder written from the
@@ -150,8 +223,16 @@ write request                      the write                            ``clk`` 
 
 The bench avoids, and reports as a bench hazard, a stimulus whose outcome it
 cannot predict: a fill whose pending entry may or may not be set, a fill
-looked up near the end of the walk, two credits registered in one cycle, and
-a line compared at the filter just after its eviction.
+looked up near the end of the walk, two credits registered in one cycle, a
+line compared at the filter in the three edges after the issue that evicted
+it (unless the clear of its way made the outcome exact), a ``FILTER_AGE``
+write that could meet the end of a unit, a learner record written while
+``LEARN_HOLD`` is written, a producer load within three cycles of a learner
+write, a learner record that a test needs but the model does not hold, and
+a case whose first record is not 128 to 400 cycles after the release. Every
+``FILTER_AGE`` write is therefore made 4 to 200 cycles after a unit
+boundary. The filter and the learner need no accepted range, because every
+edge they depend on is known from the release.
 
 Figures
 -------
@@ -201,8 +282,44 @@ entry's miss count over an epoch end, and is caught by the epoch sweep of all
 96 sets and ends 32 cycles early. It is caught by the fills with a pending
 entry up to 115 cycles after the release, which must skip their lookup.
 
+Checks seen to fail
+-------------------
+
+The ``+test=ageing`` run was made against the RTL before this change (commit
+``b432c21``) and against copies of the present RTL with one fault each.
+
+======================================== ======================================
+RTL                                      Parts that fail
+======================================== ======================================
+Before the change                        Filter, learner hold, pointer array
+Clear also drops the insert of its edge  Filter
+Evicted line held after a clear          Filter
+Interval one unit long                   Filter
+Interval end only at equal units         Filter
+Clear one edge early                     Filter
+Way 1 cleared first                      Filter
+Write position moves on a skip           Learner hold
+Record free one edge early               Learner hold
+Fill without a pending entry offered     MSHR reuse (``LEARN_SKIPS``)
+Victim bits reset by a clear             None (see below)
+======================================== ======================================
+
+The MSHR-reuse part passes on the RTL before the change, which already
+ignored a fill without a pending entry.
+
 Known weaknesses
 ----------------
+
+The bench cannot see whether a clear keeps the victim bits. After a clear
+of one way, every set that later has both ways valid has had an insert into
+the cleared way, and that insert sets its victim bit, so no port shows the
+difference.
+
+A ``FILTER_AGE`` of 0 is run, but no run then writes a value above 1. The
+specification does not say whether units are counted while the value is 0,
+and a value of 1 ends the interval at the next boundary either way.
+Intervals longer than 16 units and learner holds other than 0, 1, 5, 40
+and 128 are not run.
 
 The simulator starts the SRAM models with every word invalid (all zeros or
 all ones, whose first kind reads as none), and the bench cannot write them

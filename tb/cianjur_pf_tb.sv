@@ -61,6 +61,7 @@ module cianjur_pf_tb;
 
   // run state
   int             errors;
+  int             max_errors = 20;
   longint         cycle;
   string          test_name;
   reference_model model = new();
@@ -85,7 +86,7 @@ module cianjur_pf_tb;
   function automatic void fail(string text);
     errors++;
     $display("ERROR [%0d] %s", cycle, text);
-    if (errors >= 20) begin
+    if (errors >= max_errors) begin
       finish_run();
     end
   endfunction
@@ -98,6 +99,7 @@ module cianjur_pf_tb;
   `include "tb/cianjur_pf_tb_collisions.svh"
   `include "tb/cianjur_pf_tb_credits.svh"
   `include "tb/cianjur_pf_tb_sweeps.svh"
+  `include "tb/cianjur_pf_tb_ageing.svh"
   `include "tb/cianjur_pf_tb_cases.svh"
 
   // core clock from the period plusarg
@@ -141,6 +143,7 @@ module cianjur_pf_tb;
     scan_in = '0;
     scan_reg_in = 1'b0;
     void'($value$plusargs("credit_delay=%d", credit_delay));
+    void'($value$plusargs("max_errors=%d", max_errors));
     if ($value$plusargs("test=%s", test_name)) begin
       note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
       case (test_name)
@@ -149,12 +152,23 @@ module cianjur_pf_tb;
         "collisions": test_collisions();
         "credits":    test_credits();
         "sweeps":     test_sweeps();
+        "ageing":     test_ageing();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
     end else if ($value$plusargs("case=%s", case_name)) begin
       test_name = case_name;
-      note($sformatf("case %s, clk period %0.3f ns", case_name, period_ns));
-      run_case(case_name);
+
+      // a comma-separated list replays several cases, each after its own power-up
+      case_name = {case_name, ","};
+      for (int start = 0, i = 0; i < case_name.len(); i++) begin
+        if (case_name[i] == ",") begin
+          if (i > start) begin
+            note($sformatf("case %s, clk period %0.3f ns", case_name.substr(start, i - 1), period_ns));
+            run_case(case_name.substr(start, i - 1));
+          end
+          start = i + 1;
+        end
+      end
     end else begin
       fail("no +test or +case given");
     end

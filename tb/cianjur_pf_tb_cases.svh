@@ -46,6 +46,8 @@
     bit [31:0] value;
     bit ended;
 
+    requests_seen = 0;
+    expected_lines.delete();
     stim_path = {"tests/cases/", name, ".stim"};
     exp_path = {"tests/cases/", name, ".exp"};
     made_for = case_lanes(stim_path);
@@ -86,6 +88,11 @@
     end
     records = 0;
     ended = 1'b0;
+    note($sformatf("%s: records start %0d cycles after the release", name, cycle - release_cycle));
+    if (cycle - release_cycle < 128 || cycle - release_cycle > 400) begin
+      fail($sformatf("bench hazard: %s starts %0d cycles after the release, outside 128 to 400", name,
+                     cycle - release_cycle));
+    end
     for (int i = 0; i < 2048 && !ended; i++) begin
       r = stimulus[i];
       if (r[1023:1008] == 16'hFFFF) begin

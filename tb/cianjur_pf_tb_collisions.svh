@@ -33,6 +33,7 @@
     chain_t c [5];
     chain_t conflicting;
     chain_t replacing;
+    chain_t moved;
     note("matches ranked by confidence then way");
     c[0] = make_chain(1, operation(K_SH1, 12'h020), '0, 16'h0101, 12'h008);
     c[1] = make_chain(4, operation(K_AND, 12'hFC0), '0, 16'h0202, 12'h040);
@@ -57,7 +58,6 @@
     // a different chain of one consumer loses confidence, then replaces it
     note("conflicting chains lose confidence and are replaced");
     conflicting = c[1];
-    conflicting.offset = 3'd5;
     conflicting.first = '0;
     learn(pa);
     form_event(pa, conflicting);
@@ -72,6 +72,14 @@
     replacing.imm = 12'h0C0;
     learn(pa);
     form_event(pa, replacing);
+    fill_producer(pa, random_data::learnable_line());
+
+    // equal operations at another word offset train an entry of their own
+    note("one chain at another word offset");
+    moved = c[2];
+    moved.offset = 3'd2;
+    form_event(pa, moved);
+    form_event(pa, moved);
     fill_producer(pa, random_data::learnable_line());
     settle();
     check_counters("matches and training rules");
@@ -195,10 +203,10 @@
     heat(lost.consumer, 1);
     learn(pf);
     step();
-    drive_retire(0, retire_op(pf.pc, C_LOAD, 8, 0, 12'h0, word_of(pf.line, 2)));
+    drive_retire(0, producer_op(pf, pf.line, 8, 2));
     learn(pg);
     step();
-    drive_retire(0, retire_op(pg.pc, C_LOAD, 9, 0, 12'h0, word_of(pg.line, 1)));
+    drive_retire(0, producer_op(pg, pg.line, 9, 1));
     next(20);
 
     // six different events find how many the queue holds while lookups block the engine
@@ -260,19 +268,19 @@
     learn(ph);
     repeat (2) begin
       step();
-      drive_retire(0, retire_op(ph.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(ph.line, 2)));
+      drive_retire(0, producer_op(ph, ph.line, R_PRODUCER, 2));
       drive_retire(1, retire_op(ph.pc + 4, C_ADDI, R_FIRST, R_PRODUCER, 12'h030, random_data::word()));
       consumer_on(bypass, ph, R_FIRST, 1'b1);
     end
 
     // slot 1 writes the register last: invalid, then valid
     step();
-    drive_retire(0, retire_op(ph.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(ph.line, 5)));
+    drive_retire(0, producer_op(ph, ph.line, R_PRODUCER, 5));
     drive_retire(1, retire_op(ph.pc + 4, C_OTHER, R_PRODUCER, 3, 12'h0, random_data::word()));
     consumer_on(late, ph, R_PRODUCER, 1'b0);
     step();
     drive_retire(0, retire_op(ph.pc + 4, C_OTHER, R_PRODUCER, 3, 12'h0, random_data::word()));
-    drive_retire(1, retire_op(ph.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(ph.line, 5)));
+    drive_retire(1, producer_op(ph, ph.line, R_PRODUCER, 5));
     consumer_on(late, ph, R_PRODUCER, 1'b1);
 
     // consumer in slot 1 behind an operation in slot 0

@@ -136,11 +136,24 @@
     check_reg(A_HOT + 8'h1, 32'h7F, "HOT_THRESH mask");
     reg_write(A_EPOCH, 32'hFFFF_FFFF);
     check_reg(A_EPOCH, 32'hFFFF, "EPOCH mask");
-    reg_write(8'h18, 32'hFFFF_FFFF);
-    check_reg(8'h18, 32'h0, "unmapped address");
+    reg_write_aligned(A_AGE, 32'hFFFF_FF01);
+    check_reg(A_AGE, 32'h1, "FILTER_AGE mask");
+    reg_write_aligned(A_AGE, 32'hFFFF_FFFF);
+    check_reg(A_AGE, 32'hFF, "FILTER_AGE mask");
+    reg_write(A_HOLD, 32'hFFFF_FF00);
+    check_reg(A_HOLD, 32'h0, "LEARN_HOLD mask");
+    reg_write(A_HOLD, 32'hFFFF_FFFF);
+    check_reg(A_HOLD, 32'hFF, "LEARN_HOLD mask");
+    reg_write(8'h1C, 32'hFFFF_FFFF);
+    check_reg(8'h1C, 32'h0, "unmapped address");
+    reg_write(8'h4C, 32'hFFFF_FFFF);
+    check_reg(8'h4C, 32'h0, "unmapped address");
+    check_reg(8'hFC, 32'h0, "unmapped address");
     reg_write(A_STATUS, 32'hFFFF_FFFF);
     check_status("STATUS after a write of ones");
     reg_write(A_EPOCH, 32'h0);
+    reg_write_aligned(A_AGE, 32'h10);
+    reg_write(A_HOLD, 32'h80);
     reg_write(A_CONF, 32'h1);
     reg_write(A_HOT, 32'h1);
 

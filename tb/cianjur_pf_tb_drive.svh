@@ -72,6 +72,7 @@
     reg_addr = address;
     reg_wdata = wdata;
     reg_req_cycle = cycle;
+    if (we) model.write_begin(address, wdata, cycle - 3);
     waited = 0;
     do begin
       @(negedge reg_clk);
@@ -136,6 +137,14 @@
     reg_command(1'b1, address, data, ignored);
   endtask
 
+  // write FILTER_AGE or another register away from a unit boundary of the age timer
+  // The write reaches the clk domain in a window of about 30 cycles, and a boundary in that
+  // window could end an interval under either value.
+  task automatic reg_write_aligned(input bit [7:0] address, input bit [31:0] data);
+    while ((cycle - release_cycle - 2) % 256 < 4 || (cycle - release_cycle - 2) % 256 > 200) step();
+    reg_write(address, data);
+  endtask
+
   task automatic check_reg(input bit [7:0] address, input bit [31:0] expected, input string what);
     bit [31:0] value;
     reg_read(address, value);
@@ -156,6 +165,7 @@
     #0.05;
     rst_n = 1'b1;
     release_cycle = cycle;
+    model.release_edge = cycle;
     model.init_sure_until = cycle + 120;
     note("core reset released");
   endtask

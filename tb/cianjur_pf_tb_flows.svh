@@ -48,8 +48,40 @@
     next(10);
   endtask
 
+  // producer load of one word of a line; the reference learner must give the producer's key and offset
+  // A load that the test expects to match nothing is checked for that too, so that every training
+  // event that a test enters follows from the learner records that the reference holds.
+  function automatic retire_t producer_op(producer_t p, bit [511:0] line, int rd, int offset, bit must_match = 1'b1);
+    bit [15:0] key;
+    int found_offset;
+    bit found;
+    found = model.learner_match(word_of(line, offset), key, found_offset);
+    if (!model.learner_quiet(cycle)) begin
+      fail($sformatf("bench hazard: producer load of %h next to a learner write", key_of(p)));
+    end else if (must_match && !(found && key == key_of(p) && found_offset == offset)) begin
+      fail($sformatf("bench hazard: no learner record gives producer %h word %0d", key_of(p), offset));
+    end else if (!must_match && found) begin
+      fail($sformatf("bench hazard: learner record of %h matches a load that must not train", key));
+    end
+    return retire_op(p.pc, C_LOAD, rd, 0, 12'h0, word_of(line, offset));
+  endfunction
+
+  // wait until a fill driven four cycles from now is recorded by the learner
+  // Every record is held for LEARN_HOLD cycles after its write, so a test that trains from its
+  // next fill first lets the oldest record become free.
+  task automatic wait_learner();
+    int waited;
+    waited = 0;
+    while ((!model.learner_quiet(cycle) || model.learner_free_from() > cycle + 8) && waited < 600) begin
+      step();
+      waited++;
+    end
+    if (waited >= 600) fail("bench hazard: learner records stay held");
+  endtask
+
   // miss and fill of a producer, recorded by the offset learner
   task automatic learn(producer_t p);
+    wait_learner();
     step();
     drive_miss(p.mshr, p.pc);
     next(3);
@@ -61,7 +93,7 @@
   task automatic retire_chain(producer_t p, chain_t c, int base);
     int source;
     step();
-    drive_retire(0, retire_op(p.pc, C_LOAD, base, 0, 12'h0, word_of(p.line, int'(c.offset))));
+    drive_retire(0, producer_op(p, p.line, base, int'(c.offset)));
     source = base;
     if (c.first.kind != K_NONE) begin
       step();

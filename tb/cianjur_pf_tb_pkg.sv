@@ -26,9 +26,11 @@ package cianjur_pf_tb_pkg;
   localparam bit [7:0] A_HOT    = 8'h08;
   localparam bit [7:0] A_EPOCH  = 8'h0C;
   localparam bit [7:0] A_STATUS = 8'h10;
+  localparam bit [7:0] A_AGE    = 8'h14;
+  localparam bit [7:0] A_HOLD   = 8'h18;
 
   // counters, one word each from 0x20
-  localparam int N_COUNTERS = 10;
+  localparam int N_COUNTERS = 11;
   localparam int FILLS   = 0;
   localparam int SKIPPED = 1;
   localparam int HITS    = 2;
@@ -39,6 +41,7 @@ package cianjur_pf_tb_pkg;
   localparam int TEVENTS = 7;
   localparam int TDROPS  = 8;
   localparam int TWRITES = 9;
+  localparam int LSKIPS  = 10;
 
   function automatic bit [7:0] counter_addr(int index);
     return 8'h20 + 8'(4 * index);
@@ -55,7 +58,8 @@ package cianjur_pf_tb_pkg;
       QOVFL:   return "QUEUE_OVFL";
       TEVENTS: return "TRAIN_EVENTS";
       TDROPS:  return "TRAIN_DROPS";
-      default: return "TRAIN_WRITES";
+      TWRITES: return "TRAIN_WRITES";
+      default: return "LEARN_SKIPS";
     endcase
   endfunction
 
@@ -258,8 +262,13 @@ package cianjur_pf_tb_pkg;
     return chain_line(word_of(line, int'(ev.offset)), ev.op0, ev.op1, ev.op2);
   endfunction
 
+  // an entry's identity is its producer tag, consumer tag and word offset
+  function automatic bit same_owner(entry_t e, event_t ev);
+    return kind_valid(e.op0.kind) && e.ptag == ev.key[15:7] && e.ctag == ev.ctag && e.offset == ev.offset;
+  endfunction
+
   function automatic bit same_chain(entry_t e, event_t ev);
-    return e.offset == ev.offset && e.op0 == ev.op0 && e.op1 == ev.op1 && e.op2 == ev.op2;
+    return e.op0 == ev.op0 && e.op1 == ev.op1 && e.op2 == ev.op2;
   endfunction
 
   function automatic entry_t entry_of(event_t ev, bit [1:0] conf);

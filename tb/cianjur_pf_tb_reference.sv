@@ -11,6 +11,14 @@ package cianjur_pf_tb_reference;
     bit [1:0]  cfg_conf;
     bit [6:0]  cfg_hot;
     bit [15:0] cfg_epoch;
+    bit [7:0]  cfg_age;
+    bit [7:0]  cfg_hold;
+
+    // register write between its request and its acknowledge
+    bit        write_open;
+    bit [7:0]  open_address;
+    bit [31:0] open_data;
+    longint    open_from;
 
     // init walk: lookups are skipped for certain up to init_sure_until
     bit        init_busy;
@@ -46,7 +54,24 @@ package cianjur_pf_tb_reference;
     bit [35:0] filter_tag [64][2];
     bit        filter_valid [64][2];
     bit        filter_victim [64];
+    longint    filter_edge [64][2];
     longint    evicted_at [bit [41:0]];
+    bit        evicted_way [bit [41:0]];
+
+    // filter age timer, in units of 256 cycles from the release of rst_n
+    longint    release_edge;
+    longint    age_units;
+    bit        age_next_way;
+    longint    last_edge;
+
+    // offset learner ring
+    bit        rec_written [8];
+    bit [15:0] rec_key [8];
+    bit [15:0] rec_fold [8][8];
+    longint    rec_edge [8];
+    int        rec_hold [8];
+    int        rec_next;
+    longint    last_offer;
 
     // faults of the bench itself, reported by the testbench
     string     problems [$];
@@ -71,6 +96,9 @@ package cianjur_pf_tb_reference;
       cfg_conf = 2'd1;
       cfg_hot = 7'd4;
       cfg_epoch = 16'h40;
+      cfg_age = 8'h10;
+      cfg_hold = 8'h80;
+      write_open = 1'b0;
       init_busy = 1'b1;
       init_sure_until = 0;
       for (int i = 0; i < N_COUNTERS; i++) count_set(i, 0, 0);
@@ -96,17 +124,35 @@ package cianjur_pf_tb_reference;
         filter_victim[s] = 1'b0;
       end
       evicted_at.delete();
+      evicted_way.delete();
+      age_units = 0;
+      age_next_way = 1'b0;
+      last_edge = 0;
+      for (int r = 0; r < 8; r++) rec_written[r] = 1'b0;
+      rec_next = 0;
+      last_offer = -1000;
+    endfunction
+
+    // register write requested; it takes effect between from_edge and the acknowledge
+    function void write_begin(bit [7:0] address, bit [31:0] data, longint from_edge);
+      write_open = 1'b1;
+      open_address = {address[7:2], 2'b00};
+      open_data = data;
+      open_from = from_edge;
     endfunction
 
     // register write, applied when it is acknowledged
     function void write(bit [7:0] address, bit [31:0] data);
       bit [7:0] a;
       a = {address[7:2], 2'b00};
+      write_open = 1'b0;
       case (a)
         A_CTRL:   cfg_ctrl = data[1:0];
         A_CONF:   cfg_conf = data[1:0];
         A_HOT:    cfg_hot = data[6:0];
         A_EPOCH:  cfg_epoch = data[15:0];
+        A_AGE:    cfg_age = data[7:0];
+        A_HOLD:   cfg_hold = data[7:0];
         A_STATUS: if (data[1]) credit_err = 1'b0;
         default: begin
           for (int i = 0; i < N_COUNTERS; i++) begin
@@ -125,8 +171,7 @@ package cianjur_pf_tb_reference;
       index = int'(ev.key[6:0]);
       owner = -1;
       for (int w = 0; w < 8; w++) begin
-        e = corr[index][w];
-        if (owner < 0 && kind_valid(e.op0.kind) && e.ptag == ev.key[15:7] && e.ctag == ev.ctag) owner = w;
+        if (owner < 0 && same_owner(corr[index][w], ev)) owner = w;
       end
       if (owner >= 0) begin
         e = corr[index][owner];
@@ -222,6 +267,7 @@ package cianjur_pf_tb_reference;
         hazard($sformatf("fill %0d may or may not have a pending entry", b.fill));
         return;
       end
+      learner_offer(b.key, b.data, b.cycle + 2);
       if (init_busy) begin
         if (b.cycle + 1 > init_sure_until) hazard($sformatf("fill %0d looks up near the end of the init walk", b.fill));
         count_add(SKIPPED, 1, 1);
@@ -244,6 +290,66 @@ package cianjur_pf_tb_reference;
       count_add(LDROPS, found - lines.size(), found - lines.size());
     endfunction
 
+    // fill offered to the learner at its edge 2
+    function void learner_offer(bit [15:0] key, bit [511:0] data, longint edge_number);
+      int r;
+      r = rec_next;
+      last_offer = edge_number;
+      if (rec_written[r] && edge_number < rec_edge[r] + longint'(rec_hold[r])) begin
+        count_add(LSKIPS, 1, 1);
+        return;
+      end
+      if (write_open && open_address == A_HOLD && edge_number >= open_from && open_data[7:0] != cfg_hold) begin
+        hazard($sformatf("learner record written at edge %0d while LEARN_HOLD is being written", edge_number));
+      end
+      rec_written[r] = 1'b1;
+      rec_key[r] = key;
+      for (int k = 0; k < 8; k++) rec_fold[r][k] = fold(word_of(data, k));
+      rec_edge[r] = edge_number;
+      rec_hold[r] = int'(cfg_hold);
+      rec_next = (r + 1) % 8;
+    endfunction
+
+    // record that a retiring load with this value matches: newest record, then lowest word
+    function bit learner_match(bit [63:0] value, output bit [15:0] key, output int offset);
+      int r;
+      key = '0;
+      offset = -1;
+      for (int age = 1; age <= 8; age++) begin
+        r = (rec_next + 8 - age) % 8;
+        if (rec_written[r]) begin
+          for (int k = 7; k >= 0; k--) begin
+            if (rec_fold[r][k] == fold(value)) offset = k;
+          end
+          if (offset >= 0) begin
+            key = rec_key[r];
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // no learner write near this edge, none still to come from a fill in flight
+    function bit learner_quiet(longint edge_number);
+      foreach (beats[i]) if (beats[i].pending) return 1'b0;
+      return last_offer < edge_number - 3;
+    endfunction
+
+    // every record free for a fill offered at this edge
+    function bit learner_all_free(longint edge_number);
+      for (int r = 0; r < 8; r++) begin
+        if (rec_written[r] && edge_number < rec_edge[r] + longint'(rec_hold[r])) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // edge at which a fill offered now or later can be recorded
+    function longint learner_free_from();
+      if (!rec_written[rec_next]) return 0;
+      return rec_edge[rec_next] + longint'(rec_hold[rec_next]);
+    endfunction
+
     function void credit(longint cycle_number);
       credit_cycles.push_back(cycle_number);
     endfunction
@@ -258,6 +364,7 @@ package cianjur_pf_tb_reference;
       return 1'b0;
     endfunction
 
+    // insert of a line issued at edge_number, written at the next edge
     function void filter_insert(bit [41:0] line, longint edge_number);
       int s;
       int w;
@@ -265,10 +372,90 @@ package cianjur_pf_tb_reference;
       if (!filter_valid[s][0]) w = 0;
       else if (!filter_valid[s][1]) w = 1;
       else w = int'(filter_victim[s]);
-      if (filter_valid[s][w]) evicted_at[{filter_tag[s][w], line[5:0]}] = edge_number;
+      if (filter_valid[s][w]) begin
+        evicted_at[{filter_tag[s][w], line[5:0]}] = edge_number;
+        evicted_way[{filter_tag[s][w], line[5:0]}] = w[0];
+      end
       filter_tag[s][w] = line[41:6];
       filter_valid[s][w] = 1'b1;
+      filter_edge[s][w] = edge_number;
       filter_victim[s] = (w == 0);
+    endfunction
+
+    // way that holds a line, or -1
+    function int filter_way(bit [41:0] line);
+      int s;
+      s = int'(line[5:0]);
+      for (int w = 0; w < 2; w++) begin
+        if (filter_valid[s][w] && filter_tag[s][w] == line[41:6]) return w;
+      end
+      return -1;
+    endfunction
+
+    // clear of one way at an edge; the insert written at that edge keeps its line
+    function void filter_clear(bit way, longint edge_number);
+      bit [41:0] gone [$];
+      for (int s = 0; s < 64; s++) begin
+        if (filter_valid[s][way] && filter_edge[s][way] != edge_number - 1) filter_valid[s][way] = 1'b0;
+      end
+      foreach (evicted_way[line]) if (evicted_way[line] == way) gone.push_back(line);
+      foreach (gone[i]) begin
+        evicted_at.delete(gone[i]);
+        evicted_way.delete(gone[i]);
+      end
+    endfunction
+
+    // whether an interval ends at a unit boundary, with the units run counted at that boundary
+    function bit age_ends(bit [7:0] age, longint units);
+      return age != 0 && units >= longint'(age);
+    endfunction
+
+    // filter age timer at one edge
+    function void age_step(longint k);
+      longint since;
+      bit ends;
+      since = k - release_edge - 2;
+      if (since <= 0 || since % 256 != 0) return;
+      age_units++;
+      ends = age_ends(cfg_age, age_units);
+      if (write_open && open_address == A_AGE && k >= open_from && age_ends(open_data[7:0], age_units) != ends) begin
+        hazard($sformatf("filter age interval may or may not end at edge %0d while FILTER_AGE is written", k));
+      end
+      if (ends) begin
+        filter_clear(age_next_way, k);
+        age_next_way = !age_next_way;
+        age_units = 0;
+      end
+    endfunction
+
+    // n-th interval end (from 0) after an edge, for the present FILTER_AGE, and the way it clears
+    function longint age_end_after(longint after, int n, output bit way);
+      longint boundary;
+      longint units;
+      bit next_way;
+      int found;
+      next_way = age_next_way;
+      way = next_way;
+      units = age_units;
+      found = 0;
+      if (cfg_age == 0) return -1;
+      boundary = release_edge + 2 + 256 * ((last_edge - release_edge - 2) / 256 + 1);
+      if (boundary <= release_edge + 2) boundary = release_edge + 2 + 256;
+      forever begin
+        units++;
+        if (age_ends(cfg_age, units)) begin
+          if (boundary > after) begin
+            if (found == n) begin
+              way = next_way;
+              return boundary;
+            end
+            found++;
+          end
+          next_way = !next_way;
+          units = 0;
+        end
+        boundary += 256;
+      end
     endfunction
 
     // one rising edge of the queue, filter and issue; gives the request launched there
@@ -283,12 +470,13 @@ package cianjur_pf_tb_reference;
       issue = 1'b0;
       popped = 1'b0;
       issued = '0;
+      last_edge = k;
       occupancy = queue.size();
 
       // decide the head
       if (queue.size() != 0 && queue[0].written <= k - 2) begin
         head = queue[0];
-        if (!filter_has(head.line) && evicted_at.exists(head.line) && evicted_at[head.line] >= k - 2) begin
+        if (!filter_has(head.line) && evicted_at.exists(head.line) && evicted_at[head.line] >= k - 3) begin
           hazard($sformatf("line %h compared just after its eviction", head.line));
         end
         if (filter_has(head.line)) begin
@@ -301,13 +489,16 @@ package cianjur_pf_tb_reference;
           issue = 1'b1;
           credit_count--;
           count_add(REQS, 1, 1);
-          filter_insert(head.line, k);
           issued = head;
           issued.waited = head.waited || (k > head.written + 2);
         end else begin
           queue[0].waited = 1'b1;
         end
       end
+
+      // the age clear acts after this edge's comparison and before the issued line is written
+      age_step(k);
+      if (issue) filter_insert(issued.line, k);
 
       // add a credit registered at the previous edge
       credit_in = 1'b0;

@@ -6,6 +6,8 @@
     check_reg(A_CONF, 32'h1, what);
     check_reg(A_HOT, 32'h4, what);
     check_reg(A_EPOCH, 32'h40, what);
+    check_reg(A_AGE, 32'h10, what);
+    check_reg(A_HOLD, 32'h80, what);
     check_status(what);
     check_counters(what);
   endtask
@@ -23,6 +25,7 @@
 
   // power-up with fills from the first cycle, training held back by the init walk
   // Fills up to 115 cycles after the release have a pending entry and must still skip their lookup.
+  // The learner records the first eight of them and skips the rest, all within the reset hold.
   task automatic resets_power_up(producer_t p, chain_t c);
     bit [511:0] lines [16];
     bit [31:0] status;
@@ -51,7 +54,9 @@
           if (i >= 10 && i < 26) drive_miss(i - 10, p.pc);
           if (i >= 60 && i < 64) drive_miss(HEAT_MSHR, c.consumer);
           if (i >= 64 && i < 80) drive_miss(i - 48, p.pc);
-          if (i == 75) drive_retire(0, retire_op(p.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(lines[15], 3)));
+          if (i == 75) drive_retire(0, producer_op(p, lines[7], R_PRODUCER, 3));
+          if (i == 77) drive_retire(0, producer_op(p, lines[15], R_FIRST, 3, 1'b0));
+          if (i == 82) drive_retire(0, retire_op(c.consumer, C_LOAD, R_SCRATCH, R_FIRST, c.imm, random_data::word()));
           if (i == 80) begin
             drive_retire(0, retire_op(c.consumer, C_LOAD, R_SCRATCH, R_PRODUCER, c.imm, random_data::word()));
             model.count_add(TEVENTS, 1, 1);
@@ -67,6 +72,8 @@
     check_reg(A_CONF, 32'h1, "power-up");
     check_reg(A_HOT, 32'h4, "power-up");
     check_reg(A_EPOCH, 32'h40, "power-up");
+    check_reg(A_AGE, 32'h10, "power-up");
+    check_reg(A_HOLD, 32'h80, "power-up");
     check_status("power-up");
     check_counters("fills during the init walk");
 
@@ -86,6 +93,8 @@
     note("core reset alone in mid-traffic");
     reg_write(A_HOT, 32'h9);
     reg_write(A_EPOCH, 32'h77);
+    reg_write_aligned(A_AGE, 32'h3);
+    reg_write(A_HOLD, 32'h5);
     heat(other.consumer, 4);
     hold_credits = 1'b1;
     step();
@@ -136,11 +145,11 @@
     heat(c.consumer, 4);
     consumer_on(c, p, R_PRODUCER, 1'b0);
     step();
-    drive_retire(0, retire_op(p.pc, C_LOAD, R_FIRST, 0, 12'h0, word_of(saved, 3)));
+    drive_retire(0, producer_op(p, saved, R_FIRST, 3, 1'b0));
     consumer_on(c, p, R_FIRST, 1'b0);
     learn(p);
     step();
-    drive_retire(0, retire_op(p.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(p.line, int'(c.offset))));
+    drive_retire(0, producer_op(p, p.line, R_PRODUCER, int'(c.offset)));
     consumer_on(other, p, R_PRODUCER, 1'b0);
     consumer_on(c, p, R_PRODUCER, 1'b1);
     consumer_on(c, p, R_PRODUCER, 1'b1);

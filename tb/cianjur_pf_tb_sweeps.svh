@@ -21,7 +21,7 @@
 
       // load and first operation in one cycle, slot 1 reading slot 0's result
       step();
-      drive_retire(0, retire_op(p.pc, C_LOAD, r, 0, 12'h0, word_of(p.line, int'(c.offset))));
+      drive_retire(0, producer_op(p, p.line, r, int'(c.offset)));
       drive_retire(1, retire_op(p.pc + 4, class_of_kind(c.first.kind), r, r, c.first.imm, random_data::word()));
       step();
       drive_retire(slot, retire_op(p.pc + 8, class_of_kind(c.second.kind), r, r, c.second.imm, random_data::word()));
@@ -37,6 +37,7 @@
 
       // the fill's line depends on every field of the register's record
       data = random_data::learnable_line();
+      wait_learner();
       fill_producer(p, data);
       p.line = data;
     end
@@ -53,7 +54,7 @@
     reg_write(A_HOT, 32'h7);
     learn(p);
     step();
-    drive_retire(0, retire_op(p.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(p.line, 4)));
+    drive_retire(0, producer_op(p, p.line, R_PRODUCER, 4));
     next(12);
     for (int i = 0; i < 32; i++) begin
       c[i] = make_chain(4, '0, '0, 16'h8000 + 16'(i * 16'h0421), 12'(i * 8 + 8));
@@ -84,7 +85,7 @@
     c = make_chain(2, '0, '0, 16'hA1A1, 12'h040);
     learn(p);
     step();
-    drive_retire(0, retire_op(p.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(p.line, 2)));
+    drive_retire(0, producer_op(p, p.line, R_PRODUCER, 2));
     next(12);
     reg_write(A_HOT, 32'd40);
     reg_write(A_EPOCH, 32'h1);
@@ -274,7 +275,7 @@
   task automatic sweep_epoch_ends(producer_t b);
     learn(b);
     step();
-    drive_retire(0, retire_op(b.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(b.line, 2)));
+    drive_retire(0, producer_op(b, b.line, R_PRODUCER, 2));
     next(12);
     epoch_alignment(b);
     epoch_entries(b);
@@ -294,7 +295,7 @@
     end
     learn(r);
     step();
-    drive_retire(0, retire_op(r.pc, C_LOAD, R_PRODUCER, 0, 12'h0, word_of(r.line, 3)));
+    drive_retire(0, producer_op(r, r.line, R_PRODUCER, 3));
     next(12);
 
     // a new chain takes the first invalid way, not the way at confidence 0

@@ -39,6 +39,7 @@
     longint events_before;
     longint drops_before;
     longint writes_before;
+    longint skips_before;
     longint accepted;
     longint dropped;
     longint written;
@@ -64,7 +65,7 @@
     fill_producer(p, random_data::learnable_line());
     learn(q);
     step();
-    drive_retire(0, retire_op(q.pc, C_LOAD, 10, 0, 12'h0, word_of(q.line, 5)));
+    drive_retire(0, producer_op(q, q.line, 10, 5));
     next(20);
     settle();
     check_counters("after training");
@@ -78,6 +79,7 @@
     events_before = model.count_lo[TEVENTS];
     drops_before = model.count_lo[TDROPS];
     writes_before = model.count_lo[TWRITES];
+    skips_before = model.count_lo[LSKIPS];
     base = 48'h3a_5c00_0000 + 48'($urandom) * 48'h40;
     events = 0;
     for (int i = 0; i < fills + 32; i++) begin
@@ -115,6 +117,8 @@
                    events, accepted, dropped, written));
     if (accepted + dropped != events) fail("training events and drops do not add up");
     if (written != accepted) fail("queued training events not all written after the window");
+    note($sformatf("learner under sustained fills: %0d of %0d fills recorded",
+                   longint'(fills) - model.count_lo[LSKIPS] + skips_before, fills));
     if (dropped == 0) fail("no training event dropped under sustained fills");
     check_status("after the workload");
 
