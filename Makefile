@@ -267,3 +267,4 @@ ci-early: $(FLOW_DIR)/placed.def
 
 # Own sign-off scripts for what the sign-off command does not measure
 -include checks/checks.mk
+include eco/eco.mk

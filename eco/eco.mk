@@ -1,0 +1,66 @@
+# B0 respin: metal-only changes on the routed base, with its own RTL and bench
+
+B0_DIR      := $(BUILD)/b0
+B0_RESULTS  := $(FLOW_DIR)/results/asap7/$(TOP)/b0
+B0_LOGS     := $(FLOW_DIR)/logs/asap7/$(TOP)/b0
+B0_REPORTS  := $(FLOW_DIR)/reports/asap7/$(TOP)/b0
+B0_PATCHES  := eco/b0_credit_drop.patch eco/b0_overflow_flag.patch eco/b0_bench.patch
+B0_SCRIPTS  := eco/b0.tcl eco/spares.tcl eco/b0_credit_drop.tcl eco/b0_overflow_flag.tcl
+
+# Patch a copy of the RTL and the bench
+$(B0_DIR)/design.json: design.json $(RTL_FILES) $(wildcard tb/*) $(B0_PATCHES) eco/b0_design.py
+	rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb && mkdir -p $(B0_DIR)
+	cp -r rtl tb $(B0_DIR)/
+	for patch in $(B0_PATCHES); do patch -s -d $(B0_DIR) -p1 < $$patch || exit 1; done
+	$(PYTHON) eco/b0_design.py --base design.json --folder $(B0_DIR) --out $@
+
+b0-rtl: $(B0_DIR)/design.json
+
+# Connect the spares on the routed base and route the changed nets
+$(B0_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(B0_SCRIPTS)
+	rm -rf $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS) && mkdir -p $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(B0_RESULTS)/
+	$(LAYOUT_MAKE) $(FLOW_VARS) FLOW_VARIANT=b0 ECO_BASE_ODB=$(abspath $(RESULTS)/6_final.odb) \
+	  ECO_DIR=$(abspath eco) RUN_SCRIPT=$(abspath eco/b0.tcl) RUN_LOG_NAME_STEM=b0_eco run > /dev/null
+	grep "^eco:" $(B0_LOGS)/b0_eco.log
+	$(check_layout_logs) $(B0_LOGS)/b0_eco.log
+
+# Final report, DEF, netlist, parasitics and GDS of B0
+$(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_1_fill.odb
+	$(LAYOUT_MAKE) $(FLOW_VARS) FLOW_VARIANT=b0 do-6_final.sdc do-6_report
+	$(LAYOUT_MAKE) $(FLOW_VARS) FLOW_VARIANT=b0 do-gds
+	$(check_layout_logs) $(B0_LOGS)/6_report.log
+
+b0: $(B0_RESULTS)/6_final.gds $(B0_DIR)/design.json
+
+# Synthesis of the patched RTL, the reference that the B0 netlist is proved against
+$(B0_DIR)/synth/$(TOP).v: $(B0_DIR)/design.json
+	$(MAKE) --no-print-directory b0-synth-run DESIGN=$(B0_DIR)/design.json
+
+b0-synth-run: SYNTH_OUT = $(B0_DIR)/synth
+b0-synth-run:
+	rm -rf $(B0_DIR)/synth && mkdir -p $(B0_DIR)/synth
+	$(run_synthesis)
+
+b0-synth: $(B0_DIR)/synth/$(TOP).v
+
+# Layer comparison of the two revisions, and the comparison failing on a moved cell
+B0_COMPARE = $(PYTHON) flow/compare_layers.py --top $(TOP) --base $(RESULTS)/6_final.gds
+
+b0-compare: $(B0_RESULTS)/6_final.gds
+	$(B0_COMPARE) --changed $(B0_RESULTS)/6_final.gds | tee $(B0_DIR)/layer_comparison.txt
+
+b0-compare-bad: $(B0_RESULTS)/6_final.gds
+	mkdir -p $(B0_DIR)/cases
+	$(PYTHON) $(CHECK_CASES)/moved_cell.py --gds $(B0_RESULTS)/6_final.gds --top $(TOP) --out $(B0_DIR)/cases/moved_cell.gds
+	$(B0_COMPARE) --changed $(B0_DIR)/cases/moved_cell.gds > $(B0_DIR)/cases/moved_cell.log; test $$? -eq 1
+	grep "^FAIL layer comparison" $(B0_DIR)/cases/moved_cell.log
+	@echo "b0-compare-bad: the comparison fails with one cell moved by a site, as it must"
+
+# Whole sign-off of B0 against its own configuration
+B0_SIGNOFF_CONFIG := signoff/$(TOP)_b0.toml
+
+b0-signoff: b0 b0-synth b0-compare b0-compare-bad
+	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b0
+
+.PHONY: b0 b0-rtl b0-synth b0-synth-run b0-compare b0-compare-bad b0-signoff
