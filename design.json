@@ -69,7 +69,7 @@
       "+test=ageing",
       "+case=chains,dup_filter,learner_reach,linked_list",
       "+case=matches,registers,threshold0",
-      "+case=mshr_reuse,pointer_array,learner_hold,filter_age"
+      "+case=mshr_reuse,pointer_array,learner_hold,filter_age,foreign_way"
     ],
     "timescale": "1ns/1ps"
   },

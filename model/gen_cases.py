@@ -1105,9 +1105,63 @@ def case_filter_age():
     return case
 
 
+def case_foreign_way():
+    case = Case("foreign_way", "five producers of one set with one consumer, word offset and "
+                "chain: the fifth takes a new way and leaves the fourth producer's "
+                "equal entry alone", 0xC1AC)
+    case.write(REG_EPOCH, 0)
+
+    # P0 to P2, A and B share a set and differ in the producer tag only
+    def same_set(chosen, pc):
+        if not chosen:
+            return True
+        return (pc_hash(pc) & 0x7F == pc_hash(chosen[0]) & 0x7F
+                and pc_hash(pc) >> 7 not in [pc_hash(earlier) >> 7 for earlier in chosen])
+
+    producers = pick_pcs(0x0000999900000000, 5, same_set)
+    consumer = 0x0000999900100040
+    chain = [add(0x20), add(8)]
+    offset = 4
+    base = 11
+
+    def fill_of(index):
+        value = case.unique_pointer()
+        case.miss(1 + index, producers[index])
+        case.fill(1 + index, case.unique_line(**{f"w{offset}": value}))
+        return value
+
+    def train(index, times):
+        for _ in range(times):
+            value = fill_of(index)
+            case.run([[load(producers[index], 10, base, 8 * offset, value)],
+                      [alu(0x0000999900200000, CLASS_ADDI, 12, 10, 0x20)],
+                      [load(consumer, 13, 12, 8, case.word())]])
+
+    case.heat(consumer)
+
+    # P0 to P2 once each, ways 0 to 2 at confidence 0, then A twice, way 3
+    # at confidence 1
+    for index in range(3):
+        train(index, 1)
+    train(3, 2)
+
+    # B's events have A's consumer tag, offset and chain. Rules 1 and 2 need
+    # the producer tag as well, so rule 3 writes B into way 4 and way 3 keeps
+    # A. A training engine that took way 3 for B would write B's tag over
+    # A's entry, and A's fill would then send nothing.
+    train(4, 2)
+
+    for index in (3, 4):
+        case.expect(evaluate_chain(fill_of(index), chain))
+
+    case.expect_counters(TRAIN_EVENTS=7, TRAIN_WRITES=7, LOOKUP_HITS=2, REQUESTS=2,
+                         LANE_DROPS=0, DUPLICATES=0, FILLS=9, FILLS_SKIPPED=0, LEARN_SKIPS=0)
+    return case
+
+
 CASES = [case_chains, case_matches, case_threshold0, case_learner_reach, case_linked_list,
          case_dup_filter, case_registers, case_mshr_reuse, case_pointer_array, case_learner_hold,
-         case_filter_age]
+         case_filter_age, case_foreign_way]
 
 
 # files

@@ -1114,6 +1114,60 @@ def test_new_cases_under_old_rules():
         assert (old != expected) == differs, name
 
 
+def test_foreign_way_under_way3_fault():
+    """A training engine whose way 3 skips the producer tag and valid bit
+    takes way 3 for any event of its consumer tag and offset, and writes the
+    event's producer tag there. The foreign_way case expects other requests."""
+    train = CianjurModel.train
+    consumer_and_offset = 0xFF << 47
+    identity = 0x1FFFF << 47
+
+    def train_taking_way3(self, event):
+        index = event.key & 0x7F
+        ways = self.table[index]
+        fresh = cm.encode_entry(event.key >> 7, event.ctag, event.offset,
+                                cm.normalize_ops(event.ops), 0)
+        owners = [way for way, word in enumerate(ways)
+                  if (way == 3 and (word ^ fresh) & consumer_and_offset == 0)
+                  or (cm.decode_entry(word).valid and (word ^ fresh) & identity == 0)]
+        if not owners or owners[0] != 3 or (ways[3] ^ fresh) & identity == 0:
+            return train(self, event)
+
+        # keep the stored chain under the event's tags, as the written entry does
+        word, conf = ways[3], ways[3] & 0x3
+        kept = (fresh & ~cm.CHAIN_FIELDS) | (word & cm.CHAIN_FIELDS)
+        if (word ^ fresh) & cm.CHAIN_FIELDS == 0:
+            ways[3] = kept | min(3, conf + 1)
+        elif conf:
+            ways[3] = kept | (conf - 1)
+        else:
+            ways[3] = fresh
+        self.count(cm.REG_TRAIN_WRITES)
+        self.training_log.append((index, 3, ways[3]))
+        return index, 3, ways[3]
+
+    stim = os.path.join(CASES, "foreign_way.stim")
+    expected, _ = cm.read_exp(os.path.join(CASES, "foreign_way.exp"))
+    result = cm.run_stimulus(stim)
+    assert result.requests == expected and len(expected) == 2
+    ways = result.model.table[result.model.training_log[0][0]]
+    assert [cm.decode_entry(word).conf for word in ways[:5]] == [0, 0, 0, 1, 1]
+    assert len({cm.decode_entry(word).ptag for word in ways[:5]}) == 5
+
+    CianjurModel.train = train_taking_way3
+    try:
+        faulty = cm.run_stimulus(stim)
+        assert exp_mismatches("foreign_way") == 1
+    finally:
+        CianjurModel.train = train
+    # A's request is lost, and B is used one fill early from A's confidence
+    assert faulty.requests != expected
+    assert expected[0] not in faulty.requests and faulty.requests[-1] == expected[1]
+    ways = faulty.model.table[faulty.model.training_log[0][0]]
+    assert not cm.decode_entry(ways[4]).valid
+    assert exp_mismatches("foreign_way") == 0
+
+
 def test_generator_stops_on_wrong_intent():
     case = gen_cases.case_registers()
     case.intended_counters["LANE_DROPS"] += 1
