@@ -167,6 +167,17 @@ not clear them. With ``LANES`` = 3,
 ``STATUS`` reads 0x00031000 during the init walk and 0x00031001 after it
 while all 16 credits are free.
 
+Revision B0
+-----------
+
+B0 changes two things that are seen at the ports. A queue head that is not a
+duplicate and finds fewer than three credits is dropped without a request
+and without a count, so the block holds at most 14 requests without a
+returned credit and ``STATUS.CREDITS`` never reads below 2. ``STATUS`` bit 2
+becomes ``QUEUE_OVFL_FLAG``, set when a line is dropped on a full queue,
+sticky, cleared by a write of 1 to bit 2, and cleared by a core reset. With
+``LANES`` = 3 and the flag clear, ``STATUS`` reads as in the base.
+
 Meeting requests
 ----------------
 
@@ -214,7 +225,7 @@ the same edge                               forgotten for later heads.
 Filter way cleared while the head's line    The head is a duplicate: the
 was issued at one of the two previous       in-flight comparison holds it.
 edges
-Fill offered to the learner while its      The fill is not recorded and is
+Fill offered to the learner while the      The fill is not recorded and is
 oldest record is held                       counted in ``LEARN_SKIPS``.
 Fill of an MSHR without a miss allocation   The fill is ignored and counted
 since its last fill (the L2 used the MSHR   in ``FILLS_SKIPPED``.

@@ -580,10 +580,15 @@ for the line is issued. The credit count then stays between 2 and 16. The
 change re-drives ``issue`` from the comparison with 3 in place of the
 comparison with 0, and ``pop`` from the head's valid bit.
 
+The comparison with 3 uses the count as registered, before a credit that
+returns at the same edge is added, as the comparison with 0 did in the base.
+
 B0 also sets ``STATUS`` bit 2 (``QUEUE_OVFL_FLAG``) one edge after the
 registered queue-overflow event, as ``CREDIT_ERR`` is set from the credit
-error, and clears it when a 1 is written to bit 2. A new overflow in the
-cycle of the clear wins, so the flag stays set. The flag is held in a spare
+error, so the flag is set two edges after the edge at which a line was
+dropped on a full queue. A write of 1 to bit 2 clears it, a write of 0 leaves
+it, and a core reset clears it. A registered overflow event at the edge of the
+clear wins, so the flag stays set. The flag is held in a spare
 scan flop, which is clocked from the ungated ``clk`` tree (see Spare cells),
 so a clear written while the queue is idle is never lost.
 

@@ -99,6 +99,9 @@ Run                          Covers
 ``+case=learner_hold``       Fills offered while learner records are held
 ``+case=filter_age``         Lines asked for again after the filter forgot
                              them, and held with ``FILTER_AGE`` 0
+``+case=foreign_way``        A producer trained with the consumer, offset
+                             and operations of another producer's entry in
+                             the same set, which must take a way of its own
 ============================ ================================================
 
 The meeting-requests rows on filter clears, held learner records, fills
@@ -328,3 +331,162 @@ the same as one that cleared it. Only the walk's length and its effect on
 fills are checked.
 
 Test mode, scan shift and capture are not run in this bench.
+
+Revision B0 bench
+-----------------
+
+B0 is checked by the same testbench with one patch, kept in the eco folder
+beside the two RTL patches. ``make b0-rtl`` copies the RTL and the bench into
+the B0 build folder, applies the two RTL patches and then the bench patch, and
+writes the B0 design description. Its runs are the base runs plus
+``+test=b0``. You run them as you run the base, with the B0 copies of the RTL
+and the bench and with the B0 build folder as the include folder. The patched
+bench includes its own files through the B0 folder's name, because a
+simulator that searches the project root before the include folders would
+otherwise take the base bench's files of the same names.
+
+The reference model follows the specification's section Revision B0. A head
+that is not a duplicate and finds fewer than three credits is popped without a
+request, is counted in no counter and is not inserted into the filter. The
+model holds ``QUEUE_OVFL_FLAG``, sets it with every result dropped on a full
+queue and clears it on a write of 1 to ``STATUS`` bit 2, and every ``STATUS``
+check includes bit 2. In every run the L2 side of the bench fails a 15th
+request without a returned credit, because B0 always leaves two credits with
+the L2.
+
+In B0 the head leaves the queue at every edge at which it is compared, so
+every overflow meets a pop. The base bench avoided that case as a bench
+hazard. The specification's section Request queue defines it (free entries
+are counted before the pop), and the B0 model predicts it.
+
+======================== ====================================================
+Run                      Change in B0
+======================== ====================================================
+``+test=credits``        With the credits held, 14 requests leave 2 credits
+                         and the next 17 heads are dropped, where the base
+                         issued 16 requests and kept a full queue at 0
+                         credits. ``STATUS`` reads 2 credits. A stream of
+                         fills one a cycle, two lines each, then overflows
+                         the queue while the heads are dropped. Lines dropped
+                         in both ways are asked for again and must be issued.
+``+case=`` runs          ``STATUS`` bit 2 is derived as described below
+Other runs               Unchanged. The model drops no head for credit in
+                         them.
+======================== ====================================================
+
+The case files were generated for the base and leave ``STATUS`` bit 2 at 0.
+The bench sets the expected bit from the expected ``QUEUE_OVFL`` and from the
+order of the case's register writes. ``QUEUE_OVFL`` counts the overflows since
+its last write, so the flag must be set when the counter is not 0 and the flag
+was last cleared before that write, and clear when the counter is 0 and the
+flag was cleared after it (a core reset counts as both). In any other order
+the file does not give the bit, and the bench fails the case as a bench
+hazard. No case overflows the queue at present, so every case expects bit 2
+clear.
+
+``+test=b0`` runs these steps with ``LANES`` of 2 or more and ``FILTER_AGE``
+at 0:
+
+================================ ============================================
+Step                             Checked
+================================ ============================================
+Credit drops                     With the credits held, 14 requests leave 2
+                                 credits. Three more heads, which the base
+                                 issued at 2 and 1 credits and held at 0, are
+                                 dropped without a request, and ``STATUS``
+                                 reads 2 credits after each. A head equal to
+                                 an issued line is counted in
+                                 ``DUPLICATES``. ``REQUESTS`` rises by 14,
+                                 ``DUPLICATES`` by 1 and ``QUEUE_OVFL`` by 0.
+Dropped lines asked again        Once the credits are back, the three dropped
+                                 lines are issued and ``REQUESTS`` rises by 3.
+Flag set                         Fills one a cycle with three lines each
+                                 overflow the queue and set bit 2. A read and
+                                 a write of 0xFFFFFFFB leave it set.
+Flags cleared apart              A write of 1 to bit 1 clears ``CREDIT_ERR``
+                                 and leaves the flag. After 100 idle cycles a
+                                 write of 1 to bit 2 clears the flag and
+                                 leaves ``CREDIT_ERR``.
+Clear against overflows          A write of 1 to bit 2 made while the queue
+                                 overflows in every cycle, from at least 5
+                                 cycles before the request until after the
+                                 acknowledge, leaves the flag set.
+Core reset                       A core reset clears the flag, and ``STATUS``
+                                 reads 0x00031000 during the walk.
+End                              After the producer is trained again and its
+                                 request is issued, all 16 credits are back
+                                 and ``STATUS.CREDITS`` reads 16.
+================================ ============================================
+
+A write of 1 to bit 2 is judged only where its outcome is certain. The clear
+takes effect at an edge between the request and the acknowledge that the
+ports do not show, and the flag is set one edge after the overflow's
+registered event. The model therefore clears the flag when the last overflow
+came more than 5 cycles before the request, keeps it when overflows went on
+until the edge before the acknowledge, and reports a bench hazard otherwise.
+
+B0 results
+~~~~~~~~~~
+
+The B0 runs were made with the simulator at seed 1 on the B0 build of the
+working tree at commit ``aedab62``. Times are wall-clock times of one run on
+the shared machine.
+
+====================================================================== ======= ======
+Run                                                                    Result  Time
+====================================================================== ======= ======
+``+test=workload``                                                     Pass    0.62 s
+``+test=resets``                                                       Pass    0.48 s
+``+test=collisions``                                                   Pass    0.70 s
+``+test=credits``                                                      Pass    0.76 s
+``+test=sweeps``                                                       Pass    1.26 s
+``+test=ageing``                                                       Pass    1.41 s
+``+case=chains,dup_filter,learner_reach,linked_list``                  Pass    0.80 s
+``+case=matches,registers,threshold0``                                 Pass    0.64 s
+``+case=mshr_reuse,pointer_array,learner_hold,filter_age,foreign_way`` Pass    1.23 s
+``+test=b0``                                                           Pass    0.66 s
+====================================================================== ======= ======
+
+``+test=b0`` and ``+test=credits`` also pass at seeds 2 to 6. The base bench
+on the base RTL still passes ``+test=credits``.
+
+The B0 bench's ``+test=b0`` was run against the base RTL and against copies
+of the B0 RTL with one fault each:
+
+========================================== ==================================
+RTL                                        ``+test=b0``
+========================================== ==================================
+Base                                       Fails. An unexpected request and
+                                           a 15th request without a credit
+                                           at 2 credits, then 35 errors in
+                                           all with ``+max_errors=200``,
+                                           the flag steps included
+Credit drop only, flag as in the base      Fails at the flag set by the
+                                           overflow
+Flag only, credits as in the base          Fails at the first head at 2
+                                           credits
+Two credits reserved in place of three     Fails at the first head at 2
+                                           credits
+Credit drop counted in ``DUPLICATES``      Fails (``DUPLICATES`` reads 4,
+                                           expected 1)
+Any write to ``STATUS`` clears the flag    Fails at the write of 0 to bit 2
+Bit 1 clears the flag                      Fails at the write of 0 to bit 2
+Flag without reset                         Fails (``STATUS`` reads X, and
+                                           bit 2 is set after a core reset)
+Clear wins over an overflow in its cycle   Passes (see below)
+========================================== ==================================
+
+The case comparison was run on edited copies of two case files. With
+``QUEUE_OVFL`` expected as 1 in ``matches`` it expected bit 2 set and failed
+on the read, and with 5 in ``registers``, whose ``STATUS`` write follows its
+counter write, it failed the case as a bench hazard.
+
+A flag whose clear wins over an overflow in the same cycle passes
+``+test=b0``, because the overflows go on after the clear and set the flag
+again. The bench cannot put the last overflow at the clear's edge, which the
+ports do not show. With ``LANES`` of 1 the queue takes at most one result a
+cycle and B0 removes one head a cycle, so it can never overflow, and
+``+test=b0`` fails there as a bench hazard. No case file overflows the queue,
+so the case rule for a set bit 2 has been seen only on the edited files. The
+sign-off check builds the bench with another simulator. The B0 bench passed
+that simulator's lint without errors, but it was not built or run there.
