@@ -244,6 +244,16 @@ image: $(FLOW_DIR)/placed.def
 	  openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_DIR)/image.log 2>&1
 	@echo "image: $(FLOW_DIR)/placed.png"
 
+# Small picture of a routed layout, reduced to 32 colours for the run records
+IMAGE_DEF_routed := $(RESULTS)/6_final.def
+IMAGE_DEF_b0     := $(FLOW_DIR)/results/asap7/$(TOP)/b0/6_final.def
+
+image-%:
+	IMAGE_DEF=$(IMAGE_DEF_$*) IMAGE_PNG=$(FLOW_DIR)/$*_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_DIR)/image_$*.log 2>&1
+	convert $(FLOW_DIR)/$*_full.png -colors 32 -strip PNG8:$(FLOW_DIR)/$*.png
+	@echo "image: $(FLOW_DIR)/$*.png"
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR)
 
