@@ -44,6 +44,10 @@ For 128 cycles after ``rst_n`` is released the block clears its correlation
 table. Fills in that time are accepted and do not prefetch. Software can
 poll ``STATUS.INIT_DONE``.
 
+The L2 may use any MSHR for one of the block's own prefetches. Such a fill has
+no miss allocation, so the block ignores it and counts it in
+``FILLS_SKIPPED``. You need not tell the two kinds of fill apart.
+
 Timing budgets
 --------------
 
@@ -81,3 +85,12 @@ Power
 
 The block's supply pins are VDD and VSS straps on M8, which your M9 grid
 lands on. Signal routing uses M1 to M7 only.
+
+Revision B0
+-----------
+
+B0 has the same pins, outline, views and timing budgets. It drops a prefetch
+rather than holding it when fewer than three credits remain, so the L2 always
+keeps two of its 16 slots for demand misses and never sees more than 14
+prefetches outstanding. ``STATUS`` bit 2 reports a queue overflow until
+software writes 1 to it.
