@@ -183,26 +183,33 @@ MACRO_LIBS  := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 VIEW_LIBS_slow := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SLOW_GROUPS)))) $(MACRO_LIBS)
 VIEW_LIBS_fast := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(FAST_GROUPS)))) $(MACRO_LIBS)
 
-$(HANDOFF_DIR)/cianjur_pf_%.lib: $(RESULTS)/6_final.gds flow/handoff.tcl
-	mkdir -p $(HANDOFF_DIR)
-	grep -v "^ *set_driving_cell" $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
-	HANDOFF_CORNER=$* HANDOFF_LIBS="$(VIEW_LIBS_$*)" HANDOFF_DIR=$(HANDOFF_DIR) \
-	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_SDC=$(HANDOFF_DIR)/views.sdc \
-	  $(run_layout_script) flow/handoff.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+# Write the views of one routed layout: results folder, view folder
+define write_handoff
+	mkdir -p $(2)
+	grep -v "^ *set_driving_cell" $(FUNC_SDC) > $(2)/views.sdc
+	for corner in slow fast; do \
+	  libs="$(VIEW_LIBS_slow)"; test $$corner = slow || libs="$(VIEW_LIBS_fast)"; \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DIR=$(2) \
+	    HANDOFF_ODB=$(1)/6_final.odb HANDOFF_SPEF=$(1)/6_final.spef HANDOFF_SDC=$(2)/views.sdc \
+	    $(run_layout_script) flow/handoff.tcl > $(2)/views_$$corner.log 2>&1 || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(1)/6_final.gds $(2)/cianjur_pf.gds
+	cp $(1)/6_final.v $(2)/cianjur_pf.v
+	cp $(1)/6_final.spef $(2)/cianjur_pf.spef
+	cp $(FUNC_SDC) $(2)/cianjur_pf.sdc
+	ls -l $(2)
+endef
 
-handoff: $(HANDOFF_DIR)/cianjur_pf_slow.lib $(HANDOFF_DIR)/cianjur_pf_fast.lib
-	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/cianjur_pf.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/cianjur_pf.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/cianjur_pf.spef
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/cianjur_pf.sdc
-	ls -l $(HANDOFF_DIR)
+handoff: $(RESULTS)/6_final.gds flow/handoff.tcl
+	$(call write_handoff,$(RESULTS),$(HANDOFF_DIR))
 
-# Whole sign-off of the routed layout, then the project's own checks
+# Whole sign-off of the routed layout and the project's own checks, then the same for B0
 SIGNOFF_ARGS ?=
 
 signoff: final
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
-	  if grep -q "^own-checks:" checks/checks.mk 2>/dev/null; then $(MAKE) --no-print-directory own-checks || status=1; fi; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory b0-signoff || status=1; \
 	  exit $$status
 
 # Timing groups alone, between layouts

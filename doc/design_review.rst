@@ -77,8 +77,9 @@ Serious findings
      - Two named, preserved signals: ``issue`` (``pf_valid``, decrement,
        filter insert) and ``pop`` (read pointer).
      - Base: the two signals are kept by synthesis and named in the routed
-       netlist. The B0 bench run ending with 16 credits and the B0
-       equivalence proof belong to the respin and are not yet written.
+       netlist. B0: the ``+test=b0`` run of the B0 bench, which ends with
+       all 16 credits returned, and sign-off ``equiv``, ``rtl`` and
+       ``frozen`` of ``signoff/cianjur_pf_b0.toml``.
    * - 8
      - The macros' Liberty charges about 2.4 mW a clock pin at 900 MHz, on
        top of the stated 1.2 and 1.0 mW: about 48 mW of macros against the

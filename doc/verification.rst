@@ -240,19 +240,19 @@ edge they depend on is known from the release.
 Figures
 -------
 
-The figures come from the sign-off run of the design, bench, coverage and
-mutant checks at commit ``37b3a08``.
+The figures come from the sign-off run of the lock, design, bench, coverage
+and mutant checks at commit ``9576049``.
 
 =================================== ===========================================
 Figure                              Value
 =================================== ===========================================
-Bench runs                          12 of 12 pass
-Line coverage                       100% (664 of 664 lines)
-Branch coverage                     100% (225 of 225 branches)
+Bench runs                          9 of 9 pass, 16 cases in three of them
+Line coverage                       100% (711 of 711 lines)
+Branch coverage                     100% (249 of 249 branches)
 Mutants caught                      30 of 30 (100%)
 Control mutants caught              19 of 20 (95%), one more set aside
-Simulation time of the 12 runs      0.93 s
-Bench check, build and runs         180 s
+Simulation time of the 9 runs       2.3 s
+Bench check, build and runs         385 s
 Issue rate, sustained               100 requests per 100 cycles
 Fill to first request               8 cycles
 =================================== ===========================================
@@ -263,7 +263,7 @@ Surviving mutants
 The sign-off run above draws 30 mutants from the whole design and 20 from
 its control logic. One control mutant survives.
 
-Mutant 107 removes the reset of lane 2's ``out_valid`` (``replay_lane``), so
+Mutant 108 removes the reset of lane 2's ``out_valid`` (``replay_lane``), so
 that the flop keeps loading ``second_valid`` in reset. Because
 ``second_valid`` is reset, ``out_valid`` is low from the second reset edge
 on, and in function mode the reset synchronizer always gives at least two
@@ -271,13 +271,19 @@ reset edges. Over both edges the queue's pointers and occupancy are held in
 reset, so a stale lane result is neither written nor counted, and no port or
 register can differ. Only a reset of a single edge in test mode, where the
 synchronizer is bypassed, could let it through, and the bench does not run
-test mode.
+test mode. The same mutant was number 107 before the second review's change.
 
-Mutant 99 was set aside by sign-off's own rule without a proof, because it
+Mutant 100 was set aside by sign-off's own rule without a proof, because it
 changes only a RAM's idle pins, unused reads, the order of words or scan
 mode, and was replaced by another draw.
 
-Mutants 12, 27 and 105 survived the previous bench and are caught now.
+Mutant 20 of the previous draw, way 3's producer-tag condition of the
+training engine forced true, survived the bench of commit ``06393aa``. The
+``foreign_way`` case trains a second producer with way 3's consumer, offset
+and operations and fails on it, and the run above catches every mutant of
+all logic.
+
+In an earlier draw, mutants 12, 27 and 105 survived an earlier bench and are caught now.
 Mutant 12 kept clearing the pending bit of the MSHR last shown on the fill
 bus, and is caught by the re-allocation sweep. Mutant 27 kept one sampler
 entry's miss count over an epoch end, and is caught by the epoch sweep of all

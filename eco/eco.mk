@@ -61,6 +61,24 @@ b0-compare-bad: $(B0_RESULTS)/6_final.gds
 B0_SIGNOFF_CONFIG := signoff/$(TOP)_b0.toml
 
 b0-signoff: b0 b0-synth b0-compare b0-compare-bad
-	signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b0
+	status=0; signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b0 || status=1; \
+	  $(MAKE) --no-print-directory b0-own-checks || status=1; exit $$status
 
-.PHONY: b0 b0-rtl b0-synth b0-synth-run b0-compare b0-compare-bad b0-signoff
+# Own checks of the B0 netlist and layout. The spare check stays with the
+# base, since B0 has taken some of its spares into use.
+B0_OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-slvt check-outline
+B0_CHECK_VARS := DESIGN=$(B0_DIR)/design.json FINAL_NETLIST=$(B0_RESULTS)/6_final.v \
+  FINAL_DEF=$(B0_RESULTS)/6_final.def FINAL_SPEF=$(B0_RESULTS)/6_final.spef
+
+b0-own-checks: b0
+	@failed=; for check in $(B0_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(B0_CHECK_VARS) || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "B0 own checks: FAIL$$failed"; exit 1; fi; echo "B0 own checks: PASS"
+
+.PHONY: b0 b0-rtl b0-synth b0-synth-run b0-compare b0-compare-bad b0-signoff b0-own-checks
+
+# Hand-off views of B0, written as the base's are
+b0-handoff: b0 flow/handoff.tcl
+	$(call write_handoff,$(B0_RESULTS),$(B0_DIR)/handoff)
+
+.PHONY: b0-handoff

@@ -7,58 +7,73 @@ load's address from that line and sends a prefetch request to the L2 TLB. It
 is one flat level, `cianjur_pf`, on ASAP7 at 900 MHz (1.111 ns) at SS, with
 three replay lanes and 11 SRAM macros.
 
-![Routed layout](runs/r09_routed.png)
+![Routed layout](runs/r10_routed.png)
 
-The picture is the routed layout of run r09 (commit 3870a45): eight
+The picture is the routed layout of run r10 (commit 06393aa): eight
 correlation SRAMs in four facing columns, the pending table in the north-west
 corner and the two duplicate-filter register files on the east edge.
 
 ## Targets and results
 
-Run r09 at commit 3870a45 gave **SIGNOFF PASS** (28 checks passed, 6 not
+Run r10 at commit 06393aa gave **SIGNOFF PASS** (28 checks passed, 6 not
 applicable), and every own check passed after it. The record is
-`runs/r09_signoff.rst`. Figures that involve the SRAMs rest on their
+`runs/r10_signoff.rst`. Figures that involve the SRAMs rest on their
 typical-only views and are estimates.
 
-| Target | Limit | Result (r09) |
+| Target | Limit | Result (r10) |
 |---|---|---|
-| Clock `clk`, setup at SS | 1.111 ns | +0.045 ns, TNS 0 (TT +0.304, FF +0.370) |
-| Hold, every mode and corner | 0 ns | +0.005 ns at FF |
-| Cells after synthesis | about 49,000 | 35,692 with three lanes, the nearest of 1 to 3 lanes |
-| Outline | 1.6:1 at 53% | 181.44 x 113.40 um die (1.600:1), 53.5% |
-| SLVT share | at most 28% | 4.8% |
+| Clock `clk`, setup at SS | 1.111 ns | +0.084 ns, TNS 0 (TT +0.294, FF +0.354) |
+| Hold, every mode and corner | 0 ns | +0.008 ns at FF |
+| Cells after synthesis | about 49,000 | 37,155 with three lanes, the nearest of 1 to 3 lanes |
+| Outline | 1.6:1 at 53% | 182.84 x 114.21 um die (1.601:1), 53.6% |
+| SLVT share | at most 28% | 6.3% |
 | Issue rate, sustained | at least 99 per 100 cycles | 100 |
 | Fill to request | at most 9 cycles | 8 |
-| Insertion delay, all clock pins | at most 350 ps | 246.6 ps at SS |
-| Skew, all clock pins with the SRAMs | at most 80 ps | 56.1 ps at SS |
-| Static IR drop | 3% per rail | 2.28% on the worse rail, at 44.9 mW |
+| Insertion delay, all clock pins | at most 350 ps | 248.9 ps at SS |
+| Skew, all clock pins with the SRAMs | at most 80 ps | 52.8 ps at SS |
+| Static IR drop | 3% per rail | 2.29% on the worse rail, at 44.4 mW |
 | Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 |
-| Spare cells | 20 um and 40 um | 16.6 um logic, 29.1 um flops |
+| Spare cells | 20 um and 40 um | 16.0 um logic, 29.3 um flops |
 | Coverage | 90% of lines and branches | 100% and 100% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 |
+| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 |
 | DRC, LVS, routing | clean | 0 violations |
 
 The block is one flat level, so its own timing is the flat timing.
 
 ## RTL freeze
 
-The RTL is frozen at commit 771ef77, the last change to `rtl/`. The routed
-run r09 measured a die of 20,575 um2 (181.44 x 113.40 um, 1.600:1), a core of
-19,320 um2 (177.12 x 109.08 um) and a utilization of 53.5% (cells, taps and
-macros over the core). Later RTL changes need a reason from a report, a
-review row or a failing test.
+The RTL was frozen at commit 771ef77 and opened once, at commit ba80538, for
+the faults that the second design review found (filter ageing, the learner
+hold and the word offset in a correlation's identity). It is frozen again at
+that commit. The routed run r10 measured a die of 20,883 um2 (182.84 x
+114.21 um, 1.601:1), a core of 19,618 um2 (178.52 x 109.89 um) and a
+utilization of 53.6% (cells, taps and macros over the core).
+
+## Revision B0
+
+B0 is a metal-only respin of the routed base, scripted in `eco/`: heads that
+find fewer than three credits are dropped, and `STATUS` bit 2 is a sticky
+queue-overflow flag. `make b0` applies the two change scripts to the base
+database (8 and 12 spare gates, and one spare flop on the ungated `clk`
+tree) and routes the metal anew with every cell and fill cell in place.
+`make b0-rtl` patches a copy of the RTL and the bench, and `make b0-signoff`
+runs the layer comparison, its failing case and the sign-off of
+`signoff/cianjur_pf_b0.toml`, whose `[frozen]` table holds placement, the
+base layers, the clock tree, pins and outline to the base. `make handoff`
+and `make b0-handoff` write the views of the two databases.
 
 ## Open
 
-- The B0 stepping (the metal-only credit-drop and overflow-flag changes) is
-  not started.
 - The SRAM views are typical only, so slack, power and drop that involve the
   macros are estimates.
 - The core grid's M9 landing points are assumed at a 21.6 um pitch (see the
   specification's power grid section); the drop must be run again on the
   real bump map.
-- One mutant survives, argued equivalent at the ports in
+- One control mutant survives, argued equivalent at the ports in
   `doc/verification.rst`.
+- B0 routes all signal metal anew, because the router's incremental mode
+  did not converge around the spares; every layer from M1 up therefore
+  changes, not only the wires of the changed nets.
 
 ## Using the repository
 
@@ -70,6 +85,7 @@ review row or a failing test.
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | floorplan, grid, scan, spares, clock tree and layout hooks |
+| `eco/` | B0 patches of the RTL and bench, and its change scripts on the routed base |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
