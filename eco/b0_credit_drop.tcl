@@ -33,16 +33,24 @@ if {![llength $credit_pins]} {
 }
 puts "eco: issue gate [$issue_gate getName] ([[$issue_gate getMaster] getName]), credit pins $credit_pins"
 
-# Compare the credit count with 3: count[4] | count[3] | count[2] | count[1] & count[0]
+# Compare the credit count with 3 beside the counter, from one spare cluster:
+# count[4] | count[3] | (count[2] | count[1] & count[0])
+set counter_x 0.0
+set counter_y 0.0
 foreach bit {0 1 2 3 4} {
   set flop [eco_flop "u_pf_issue.credit_count\[$bit\]"]
-  set count_n($bit) [eco_output $flop QN]
-  set count($bit) [eco_true $flop $x $y]
+  lassign [eco_center $flop] fx fy
+  set counter_x [expr {$counter_x + $fx / 5.0}]
+  set counter_y [expr {$counter_y + $fy / 5.0}]
+  set count($bit) [eco_true $flop $fx $fy]
 }
-set low_pair [eco_gate nor2 [list $count_n(1) $count_n(0)] b0_credit_low_pair $x $y]
-set high_none [eco_gate nor2 [list $count(4) $count(3)] b0_credit_high_none $x $y]
-set middle_none [eco_gate nor2 [list $count(2) $low_pair] b0_credit_middle_none $x $y]
-set credit_three [eco_gate nand2 [list $high_none $middle_none] b0_credit_three $x $y]
+set low [eco_gate ao22 [list $count(1) $count(0) $count(2) $count(2)] b0_credit_low $counter_x $counter_y]
+set high_none [eco_gate nor2 [list $count(4) $count(3)] b0_credit_high_none $counter_x $counter_y]
+set low_none [eco_gate inv [list $low] b0_credit_low_none $counter_x $counter_y]
+set credit_three [eco_gate nand2 [list $high_none $low_none] b0_credit_three $counter_x $counter_y]
+
+# Carry it across the block to the issue gate
+set credit_three [eco_repeat $credit_three b0_credit_three $counter_x $counter_y $x $y]
 
 # Take the comparison with 3 into issue in place of the comparison with 0
 foreach pin $credit_pins {

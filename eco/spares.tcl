@@ -212,3 +212,19 @@ proc eco_cone {net} {
   }
   return [lsort -unique $registers]
 }
+
+# Carry a net over a long distance through pairs of spare inverters, so that
+# no weak spare drives more than about 45 um of wire
+proc eco_repeat {net name x0 y0 x1 y1} {
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($distance / 45.0)) - 1}]
+  if {$count % 2} {
+    incr count
+  }
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / ($count + 1.0)}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / ($count + 1.0)}]
+    set net [eco_gate inv [list $net] ${name}_repeat$index $x $y]
+  }
+  return $net
+}
