@@ -256,6 +256,13 @@ class Case:
             if fold(value) not in self.folds:
                 return value
 
+    def fill_with_pointer(self, mshr, pc, position):
+        """Miss and fill of a unique line with a new pointer in word ``position``."""
+        value = self.unique_pointer()
+        self.miss(mshr, pc)
+        self.fill(mshr, self.unique_line(**{f"w{position}": value}))
+        return value
+
     # output
 
     def records(self):
@@ -299,6 +306,26 @@ def distinct_sets(chosen, pc):
     return (pc_hash(pc) & 0x7F) not in [pc_hash(earlier) & 0x7F for earlier in chosen]
 
 
+def hot_consumers(case, region, count):
+    """Consumer PCs with distinct consumer tags, each made hot."""
+    consumers = pick_pcs(region, count, distinct_ctags)
+    for consumer in consumers:
+        case.heat(consumer)
+    return consumers
+
+
+def fill_and_train(case, mshr, producer, consumers, trained):
+    """Miss and fill of a line with a line-aligned pointer in word 0, then the producer's
+    load of the pointer and, for each trained k, consumer k's load at offset 8 * k."""
+    value = case.pointer(align=64)
+    case.miss(mshr, producer)
+    case.fill(mshr, case.line(w0=value))
+    case.retire(load(producer, 10, 11, 0, value))
+    for index in trained:
+        case.retire(load(consumers[index], 12 + index, 10, 8 * index, case.word()))
+    return value
+
+
 def case_chains():
     case = Case("chains", "every operation kind, three-operation chains, slot bypass and "
                 "chain invalidation, each trained twice and then used by a fill", 0xC1A1)
@@ -309,7 +336,7 @@ def case_chains():
     producers[2] = next(pc for pc in (pc_in(0x0000555500041000, i) for i in range(1 << 16))
                         if pc_hash(pc) & 0x7F == pc_hash(producers[1]) & 0x7F
                         and pc_hash(pc) >> 7 != pc_hash(producers[1]) >> 7)
-    consumers = pick_pcs(0x0000555500200000, 12, distinct_ctags)
+    consumers = hot_consumers(case, 0x0000555500200000, 12)
     others = 0x0000555500300000
     base = 11
 
@@ -332,9 +359,6 @@ def case_chains():
         case.fill(mshr, words)
         if chain is not None:
             case.expect(evaluate_chain(value, chain))
-
-    for consumer in consumers:
-        case.heat(consumer)
 
     # add, the consumer loading into x0
     scenario(0, lambda p, c: [[p], [load(c, 0, 10, 0x18, case.word())]], [add(0x18)])
@@ -591,13 +615,10 @@ def case_learner_reach():
     case.write(REG_LEARN_HOLD, 0)
 
     producers = pick_pcs(0x0000777700000000, 2, distinct_sets)
-    consumers = pick_pcs(0x0000777700100000, 2, distinct_ctags)
+    consumers = hot_consumers(case, 0x0000777700100000, 2)
     fillers = pick_pcs(0x0000777700200000, 4,
                        lambda chosen, pc: distinct_sets(chosen + producers, pc))
     base = 11
-
-    for consumer in consumers:
-        case.heat(consumer)
 
     def iterate(index, newer):
         producer, consumer = producers[index], consumers[index]
@@ -674,20 +695,13 @@ def case_dup_filter():
 
     producer = 0x0000555530000800
     field1 = producer + 4
-    consumers = pick_pcs(0x0000555530100000, 3, distinct_ctags)
+    consumers = hot_consumers(case, 0x0000555530100000, 3)
     mshr = 4
     base = 11
 
-    for consumer in consumers:
-        case.heat(consumer)
-
+    # two chains on word 0, trained twice
     for _ in range(2):
-        value = case.pointer(align=64)
-        case.miss(mshr, producer)
-        case.fill(mshr, case.line(w0=value))
-        case.retire(load(producer, 10, base, 0, value))
-        case.retire(load(consumers[0], 12, 10, 0, case.word()))
-        case.retire(load(consumers[1], 13, 10, 8, case.word()))
+        fill_and_train(case, mshr, producer, consumers, (0, 1))
 
     # three lines of one filter set
     line_x = case.pointer(align=64)
@@ -767,20 +781,13 @@ def case_registers():
     case.write(REG_EPOCH, 0)
 
     producer = 0x0000555540000c00
-    consumers = pick_pcs(0x0000555540100000, LANES + 1, distinct_ctags)
+    consumers = hot_consumers(case, 0x0000555540100000, LANES + 1)
     fillers = pick_pcs(0x0000555540200000, 10,
                        lambda chosen, pc: distinct_sets(chosen + [producer], pc))
     mshr = 2
-    base = 11
 
     def iterate(train=tuple(range(LANES + 1))):
-        value = case.pointer(align=64)
-        case.miss(mshr, producer)
-        case.fill(mshr, case.line(w0=value))
-        case.retire(load(producer, 10, base, 0, value))
-        for index in train:
-            case.retire(load(consumers[index], 12 + index, 10, 8 * index, case.word()))
-        return value
+        return fill_and_train(case, mshr, producer, consumers, train)
 
     # fills 4 cycles apart under the reset hold: eight recorded, the rest skipped
     def burst(count):
@@ -789,9 +796,6 @@ def case_registers():
         for index in range(count):
             case.fill(20 + index, case.line(), spacing=4)
         case.free_learner(RESET_HOLD)
-
-    for consumer in consumers:
-        case.heat(consumer)
 
     # traffic for every counter the stimulus can reach
     burst(10)
@@ -871,19 +875,13 @@ def case_mshr_reuse():
         case.retire(load(consumer, 12, 10, 0x10, case.word()))
 
     def use():
-        value = case.unique_pointer()
-        case.miss(mshr, producer)
-        case.fill(mshr, case.unique_line(w3=value))
-        case.expect(evaluate_chain(value, chain))
+        case.expect(evaluate_chain(case.fill_with_pointer(mshr, producer, 3), chain))
 
     case.heat(consumer)
 
     # the chain on word 3, trained twice
     for _ in range(2):
-        value = case.unique_pointer()
-        case.miss(mshr, producer)
-        case.fill(mshr, case.unique_line(w3=value))
-        pair(value, 3)
+        pair(case.fill_with_pointer(mshr, producer, 3), 3)
 
     # a miss and its fill send the request
     use()
@@ -959,14 +957,11 @@ def case_learner_hold():
     case.write(REG_EPOCH, 0)
 
     producers = pick_pcs(0x0000888800000000, 2, distinct_sets)
-    consumers = pick_pcs(0x0000888800100000, 2, distinct_ctags)
+    consumers = hot_consumers(case, 0x0000888800100000, 2)
     fillers = pick_pcs(0x0000888800200000, 12,
                        lambda chosen, pc: distinct_sets(chosen + producers, pc))
     chain = [add(0x40), add(8)]
     base = 11
-
-    for consumer in consumers:
-        case.heat(consumer)
 
     def allocate(count):
         for index in range(count):
@@ -993,10 +988,7 @@ def case_learner_hold():
 
     def use(index, hold):
         case.free_learner(hold)
-        value = case.unique_pointer()
-        case.miss(1 + index, producers[index])
-        case.fill(1 + index, case.unique_line(w5=value))
-        return value
+        return case.fill_with_pointer(1 + index, producers[index], 5)
 
     # With the reset hold the producer trains and ten fills are skipped. The
     # old rules replaced its record with the eighth newer fill, so the old
@@ -1046,23 +1038,14 @@ def case_filter_age():
     case.write(REG_EPOCH, 0)
 
     producer = 0x0000555580000500
-    consumers = pick_pcs(0x0000555580100000, 2, distinct_ctags)
+    consumers = hot_consumers(case, 0x0000555580100000, 2)
     mshr = 8
-    base = 11
-
-    for consumer in consumers:
-        case.heat(consumer)
 
     # Two chains on word 0, adding 0 and 8 to a pointer aligned to its line,
     # so each fill sends one line twice. The second is a duplicate through
     # the in-flight comparison, also when a way is cleared between the two.
     for _ in range(2):
-        value = case.pointer(align=64)
-        case.miss(mshr, producer)
-        case.fill(mshr, case.line(w0=value))
-        case.retire(load(producer, 10, base, 0, value))
-        case.retire(load(consumers[0], 12, 10, 0, case.word()))
-        case.retire(load(consumers[1], 13, 10, 8, case.word()))
+        fill_and_train(case, mshr, producer, consumers, (0, 1))
 
     def ask(value, issued):
         case.miss(mshr, producer)
@@ -1124,15 +1107,9 @@ def case_foreign_way():
     offset = 4
     base = 11
 
-    def fill_of(index):
-        value = case.unique_pointer()
-        case.miss(1 + index, producers[index])
-        case.fill(1 + index, case.unique_line(**{f"w{offset}": value}))
-        return value
-
     def train(index, times):
         for _ in range(times):
-            value = fill_of(index)
+            value = case.fill_with_pointer(1 + index, producers[index], offset)
             case.run([[load(producers[index], 10, base, 8 * offset, value)],
                       [alu(0x0000999900200000, CLASS_ADDI, 12, 10, 0x20)],
                       [load(consumer, 13, 12, 8, case.word())]])
@@ -1151,8 +1128,10 @@ def case_foreign_way():
     # A's entry, and A's fill would then send nothing.
     train(4, 2)
 
+    # A and B each send a request
     for index in (3, 4):
-        case.expect(evaluate_chain(fill_of(index), chain))
+        value = case.fill_with_pointer(1 + index, producers[index], offset)
+        case.expect(evaluate_chain(value, chain))
 
     case.expect_counters(TRAIN_EVENTS=7, TRAIN_WRITES=7, LOOKUP_HITS=2, REQUESTS=2,
                          LANE_DROPS=0, DUPLICATES=0, FILLS=9, FILLS_SKIPPED=0, LEARN_SKIPS=0)

@@ -128,6 +128,7 @@ def test_entry_encoding():
 
 PRODUCER = 0x0000_5555_0000_1000
 CONSUMER = 0x0000_5555_0020_0000
+COLD = 0x0000_5555_0030_0000
 
 
 def trained_model(value=0x0000_7F00_0000_1000, offset=2):
@@ -140,6 +141,15 @@ def trained_model(value=0x0000_7F00_0000_1000, offset=2):
     words = [0x1111 * (k + 1) for k in range(8)]
     words[offset] = value
     model.fill(1, words)
+    return model
+
+
+def loaded_model():
+    """A trained model after PRODUCER's load, with three misses of the load at COLD."""
+    model = trained_model()
+    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
+    for _ in range(3):
+        model.miss(62, COLD)
     return model
 
 
@@ -211,13 +221,9 @@ def test_load_into_x0_trains():
 
 
 def test_no_event_when_cold_or_disabled():
-    model = trained_model()
-    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
+    model = loaded_model()
     # a load with three misses is not hot at HOT_THRESH 4
-    cold = 0x0000_5555_0030_0000
-    for _ in range(3):
-        model.miss(62, cold)
-    assert model.retire(Retire(cold, CLASS_LOAD, rd=14, rs1=10)) == []
+    assert model.retire(Retire(COLD, CLASS_LOAD, rd=14, rs1=10)) == []
     model.write_register(cm.REG_CTRL, 0x1)
     assert model.retire(Retire(CONSUMER, CLASS_LOAD, rd=14, rs1=10)) == []
     assert model.counters[cm.REG_TRAIN_EVENTS] == 0
@@ -320,10 +326,16 @@ def test_training_compares_stored_fields():
 
 # sampler
 
-def test_sampler():
+def full_sampler():
+    """A sampler with one entry for each hash 0 to 31, entry 0 least recently used."""
     sampler = cm.Sampler()
     for index in range(32):
         sampler.miss(index)
+    return sampler
+
+
+def test_sampler():
+    sampler = full_sampler()
     sampler.miss(0)
     sampler.miss(32)
     # entry 1 was least recently used, entry 0 was touched again
@@ -343,9 +355,7 @@ def test_sampler():
 
 
 def test_sampler_lru_order():
-    sampler = cm.Sampler()
-    for index in range(32):
-        sampler.miss(index)
+    sampler = full_sampler()
     # a prefetch hit leaves entry 0 the least recently used
     sampler.prefetch_hit(0)
     sampler.miss(32)
@@ -356,15 +366,11 @@ def test_sampler_lru_order():
 
 
 def test_same_cycle_prefetch_hit_not_seen():
-    model = trained_model()
-    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
-    cold = 0x0000_5555_0030_0000
-    for _ in range(3):
-        model.miss(62, cold)
-    hit = Retire(cold, CLASS_LOAD, rd=14, rs1=10, pfhit=1)
+    model = loaded_model()
+    hit = Retire(COLD, CLASS_LOAD, rd=14, rs1=10, pfhit=1)
     # neither slot sees the prefetch hit of its own cycle
     assert model.retire(hit, hit) == []
-    assert model.sampler.counts(cm.pc_hash(cold)) == (3, 2)
+    assert model.sampler.counts(cm.pc_hash(COLD)) == (3, 2)
     assert len(model.retire(hit)) == 1
 
 
@@ -432,6 +438,16 @@ def line_of(first):
     return [first + k for k in range(8)]
 
 
+def recorded_fills(hold, count):
+    """A model under LEARN_HOLD hold after count fills one a cycle, each recorded."""
+    model = CianjurModel()
+    model.write_register(cm.REG_LEARN_HOLD, hold)
+    for index in range(count):
+        assert offer(model, index, 20 + index % 8, 0x1000 + 4 * index,
+                     line_of(0x100 * index)).recorded
+    return model
+
+
 def test_learner_hold():
     model = CianjurModel()
     assert model.read_register(cm.REG_LEARN_HOLD) == 0x80
@@ -467,11 +483,7 @@ def test_learner_hold():
 
 def test_learner_hold_zero_and_one():
     for hold in (0, 1):
-        model = CianjurModel()
-        model.write_register(cm.REG_LEARN_HOLD, hold)
-        for index in range(20):
-            assert offer(model, index, 20 + index % 8, 0x1000 + 4 * index,
-                         line_of(0x100 * index)).recorded
+        model = recorded_fills(hold, 20)
         assert model.counters[cm.REG_LEARN_SKIPS] == 0
         # the reach is the last eight fills
         assert model.learner_match(0x100 * 12) == (cm.pc_hash(0x1000 + 4 * 12), 0)
@@ -479,10 +491,7 @@ def test_learner_hold_zero_and_one():
 
 
 def test_learner_hold_taken_at_write():
-    model = CianjurModel()
-    model.write_register(cm.REG_LEARN_HOLD, 2)
-    for index in range(8):
-        offer(model, index, 20 + index, 0x1000 + 4 * index, line_of(0x100 * index))
+    model = recorded_fills(2, 8)
     model.write_register(cm.REG_LEARN_HOLD, 255)
 
     # the records keep the hold of 2 they were written with
@@ -499,10 +508,7 @@ def test_learner_hold_taken_at_write():
 def test_learner_hold_at_write_position_only():
     # A record written under a longer hold blocks the ring at the write
     # position, though the newer records behind it are free.
-    model = CianjurModel()
-    model.write_register(cm.REG_LEARN_HOLD, 0)
-    for index in range(7):
-        offer(model, index, 20 + index, 0x1000 + 4 * index, line_of(0x100 * index))
+    model = recorded_fills(0, 7)
     model.write_register(cm.REG_LEARN_HOLD, 200)
     offer(model, 7, 27, 0x1100, line_of(0x800))
     model.write_register(cm.REG_LEARN_HOLD, 0)
