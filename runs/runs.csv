@@ -9,3 +9,4 @@ r07,6cf9bea,routed and streamed with SRAM clocks capped,0.021,0.000,0.009,0,0,10
 r08,55c1c80,routed and streamed after the reset-bypass RTL change,0.070,0.000,0.008,0,0,10360
 r09,3870a45,routed and streamed with chains ending on reset flops; whole sign-off PASS,0.045,0.000,0.005,0,0,10330
 r10,06393aa,routed and streamed after the second review's RTL change; whole sign-off PASS,0.084,0.000,0.008,0,0,10435
+r11,cee1a62,B0 metal-only respin routed on the r10 base; whole sign-off PASS,0.083,0.000,0.009,0,0,10435

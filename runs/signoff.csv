@@ -14,3 +14,18 @@ cianjur_pf,setup_slack_ns,0.083671
 cianjur_pf,synth_cells,37155
 cianjur_pf,timed_endpoints,56442
 cianjur_pf,wire_length_um,306329
+cianjur_pf_b0,bench_fill_to_request_cycles,8
+cianjur_pf_b0,bench_issue_rate_pct,100
+cianjur_pf_b0,cell_area_um2,6843.66
+cianjur_pf_b0,core_area_um2,19618
+cianjur_pf_b0,die_area_um2,20882.6
+cianjur_pf_b0,excepted_endpoints,18314
+cianjur_pf_b0,exceptions,19
+cianjur_pf_b0,hold_slack_ns,0.008647
+cianjur_pf_b0,max_delays_ns,11.111
+cianjur_pf_b0,period_ns,1.111
+cianjur_pf_b0,power_mw,44.4309
+cianjur_pf_b0,setup_slack_ns,0.083116
+cianjur_pf_b0,synth_cells,36942
+cianjur_pf_b0,timed_endpoints,56445
+cianjur_pf_b0,wire_length_um,306780

@@ -62,6 +62,19 @@ runs the layer comparison, its failing case and the sign-off of
 base layers, the clock tree, pins and outline to the base. `make handoff`
 and `make b0-handoff` write the views of the two databases.
 
+Run r11 (commit cee1a62) gave **SIGNOFF PASS** for B0 (29 checks passed,
+`frozen` among them). The record is `runs/r11_b0_signoff.rst`, and the
+routed picture `runs/r11_b0_routed.png`.
+
+| B0 target | Limit | Result (r11) |
+|---|---|---|
+| Spare gates a change | at most 30 | 8 (credit drop), 12 and one spare flop (flag) |
+| Cells added, moved or resized | none | 0, 0 and 0 (sign-off `frozen`) |
+| Layers below M1 | unchanged | unchanged: 238 cell masters, 106,203 placements |
+| Equivalence to the patched RTL | proved | 7,690 of 7,690 registers |
+| Setup and hold | 0 ns | +0.083 ns at SS, +0.009 ns at FF |
+| B0 bench run ends with 16 credits | yes | `+test=b0` passes |
+
 ## Open
 
 - The SRAM views are typical only, so slack, power and drop that involve the
