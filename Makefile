@@ -234,6 +234,12 @@ check-floorplan-bad: $(FLOW_DIR)/placed.def
 	  > $(FLOW_DIR)/cases/missing_spare.log; test $$? -eq 1
 	grep "FAIL spare distances" $(FLOW_DIR)/cases/missing_spare.log
 	@echo "check-floorplan-bad: the check fails on a layout with one spare NAND2 removed, as it must"
+	$(PYTHON) tests/cases/floorplan/grown_netlist.py --netlist $(SYNTH_DIR)/$(TOP).v --flops 400 \
+	  --out $(FLOW_DIR)/cases/grown_netlist.v
+	$(PYTHON) flow/floorplan.py --netlist $(FLOW_DIR)/cases/grown_netlist.v --lef $(SYNTH_LEFS) \
+	  --out $(FLOW_DIR)/cases/grown_netlist > $(FLOW_DIR)/cases/grown_netlist.log; test $$? -eq 1
+	grep "FAIL the netlist needs" $(FLOW_DIR)/cases/grown_netlist.log
+	@echo "check-floorplan-bad: the outline generator stops on a netlist with 400 more flops, as it must"
 
 # Prove the last netlist of the CI flow equal to the RTL
 EQUIV_NETLIST := $(RESULTS)/3_place.v

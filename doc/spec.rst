@@ -440,8 +440,10 @@ the chains are stitched in the layout.
 Floorplan
 ---------
 
-The die is 181.44 x 113.40 um (1.60:1), with the core 2.16 um inside it on
-every side. The eight correlation SRAMs stand in the middle band as four
+The die is 183.168 x 114.48 um (1.600:1, 20,969 um2), with the core
+178.848 x 110.16 um placed 2.16 um inside it on every side. The outline has
+been part of the chip floorplan since RTL freeze, and every later build,
+revision and ECO keeps it. The eight correlation SRAMs stand in the middle band as four
 columns of two. Their pins are on one side edge, so the columns face each
 other in pairs (orientations MY and R0) across two 20 um channels that hold
 the way compare and select. Macros that stand back to back or one above the
@@ -538,12 +540,19 @@ Derivation of sizes
 
 **Outline.** The core must hold the scan netlist's cells, grown by 10% for
 the clock tree, repair and spares, plus the macros and taps, at 53%
-utilization. The synthesis of run r08 gives 5,397 um2 of cells, 549 um2 more
-once the flops become scan flops, and 3,592 um2 of macros. That is
-(5,397 + 549) x 1.10 + 3,592 + taps, about 10,240 um2, which needs a core of
-19,320 um2. At 1.6:1 this is 177.1 x 109.1 um, and the die adds the 2.16 um
-margin on each side. The outline follows each synthesis, so it moves a little
-when the netlist does.
+utilization. The frozen netlist has 37,155 cells with 5,532 um2 of area,
+558 um2 more once its 7,660 flops become scan flops, and 3,592 um2 of
+macros. That is (5,532 + 558) x 1.10 + 3,592 + 109 of taps, about
+10,400 um2, which needs a core of 19,620 um2, or 178.5 x 109.9 um at 1.6:1
+less the margins. The die adds 2.16 um on each side and is then rounded up
+to 0.432 um across and 2.16 um upright. These are whole multiples of the
+site width, the row height and the M2 to M6 track pitches, so every edge
+meets the placement and track grids and the tracks lie the same way at both
+edges. The result is a 183.168 x 114.48 um die and a 178.848 x 110.16 um
+core (408 rows), in which the frozen netlist's estimate comes to 52.8%.
+The outline generator states these numbers and no longer derives them. It
+stops with an error when a netlist needs more than 53% of this core, so a
+netlist that grows must be brought back rather than the outline moved.
 
 **Grid.** The M5 and M6 pitch of 5.4 um is 20 rows, so every rail is strapped
 at least every 5.4 um. The M7 pitch is twice that, and the M8 pitch of 21.6 um

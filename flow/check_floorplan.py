@@ -10,6 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).parent))
+from floorplan import DIE_HEIGHT, DIE_WIDTH  # noqa: E402
 from lefdef import Def, read_lef_sizes, unescape  # noqa: E402
 
 # Targets of the specification and the plan
@@ -89,8 +90,10 @@ def main():
     # Outline and utilization
     die = layout.die
     aspect = (die[2] - die[0]) / (die[3] - die[1])
-    report("outline", ASPECT[0] <= aspect <= ASPECT[1],
-           f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, aspect {aspect:.3f}")
+    fixed = abs(die[2] - die[0] - DIE_WIDTH) < 1e-3 and abs(die[3] - die[1] - DIE_HEIGHT) < 1e-3
+    report("outline", fixed and ASPECT[0] <= aspect <= ASPECT[1],
+           f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um against the fixed {DIE_WIDTH:.3f} x "
+           f"{DIE_HEIGHT:.3f} um, aspect {aspect:.3f}")
     core_x0 = min(row[1] for row in layout.rows)
     core_y0 = min(row[2] for row in layout.rows)
     core = [float(v) for v in plan["core"]]

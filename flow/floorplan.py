@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-# Outline of cianjur_pf from the synthesized area
+# Fixed outline of cianjur_pf
 
 import argparse
 import json
-import math
 import pathlib
 import sys
 
@@ -12,6 +11,10 @@ from lefdef import read_lef_sizes, read_netlist_cells  # noqa: E402
 
 UTILIZATION = 0.53
 ASPECT = 1.6
+
+# The outline is part of the chip floorplan since RTL freeze, so it stays put; the specification derives it
+DIE_WIDTH = 183.168
+DIE_HEIGHT = 114.48
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 MARGIN = 2.16
@@ -21,17 +24,13 @@ TAP_PITCH = 25.0
 # Clock tree, repair and spares add this share to the scan netlist's cell area
 GROWTH = 0.10
 
+# Die edges on the site and row grid and on the M2 to M6 track pitches
+WIDTH_GRID = 0.432
+HEIGHT_GRID = 2.16
 
-def snap(value, grid):
-    return round(round(value / grid) * grid, 3)
 
-
-def outline_width(core_area):
-    """Die width whose 1.6:1 outline, less the margins, holds the core area."""
-    a = 1 / ASPECT
-    b = -2 * MARGIN * (1 + a)
-    c = 4 * MARGIN * MARGIN - core_area
-    return (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
+def on_grid(value, grid):
+    return abs(value / grid - round(value / grid)) < 1e-6
 
 
 def main():
@@ -69,21 +68,22 @@ def main():
     if macros == 0:
         sys.exit("floorplan: no macros in the netlist")
 
-    # Size the outline for the target utilization, taps included
+    # Check that the netlist still fits the fixed outline at the utilization target, taps included
+    if not (on_grid(DIE_WIDTH, WIDTH_GRID) and on_grid(DIE_HEIGHT, HEIGHT_GRID)):
+        sys.exit(f"floorplan: the outline {DIE_WIDTH} x {DIE_HEIGHT} um is off the placement and track grids")
     placed_area = (cell_area + scan_area) * (1 + GROWTH)
-    core_width = math.sqrt((placed_area + macro_area) / UTILIZATION * ASPECT)
-    for _ in range(20):
-        taps = (core_width / ASPECT / ROW_HEIGHT) * (core_width / TAP_PITCH + 2) * TAP_AREA
-        core_area = (placed_area + macro_area + taps) / UTILIZATION
-        die_width = outline_width(core_area)
-        core_width = die_width - 2 * MARGIN
-    die_height = die_width / ASPECT
-    core_width = snap(die_width - 2 * MARGIN, SITE_WIDTH)
-    core_height = snap(die_height - 2 * MARGIN, ROW_HEIGHT)
-    die = [0.0, 0.0, round(core_width + 2 * MARGIN, 3), round(core_height + 2 * MARGIN, 3)]
+    core_width = round(DIE_WIDTH - 2 * MARGIN, 3)
+    core_height = round(DIE_HEIGHT - 2 * MARGIN, 3)
+    die = [0.0, 0.0, DIE_WIDTH, DIE_HEIGHT]
     core = [MARGIN, MARGIN, round(MARGIN + core_width, 3), round(MARGIN + core_height, 3)]
     taps = (core_height / ROW_HEIGHT) * (core_width / TAP_PITCH + 2) * TAP_AREA
     expected = (placed_area + macro_area + taps) / (core_width * core_height)
+    print(f"floorplan: {len(cells) - macros} cells, {cell_area:.0f} um2, {flops} flops "
+          f"(+{scan_area:.0f} um2 scan), {macros} macros {macro_area:.0f} um2")
+    if expected > UTILIZATION:
+        print(f"floorplan: FAIL the netlist needs {expected:.1%} of the fixed {core_width:.3f} x {core_height:.3f} um "
+              f"core, over the {UTILIZATION:.0%} target; the outline is fixed and does not grow")
+        sys.exit(1)
 
     # Write the outline for the flow and the figures for the record
     out = pathlib.Path(args.out)
@@ -106,8 +106,6 @@ def main():
         "utilization_expected": round(expected, 4),
     }
     (out / "floorplan.json").write_text(json.dumps(figures, indent=2) + "\n")
-    print(f"floorplan: {figures['cells']} cells, {cell_area:.0f} um2, {flops} flops "
-          f"(+{scan_area:.0f} um2 scan), {macros} macros {macro_area:.0f} um2")
     print(f"floorplan: die {die[2]:.3f} x {die[3]:.3f} um, core {core_width:.3f} x {core_height:.3f} um, "
           f"expected utilization {expected:.3f}")
 

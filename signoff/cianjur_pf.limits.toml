@@ -99,3 +99,8 @@ min = 99.0
 [[goal]]
 figure = "bench_fill_to_request_cycles"
 max = 9
+
+# outline, 1.6:1 at 53% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 21120
