@@ -49,7 +49,7 @@ PRESERVE ?= u_pf_issue.issue u_pf_issue.pop u_pf_issue.credit_count* queue_overf
             u_reg_port.status_sel
 
 .PHONY: ci ci-signoff ci-early model-test all synth synth-units unit-count floorplan place ci-place check-floorplan check-floorplan-bad equiv \
-  image clean FORCE cts route final handoff signoff signoff-timing
+  image image-units clean FORCE cts route final handoff signoff signoff-timing
 all: ci-place check-floorplan-bad equiv image
 
 # Synthesis
@@ -266,6 +266,13 @@ image-%:
 	  openroad -no_splash -exit flow/layout_image.tcl > $(FLOW_DIR)/image_$*.log 2>&1
 	convert $(FLOW_DIR)/$*_full.png -colors 32 -strip PNG8:$(FLOW_DIR)/$*.png
 	@echo "image: $(FLOW_DIR)/$*.png"
+
+# README picture: the routed layout's cells coloured by top-level unit, with the macros named
+IMAGE_TITLE ?= cianjur_pf, placed cells by unit, commit $(shell git rev-parse --short HEAD)
+
+image-units: $(RESULTS)/6_final.def
+	$(PYTHON) flow/unit_image.py --def $(RESULTS)/6_final.def --lef $(SYNTH_LEFS) --out $(FLOW_DIR)/units.png \
+	  --title "$(IMAGE_TITLE)"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR)
