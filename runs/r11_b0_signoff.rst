@@ -66,3 +66,54 @@ SLVT and outline) all passed after it. The B0 bench (``+test=b0`` and every base
 ``eco/b0_bench.patch``) passes; its
 ``+test=b0`` run ends with ``STATUS.CREDITS`` at 16. The macros' views are typical only, so the
 figures that involve them are estimates.
+
+Worst paths
+-----------
+
+The three worst setup paths at SS and hold paths at FF in each mode, in ns, with the terms named
+as in the r10 record. They come from ``signoff run signoff/cianjur_pf_b0.toml --only slack`` on a
+rebuild of commit cee1a62, which gave r11's slacks to the femtosecond (setup 0.083116 ns, hold
+0.008647 ns)::
+
+   mode    corner check slack   start -> end
+   func    SS  setup +0.083  g_lane[2].u_replay_lane.first_op1[13] -> g_lane[2].u_replay_lane.second_value[17]
+                             data 0.940, launch clock 0.254, capture clock 0.226, setup 0.036, CRPR 0.011
+   func    SS  setup +0.093  g_lane[2].u_replay_lane.first_op1[13] -> g_lane[2].u_replay_lane.second_value[16]
+                             data 0.929, launch clock 0.254, capture clock 0.226, setup 0.036, CRPR 0.011
+   func    SS  setup +0.101  g_lane[1].u_replay_lane.first_op1[14] -> g_lane[1].u_replay_lane.second_value[36]
+                             data 0.931, launch clock 0.253, capture clock 0.227, setup 0.029, CRPR 0.011
+   func    FF  hold  +0.009  u_reg_port.counter[1][2] -> u_reg_port.counter[2][14]
+                             data 0.032, launch clock 0.128, capture clock 0.150, hold 0.007, CRPR 0.016
+   func    FF  hold  +0.009  fill_data[445] -> u_fill_stage.beat[445]
+                             input delay 0.000, data 0.053, launch clock 0.129, capture clock 0.156, hold 0.008
+   func    FF  hold  +0.009  u_corr_table.event_q[49] -> u_fill_stage.fs_s1_key[8]
+                             data 0.032, launch clock 0.136, capture clock 0.160, hold 0.007, CRPR 0.018
+   shift   SS  setup +6.070  rst_n -> u_pc_sampler.lru_age[52]
+                             input delay 3.000, data 0.820, launch clock 0.257, capture clock 0.212, setup 0.030
+   shift   SS  setup +6.075  rst_n -> u_pc_sampler.lru_age[44]
+                             input delay 3.000, data 0.816, launch clock 0.257, capture clock 0.212, setup 0.030
+   shift   SS  setup +6.077  rst_n -> u_pc_sampler.lru_age[54]
+                             input delay 3.000, data 0.813, launch clock 0.257, capture clock 0.212, setup 0.030
+   shift   FF  hold  +0.009  u_reg_port.counter[1][2] -> u_reg_port.counter[2][14]
+                             data 0.032, launch clock 0.128, capture clock 0.150, hold 0.007, CRPR 0.016
+   shift   FF  hold  +0.009  fill_data[445] -> u_fill_stage.beat[445]
+                             input delay 0.000, data 0.053, launch clock 0.129, capture clock 0.156, hold 0.008
+   shift   FF  hold  +0.009  u_corr_table.event_q[49] -> u_fill_stage.fs_s1_key[8]
+                             data 0.032, launch clock 0.136, capture clock 0.160, hold 0.007, CRPR 0.018
+   capture SS  setup +6.070  rst_n -> u_pc_sampler.lru_age[52]
+                             input delay 3.000, data 0.820, launch clock 0.257, capture clock 0.212, setup 0.030
+   capture SS  setup +6.075  rst_n -> u_pc_sampler.lru_age[44]
+                             input delay 3.000, data 0.816, launch clock 0.257, capture clock 0.212, setup 0.030
+   capture SS  setup +6.077  rst_n -> u_pc_sampler.lru_age[54]
+                             input delay 3.000, data 0.813, launch clock 0.257, capture clock 0.212, setup 0.030
+   capture FF  hold  +0.009  u_reg_port.counter[1][2] -> u_reg_port.counter[2][14]
+                             data 0.032, launch clock 0.128, capture clock 0.150, hold 0.007, CRPR 0.016
+   capture FF  hold  +0.009  fill_data[445] -> u_fill_stage.beat[445]
+                             input delay 0.000, data 0.053, launch clock 0.129, capture clock 0.156, hold 0.008
+   capture FF  hold  +0.009  u_corr_table.event_q[49] -> u_fill_stage.fs_s1_key[8]
+                             data 0.032, launch clock 0.136, capture clock 0.160, hold 0.007, CRPR 0.018
+
+The paths are r10's. The rerouted metal moved lane 2's worst setup path by under 1 ps and raised the
+hold on ``fill_data[445]`` from 7.8 to about 9 ps, so the register-port counter path, unchanged at
+8.6 ps, is now the first hold path. The B0 gates near the credit counter and the overflow flag are on none of these
+paths. What limits the margin, and what would add to it, is as in the r10 record.

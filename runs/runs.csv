@@ -1,12 +1,12 @@
-run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,area (um2)
-r01,4246daa,synthesis,,,,,,9021.3
-r02,4246daa,global and detailed placement,-0.001,-0.001,-0.002,0.0990,,9950
-r03,798f1ce,global and detailed placement,0.012,0.000,-0.016,0.0994,,9954
-r04,23b3f2c,clock tree and detailed route,0.029,0.000,0.010,0,11,10063
-r05,76ab2d1,routed and streamed,0.041,0.000,0.005,0,0,10380
-r06,7347a14,routed and streamed with test-mode hold,0.043,0.000,0.005,0,0,10380
-r07,6cf9bea,routed and streamed with SRAM clocks capped,0.021,0.000,0.009,0,0,10396
-r08,55c1c80,routed and streamed after the reset-bypass RTL change,0.070,0.000,0.008,0,0,10360
-r09,3870a45,routed and streamed with chains ending on reset flops; whole sign-off PASS,0.045,0.000,0.005,0,0,10330
-r10,06393aa,routed and streamed after the second review's RTL change; whole sign-off PASS,0.084,0.000,0.008,0,0,10435
-r11,cee1a62,B0 metal-only respin routed on the r10 base; whole sign-off PASS,0.083,0.000,0.009,0,0,10435
+run,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC count,cell and macro area (um2),die area (um2)
+r01,4246daa,synthesis,,,,,,9021.3,
+r02,4246daa,global and detailed placement,-0.001,-0.001,-0.002,0.0990,,9950,20660.7
+r03,798f1ce,global and detailed placement,0.012,0.000,-0.016,0.0994,,9954,
+r04,23b3f2c,clock tree and detailed route,0.029,0.000,0.010,0,11,10063,
+r05,76ab2d1,routed and streamed,0.041,0.000,0.005,0,0,10380,
+r06,7347a14,routed and streamed with test-mode hold,0.043,0.000,0.005,0,0,10380,
+r07,6cf9bea,routed and streamed with SRAM clocks capped,0.021,0.000,0.009,0,0,10396,
+r08,55c1c80,routed and streamed after the reset-bypass RTL change,0.070,0.000,0.008,0,0,10360,20575.3
+r09,3870a45,routed and streamed with chains ending on reset flops; whole sign-off PASS,0.045,0.000,0.005,0,0,10330,20575.3
+r10,06393aa,routed and streamed after the second review's RTL change; whole sign-off PASS,0.084,0.000,0.008,0,0,10435,20882.6
+r11,cee1a62,B0 metal-only respin routed on the r10 base; whole sign-off PASS,0.083,0.000,0.009,0,0,10435,20882.6
