@@ -10,3 +10,5 @@ r08,55c1c80,routed and streamed after the reset-bypass RTL change,0.070,0.000,0.
 r09,3870a45,routed and streamed with chains ending on reset flops; whole sign-off PASS,0.045,0.000,0.005,0,0,10330,20575.3
 r10,06393aa,routed and streamed after the second review's RTL change; whole sign-off PASS,0.084,0.000,0.008,0,0,10435,20882.6
 r11,cee1a62,B0 metal-only respin routed on the r10 base; whole sign-off PASS,0.083,0.000,0.009,0,0,10435,20882.6
+r12,75f83d3,routed and streamed on the fixed outline; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
+r13,75f83d3,B0 metal-only respin routed on the r12 base; whole sign-off PASS,0.068,0.000,0.008,0,0,10418,20969.1

@@ -1,31 +1,31 @@
 name,figure,value
 cianjur_pf,bench_fill_to_request_cycles,8
 cianjur_pf,bench_issue_rate_pct,100
-cianjur_pf,cell_area_um2,6843.66
-cianjur_pf,core_area_um2,19618
-cianjur_pf,die_area_um2,20882.6
+cianjur_pf,cell_area_um2,6826.98
+cianjur_pf,core_area_um2,19701.9
+cianjur_pf,die_area_um2,20969.1
 cianjur_pf,excepted_endpoints,18308
 cianjur_pf,exceptions,19
-cianjur_pf,hold_slack_ns,0.007774
+cianjur_pf,hold_slack_ns,0.008086
 cianjur_pf,max_delays_ns,11.111
 cianjur_pf,period_ns,1.111
-cianjur_pf,power_mw,44.4287
-cianjur_pf,setup_slack_ns,0.083671
+cianjur_pf,power_mw,44.4527
+cianjur_pf,setup_slack_ns,0.078768
 cianjur_pf,synth_cells,37155
 cianjur_pf,timed_endpoints,56442
-cianjur_pf,wire_length_um,306329
+cianjur_pf,wire_length_um,304417
 cianjur_pf_b0,bench_fill_to_request_cycles,8
 cianjur_pf_b0,bench_issue_rate_pct,100
-cianjur_pf_b0,cell_area_um2,6843.66
-cianjur_pf_b0,core_area_um2,19618
-cianjur_pf_b0,die_area_um2,20882.6
+cianjur_pf_b0,cell_area_um2,6826.98
+cianjur_pf_b0,core_area_um2,19701.9
+cianjur_pf_b0,die_area_um2,20969.1
 cianjur_pf_b0,excepted_endpoints,18314
 cianjur_pf_b0,exceptions,19
-cianjur_pf_b0,hold_slack_ns,0.008647
+cianjur_pf_b0,hold_slack_ns,0.008342
 cianjur_pf_b0,max_delays_ns,11.111
 cianjur_pf_b0,period_ns,1.111
-cianjur_pf_b0,power_mw,44.4309
-cianjur_pf_b0,setup_slack_ns,0.083116
+cianjur_pf_b0,power_mw,44.4517
+cianjur_pf_b0,setup_slack_ns,0.068329
 cianjur_pf_b0,synth_cells,36942
 cianjur_pf_b0,timed_endpoints,56445
-cianjur_pf_b0,wire_length_um,306780
+cianjur_pf_b0,wire_length_um,305031

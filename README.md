@@ -7,47 +7,51 @@ load's address from that line and sends a prefetch request to the L2 TLB. It
 is one flat level, `cianjur_pf`, on ASAP7 at 900 MHz (1.111 ns) at SS, with
 three replay lanes and 11 SRAM macros.
 
-![Routed layout](runs/r10_routed.png)
+![Placed cells by unit](runs/r12_units.png)
 
-The picture is the routed layout of run r10 (commit 06393aa): eight
-correlation SRAMs in four facing columns, the pending table in the north-west
-corner and the two duplicate-filter register files on the east edge.
+The picture shows the placed cells of run r12 (commit 75f83d3), coloured by
+the top-level unit that they serve, with the SRAMs named: eight correlation
+ways in four facing columns, the pending table in the north-west corner and
+the two duplicate-filter ways on the east edge. The routed layouts are in
+`runs/r12_routed.png` and `runs/r13_b0_routed.png`.
 
 ## Targets and results
 
-Run r10 at commit 06393aa gave **SIGNOFF PASS** (28 checks passed, 6 not
+Run r12 at commit 75f83d3 gave **SIGNOFF PASS** (28 checks passed, 6 not
 applicable), and every own check passed after it. The record is
-`runs/r10_signoff.rst`. Figures that involve the SRAMs rest on their
+`runs/r12_signoff.rst`. Figures that involve the SRAMs rest on their
 typical-only views and are estimates.
 
-| Target | Limit | Result (r10) |
+| Target | Limit | Result (r12) |
 |---|---|---|
-| Clock `clk`, setup at SS | 1.111 ns | +0.084 ns, TNS 0 (TT +0.294, FF +0.354) |
+| Clock `clk`, setup at SS | 1.111 ns | +0.079 ns, TNS 0 (TT +0.293, FF +0.353) |
 | Hold, every mode and corner | 0 ns | +0.008 ns at FF |
 | Cells after synthesis | about 49,000 | 37,155 with three lanes, the nearest of 1 to 3 lanes |
-| Outline | 1.6:1 at 53% | 182.84 x 114.21 um die (1.601:1), 53.6% |
-| SLVT share | at most 28% | 6.3% |
+| Outline | 1.6:1 at 53%, die at most 21,120 um2 | 183.168 x 114.48 um (1.600:1), 20,969 um2, 53.3% |
+| SLVT share | at most 28% | 4.9% |
 | Issue rate, sustained | at least 99 per 100 cycles | 100 |
 | Fill to request | at most 9 cycles | 8 |
-| Insertion delay, all clock pins | at most 350 ps | 248.9 ps at SS |
-| Skew, all clock pins with the SRAMs | at most 80 ps | 52.8 ps at SS |
-| Static IR drop | 3% per rail | 2.29% on the worse rail, at 44.4 mW |
+| Insertion delay, all clock pins | at most 350 ps | 253.5 ps at SS |
+| Skew, all clock pins with the SRAMs | at most 80 ps | 54.9 ps at SS |
+| Static IR drop | 3% per rail | 2.30% on the worse rail, at 44.5 mW |
 | Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 |
-| Spare cells | 20 um and 40 um | 16.0 um logic, 29.3 um flops |
+| Spare cells | 20 um and 40 um | 16.2 um logic, 29.1 um flops |
 | Coverage | 90% of lines and branches | 100% and 100% |
-| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 |
 | DRC, LVS, routing | clean | 0 violations |
 
 The block is one flat level, so its own timing is the flat timing.
 
-## RTL freeze
+## RTL freeze and outline
 
 The RTL was frozen at commit 771ef77 and opened once, at commit ba80538, for
 the faults that the second design review found (filter ageing, the learner
 hold and the word offset in a correlation's identity). It is frozen again at
-that commit. The routed run r10 measured a die of 20,883 um2 (182.84 x
-114.21 um, 1.601:1), a core of 19,618 um2 (178.52 x 109.89 um) and a
-utilization of 53.6% (cells, taps and macros over the core).
+that commit. Since commit 99e36c6 the outline is fixed as well: a die of
+183.168 x 114.48 um (20,969 um2) with the core of 178.848 x 110.16 um
+placed 2.16 um inside it. The outline generator stops on a netlist that
+needs more than 53% of that core instead of moving it. Run r12 measured a
+utilization of 53.3% (cells, taps and macros over the core).
 
 ## Revision B0
 
@@ -62,17 +66,17 @@ runs the layer comparison, its failing case and the sign-off of
 base layers, the clock tree, pins and outline to the base. `make handoff`
 and `make b0-handoff` write the views of the two databases.
 
-Run r11 (commit cee1a62) gave **SIGNOFF PASS** for B0 (29 checks passed,
-`frozen` among them). The record is `runs/r11_b0_signoff.rst`, and the
-routed picture `runs/r11_b0_routed.png`.
+Run r13 (commit 75f83d3, B0 on the r12 base) gave **SIGNOFF PASS** for B0
+(29 checks passed, `frozen` among them), and the own checks of the B0
+netlist passed after it. The record is `runs/r13_b0_signoff.rst`.
 
-| B0 target | Limit | Result (r11) |
+| B0 target | Limit | Result (r13) |
 |---|---|---|
 | Spare gates a change | at most 30 | 8 (credit drop), 12 and one spare flop (flag) |
 | Cells added, moved or resized | none | 0, 0 and 0 (sign-off `frozen`) |
-| Layers below M1 | unchanged | unchanged: 238 cell masters, 106,203 placements |
+| Layers below M1 | unchanged | unchanged: 233 cell masters, 106,339 placements |
 | Equivalence to the patched RTL | proved | 7,690 of 7,690 registers |
-| Setup and hold | 0 ns | +0.083 ns at SS, +0.009 ns at FF |
+| Setup and hold | 0 ns | +0.068 ns at SS, +0.008 ns at FF |
 | B0 bench run ends with 16 credits | yes | `+test=b0` passes |
 
 ## Open
