@@ -175,41 +175,77 @@ $(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
 
 final: $(RESULTS)/6_final.gds
 
-# Hand-off views: each corner's Liberty in a session of its own, from constraints without driving cells,
-# since a driving cell of the slow library would be counted into every arc of both views
-HANDOFF_DIR := $(BUILD)/handoff
+# Hand-off views: each corner's Liberty in a session of its own, and a stand-alone SDC for each mode
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full/report.json
+HANDOFF_MODES   := func shift capture
 FAST_GROUPS := $(subst _SS_,_FF_,$(SLOW_GROUPS))
 MACRO_LIBS  := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 VIEW_LIBS_slow := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SLOW_GROUPS)))) $(MACRO_LIBS)
 VIEW_LIBS_fast := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(FAST_GROUPS)))) $(MACRO_LIBS)
+HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.py flow/handoff_arrival.tcl checks/handoff_views.py \
+  checks/handoff_timing.py checks/handoff_timing.tcl $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/$(mode).sdc)
 
-# Write the views of one routed layout: results folder, view folder
+# Read or time the hand-off SDCs with the hand-off netlist: view folder, SDC folder, log folder, then options
+HANDOFF_TIMING = $(PYTHON) checks/handoff_timing.py --netlist $(1)/$(TOP).v --sdc-dir $(2) --top $(TOP) \
+  --modes $(HANDOFF_MODES) --slow-libs $(VIEW_LIBS_slow) --fast-libs $(VIEW_LIBS_fast) --sta $(STA) --out $(3)
+
+# Write and check the views of one routed layout: results folder, view folder, top-level RTL
 define write_handoff
-	mkdir -p $(2)
-	grep -v "^ *set_driving_cell" $(FUNC_SDC) > $(2)/views.sdc
+	mkdir -p $(2)/logs
+	$(PYTHON) flow/handoff_sdc.py --run "$(run_layout_script)" --check-log "$(check_layout_logs)" --odb $(1)/6_final.odb --spef $(1)/6_final.spef \
+	  --slow-libs $(VIEW_LIBS_slow) --fast-libs $(VIEW_LIBS_fast) --sdc-dir $(SDC_DIR) --modes $(HANDOFF_MODES) \
+	  --top $(TOP) --out $(2)
 	for corner in slow fast; do \
 	  libs="$(VIEW_LIBS_slow)"; test $$corner = slow || libs="$(VIEW_LIBS_fast)"; \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DIR=$(2) \
-	    HANDOFF_ODB=$(1)/6_final.odb HANDOFF_SPEF=$(1)/6_final.spef HANDOFF_SDC=$(2)/views.sdc \
-	    $(run_layout_script) flow/handoff.tcl > $(2)/views_$$corner.log 2>&1 || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
+	    HANDOFF_ODB=$(1)/6_final.odb HANDOFF_SPEF=$(1)/6_final.spef HANDOFF_SDC=$(2)/$(TOP)_func.sdc \
+	    $(run_layout_script) flow/handoff.tcl > $(2)/logs/views_$$corner.log 2>&1 \
+	    || { tail -20 $(2)/logs/views_$$corner.log; exit 1; }; \
 	done
-	cp $(1)/6_final.gds $(2)/cianjur_pf.gds
-	cp $(1)/6_final.v $(2)/cianjur_pf.v
-	cp $(1)/6_final.spef $(2)/cianjur_pf.spef
-	cp $(FUNC_SDC) $(2)/cianjur_pf.sdc
+	cp $(1)/6_final.gds $(2)/$(TOP).gds
+	cp $(1)/6_final.v $(2)/$(TOP).v
+	cp $(1)/6_final.spef $(2)/$(TOP).spef
+	$(PYTHON) checks/handoff_views.py --views $(2) --rtl $(3) --top $(TOP) --modes $(HANDOFF_MODES) \
+	  --sdc-read "$(call HANDOFF_TIMING,$(2),$(2),$(2)/logs/sdc_read) --name sdc-read"
 	ls -l $(2)
 endef
 
-handoff: $(RESULTS)/6_final.gds flow/handoff.tcl
-	$(call write_handoff,$(RESULTS),$(HANDOFF_DIR))
+handoff: $(RESULTS)/6_final.gds $(HANDOFF_INPUTS)
+	$(call write_handoff,$(RESULTS),$(HANDOFF_DIR),rtl/$(TOP).sv)
 
-# Whole sign-off of the routed layout and the project's own checks, then the same for B0
+# Worst slack of each hand-off SDC at the slow and fast corners, beside sign-off's
+check-handoff-timing:
+	$(call HANDOFF_TIMING,$(HANDOFF_DIR),$(HANDOFF_DIR),$(HANDOFF_DIR)/logs/timing) --spef $(HANDOFF_DIR)/$(TOP).spef \
+	  --signoff $(HANDOFF_SIGNOFF)
+
+# Show both checks failing: a pin moved to the west edge in a copy of the LEF, and a source of a missing file
+HANDOFF_CASES = $(HANDOFF_DIR)/cases
+
+check-handoff-bad:
+	mkdir -p $(HANDOFF_CASES)
+	sed -E -f $(CHECK_CASES)/lef_pin_moved_west.sed $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_CASES)/pin_moved_west.lef
+	$(PYTHON) checks/handoff_views.py --views $(HANDOFF_DIR) --rtl rtl/$(TOP).sv --top $(TOP) --modes $(HANDOFF_MODES) \
+	  --lef $(HANDOFF_CASES)/pin_moved_west.lef --sdc-read true > $(HANDOFF_CASES)/pin_moved_west.log; test $$? -eq 1
+	grep "^FAIL lef edges: pf_valid is not on the east edge" $(HANDOFF_CASES)/pin_moved_west.log
+	@echo "check-handoff-bad: the view check fails with pf_valid on the west edge of the LEF, as it must"
+	mkdir -p $(HANDOFF_CASES)/missing_source
+	sed -E -f $(CHECK_CASES)/sdc_missing_source.sed $(HANDOFF_DIR)/$(TOP)_func.sdc > $(HANDOFF_CASES)/missing_source/$(TOP)_func.sdc
+	$(call HANDOFF_TIMING,$(HANDOFF_DIR),$(HANDOFF_CASES)/missing_source,$(HANDOFF_CASES)/missing_source) --modes func \
+	  --spef $(HANDOFF_DIR)/$(TOP).spef --signoff $(HANDOFF_SIGNOFF) > $(HANDOFF_CASES)/missing_source.log; test $$? -eq 1
+	cat $(HANDOFF_CASES)/missing_source.log
+	grep "func slow: handoff timing: ERROR reading .*couldn't read file" $(HANDOFF_CASES)/missing_source.log
+	@echo "check-handoff-bad: the timing check fails on an SDC that sources a missing file, as it must"
+
+# Whole sign-off of the routed layout, the project's own checks and the hand-off views, then the same for B0
 SIGNOFF_ARGS ?=
 
 signoff: final
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-bad || status=1; \
 	  $(MAKE) --no-print-directory b0-signoff || status=1; \
+	  $(MAKE) --no-print-directory b0-handoff b0-check-handoff-timing || status=1; \
 	  exit $$status
 
 # Timing groups alone, between layouts

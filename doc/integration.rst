@@ -3,7 +3,75 @@ Integration notes
 
 Cianjur-PF sits in the L2 partition of each core, between the core's retire
 stream, the L2's miss and fill paths and the L2 TLB. You integrate it as one
-hard block, ``cianjur_pf``, with the views that ``make handoff`` writes.
+hard block, ``cianjur_pf``, with the views that ``make handoff`` writes for
+the base revision and ``make b0-handoff`` for B0.
+
+The figures below come from ``make handoff`` on the base layout of run r12
+(commit 75f83d3), the first on the fixed 183.168 x 114.48 um outline. The
+generated SDCs carry the figures of their own layout, so read the numbers
+there for the revision you integrate.
+
+Views
+-----
+
+Both targets write the same files for their revision, in ``build/handoff``
+and ``build/b0/handoff``, and then check them with ``checks/handoff_views.py``
+against the RTL's ports, the fixed outline and the planned pin edges.
+``make check-handoff-timing`` and ``make b0-check-handoff-timing`` time each
+SDC with the netlist and parasitics and set the slack beside sign-off's.
+
+========================== =============================== ====================
+File                       View                            Corner
+========================== =============================== ====================
+``cianjur_pf.gds``         layout, macros as empty cells   none
+``cianjur_pf.lef``         abstract with pins and M8       none
+                           supply straps
+``cianjur_pf_slow.lib``    timing model                    SS, 0.63 V, 100 C
+``cianjur_pf_fast.lib``    timing model                    FF, 0.77 V, 0 C
+``cianjur_pf.v``           final netlist, without filler   none
+                           and tap cells
+``cianjur_pf.spef``        parasitics                      both (see below)
+``cianjur_pf_func.sdc``    constraints, function           setup SS, hold FF
+``cianjur_pf_shift.sdc``   constraints, scan shift         setup SS, hold FF
+``cianjur_pf_capture.sdc`` constraints, scan capture       setup SS, hold FF
+========================== =============================== ====================
+
+Each Liberty view is written in a session that loads only its own corner,
+from the routed layout with its parasitics and the functional constraints.
+The timing model holds no exception between ``clk`` and ``reg_clk``, so
+such paths are timed in it without the bound of the SDC.
+
+ASAP7 ships one set of extraction rules, with a single process corner, and
+no maximum or minimum RC variant. The layout flow therefore writes one SPEF,
+and sign-off also times its slow and fast corners on one extraction. Use
+``cianjur_pf.spef`` with both Liberty corners. Sign-off extracts the layout
+again with its own via resistances, so slack on this SPEF differs a little
+from sign-off's: on r12 the worst setup path at SS read
++72.1 ps with it and +78.8 ps with sign-off's extraction.
+
+Outline and pins
+----------------
+
+The block is a 183.168 x 114.48 um rectangle with its origin at the lower
+left corner. Signal pins lie on M4 (west and east edges) and M5 (north and
+south edges). Buses run from bit 0 at the lower or left end of their span.
+
+======= ================================================================ ===================
+Edge    Order (west to east, or south to north)                          Span (um)
+======= ================================================================ ===================
+north   ``miss_valid``, ``miss_mshr``, ``miss_pc``, ``fill_valid``,      3.3 to 179.9
+        ``fill_mshr``, ``fill_data`` in bit-major order (bits 0, 64,
+        128 ... 448, then 1, 65 ...)
+south   slot 0 then slot 1: ``valid``, ``pc``, ``op``, ``rd``, ``rs1``,   3.5 to 179.7
+        ``imm``, ``data``, ``pfhit``
+east    ``pf_valid``, ``pf_vline``, ``pf_credit``                        3.4 to 27.0
+west    ``scan_in[3:0]`` and ``scan_out[3:0]`` alternating, ``rst_n``,   5.6 to 82.2
+        ``test_mode``, ``scan_en``, ``clk``, ``reg_clk``,
+        ``reg_rst_n``, ``scan_reg_in``, ``scan_reg_out``, ``reg_req``,
+        ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+        ``reg_rdata``, ``scan_in[7:4]`` and ``scan_out[7:4]``
+        alternating
+======= ================================================================ ===================
 
 Connections
 -----------
@@ -29,6 +97,19 @@ Scan                west       the partition's scan controller
 Clocks and resets
 -----------------
 
+``clk`` enters at the middle of the west edge (y = 57.2 um) and ``reg_clk``
+just above it (y = 58.4 um). Both trees are inside the block. Plan your tree
+to the block's clock port with the block's insertion delay in mind:
+
+=========================================== ============ ============
+Figure (r12, 5% OCV derates)                SS           FF
+=========================================== ============ ============
+``clk``, mean arrival at the registers      247.7 ps     145.6 ps
+``clk``, earliest to latest clock pin,      200 to       114 to
+SRAMs included                              283 ps       169 ps
+``reg_clk``, mean arrival at the registers  69.6 ps      39.7 ps
+=========================================== ============ ============
+
 ``clk`` and ``reg_clk`` are asynchronous to each other, and no timing is
 required between them at the boundary. The block synchronizes both resets
 internally, so you may assert ``rst_n`` and ``reg_rst_n`` asynchronously.
@@ -51,46 +132,120 @@ no miss allocation, so the block ignores it and counts it in
 Timing budgets
 --------------
 
-The port budgets assume the block's registers are clocked at the mean clock
-arrival of the neighbouring partitions. The clock tree's insertion delay is
-at most 350 ps and its skew at most 80 ps, as for the neighbouring L1 and L2
-partitions.
+The specification gives each port budget from the mean clock arrival at the
+block's registers, as the neighbouring partitions do, and sign-off times
+them so. Minimum delays are 0 from the same point.
 
-=========================== ============ ====================================
-Ports                       Budget       Meaning
-=========================== ============ ====================================
-``ret*``                    445 ps       input arrival after the clock
-``fill_*``, ``miss_*``      555 ps       input arrival after the clock
-``pf_credit``               555 ps       input arrival after the clock
-``pf_valid``, ``pf_vline``  500 ps       output required before the clock
-``reg_*``                   4 ns         both ways, on ``reg_clk``
-scan and test ports         3 ns         both ways, in the test modes
-=========================== ============ ====================================
+The hand-off SDCs count from the clock port instead, which is what you need
+against the block's views. Each input delay is the budget plus the mean
+clock arrival, and each output delay the budget less it, taken at the slow
+corner for ``-max`` and at the fast corner for ``-min``. The files contain
+no ``source``, variable or branch, and every exception keeps its written
+reason. They keep ``set_load`` of 10 fF on the outputs but set no driving
+cell: the Liberty views are written without one, because the timing model
+would count a driving cell of the slow library into every arc of both views.
+Put the real driver (BUFx2_ASAP7_75t_R in the specification) in your own
+netlist.
 
-Every input is driven by a BUFx2_ASAP7_75t_R and every output sees 10 fF.
-Minimum delays are 0.
+======================== ========= =========== ============ ============
+Ports (``func``)         Clock     Budget      SDC ``-max`` SDC ``-min``
+                                               (r12)        (r12)
+======================== ========= =========== ============ ============
+``ret*``                 ``clk``   445 ps in   692.7 ps     145.6 ps
+``fill_*``, ``miss_*``,  ``clk``   555 ps in   802.7 ps     145.6 ps
+``pf_credit``,
+``scan_in``, test inputs
+``pf_valid``,            ``clk``   500 ps out  252.3 ps     -145.6 ps
+``pf_vline``,
+``scan_out``
+``reg_*`` inputs         reg_clk   4 ns in     4069.6 ps    39.7 ps
+``reg_ack``,             reg_clk   4 ns out    3930.4 ps    -39.7 ps
+``reg_rdata``
+``scan_reg_in``, test    reg_clk   555 ps in   624.6 ps     39.7 ps
+inputs
+``scan_reg_out``         reg_clk   500 ps out  430.4 ps     -39.7 ps
+======================== ========= =========== ============ ============
+
+In ``shift`` and ``capture`` both clocks run at 10 ns and every port has
+3 ns, so the ``clk`` ports read 3247.7 ps in and 2752.3 ps out, and the
+``reg_clk`` ports 3069.6 ps in and 2930.4 ps out.
+
+Each figure is exact at the corner it was taken from, so time setup with the
+slow corner and hold with the fast one. At the other corner the port figures
+are off by the difference of the two mean arrivals (102 ps for ``clk``): at
+FF, input setup reads that much pessimistic and output setup that much
+optimistic, and at SS the reverse holds for hold. On r12 the
+worst hold at SS reads -25.5 ps with the hand-off SDC where sign-off reads
++24.9 ps, on inputs of the retire stage.
+
+With the kit's clock-gate Liberty, OpenSTA passes no clock through a gate
+whose test enable is held at 1, so in ``shift`` it leaves the registers
+behind the clock gates untimed (5,042 endpoints on r12).
+Sign-off times them.
 
 Test
 ----
 
-Eight scan chains run on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and
-one on ``reg_clk`` (``scan_reg_in`` to ``scan_reg_out``). Hold ``test_mode``
-at 1 for shift and capture, and at 0 in function. ``scan_en`` is 1 in shift.
-Both clocks run at 10 ns in the test modes. ASAP7's scan flops have only an
-inverted output, so a chain may pass its data inverted. ``make check-scan-shift`` prints each chain's length and
-polarity.
+Hold ``test_mode`` at 1 for shift and capture, and at 0 in function.
+``scan_en`` is 1 in shift. Both clocks run at 10 ns in the test modes.
+ASAP7's scan flops have only an inverted output, so a chain with an odd
+number of flops passes its data inverted.
+
+=============================== =========== ======= =========
+Chain (r12)                     Clock       Flops   Output
+=============================== =========== ======= =========
+``scan_in[0]`` to               ``clk``     951     inverted
+``scan_out[0]``
+``scan_in[1]``, ``[3]``,        ``clk``     952     true
+``[4]``, ``[6]``, ``[7]``
+``scan_in[2]``, ``[5]``         ``clk``     951     inverted
+``scan_reg_in`` to              ``reg_clk`` 59      inverted
+``scan_reg_out``
+=============================== =========== ======= =========
+
+The lengths come from the placement's chain report and the polarity from the
+inversions in the final netlist. ``make check-scan-shift`` shifts patterns
+through every chain of a netlist and prints both.
 
 Power
 -----
 
-The block's supply pins are VDD and VSS straps on M8, which your M9 grid
-lands on. Signal routing uses M1 to M7 only.
+The block's supply pins are horizontal M8 straps of 1.6 um that run from
+x = 2.16 to 181.008 um, five of each net at a 21.6 um pitch: VSS centred at
+y = 6.16 um and VDD at y = 9.36 um, then every 21.6 um. Signal routing uses
+M1 to M7 only, so your M9 grid may cross the whole block.
+
+The static drop was analysed with your M9 grid assumed as one vertical
+strap of each net every 21.6 um, VDD at x = 10.8 um and VSS at x = 21.6 um
+and every 21.6 um after them, landing where they cross the block's straps of
+their net (40 points on each rail). If your grid lands elsewhere or at a
+wider pitch, the drop must be analysed again with your landing points.
+
+SRAM views
+----------
+
+The eight fakeram7_128x64 and three fakeregfile_64x64 macros have Liberty
+views at the typical corner only. Both hand-off Liberty views and every slack
+above that involves a macro (the worst setup path starts at a correlation
+SRAM) therefore rest on typical macro timing and are estimates. The SDCs
+derate the macros by 10% instead of 5% for that reason.
 
 Revision B0
 -----------
 
-B0 has the same pins, outline, views and timing budgets. It drops a prefetch
-rather than holding it when fewer than three credits remain, so the L2 always
-keeps two of its 16 slots for demand misses and never sees more than 14
-prefetches outstanding. ``STATUS`` bit 2 reports a queue overflow until
-software writes 1 to it.
+B0 has the same pins, outline, supply straps, clock entry and budgets, and
+its views are written the same way from its own layout. At the ports, it
+drops a prefetch rather than holding it when fewer than three credits
+remain, so the L2 always keeps two of its 16 slots for demand misses and
+never sees more than 14 prefetches outstanding.
+
+In the registers, ``STATUS`` bit 2 reports a queue overflow until software
+writes 1 to it, and ``STATUS.CREDITS`` never reads below 2. The flag is
+held in a spare scan flop of the base that was already in a ``clk`` chain,
+so the chain lengths are unchanged but one chain position now holds live
+state: generate scan patterns from the B0 netlist.
+
+In the masks, B0 keeps every layer below M1 as in the base, with no cell
+added, moved or resized. It routes all signal metal anew, so the metal and
+via layers from M1 up change. ``make b0-compare`` lists the layers and their
+changes.

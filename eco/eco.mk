@@ -77,8 +77,16 @@ b0-own-checks: b0
 
 .PHONY: b0 b0-rtl b0-synth b0-synth-run b0-compare b0-compare-bad b0-signoff b0-own-checks
 
-# Hand-off views of B0, written as the base's are
-b0-handoff: b0 flow/handoff.tcl
-	$(call write_handoff,$(B0_RESULTS),$(B0_DIR)/handoff)
+# Hand-off views of B0, written and checked as the base's are
+B0_HANDOFF_DIR     ?= $(B0_DIR)/handoff
+B0_HANDOFF_SIGNOFF ?= $(BUILD)/signoff/b0/report.json
 
-.PHONY: b0-handoff
+b0-handoff: b0 $(HANDOFF_INPUTS)
+	$(call write_handoff,$(B0_RESULTS),$(B0_HANDOFF_DIR),$(B0_DIR)/rtl/$(TOP).sv)
+
+# Worst slack of each B0 hand-off SDC, beside B0's sign-off
+b0-check-handoff-timing:
+	$(call HANDOFF_TIMING,$(B0_HANDOFF_DIR),$(B0_HANDOFF_DIR),$(B0_HANDOFF_DIR)/logs/timing) \
+	  --spef $(B0_HANDOFF_DIR)/$(TOP).spef --signoff $(B0_HANDOFF_SIGNOFF)
+
+.PHONY: b0-handoff b0-check-handoff-timing

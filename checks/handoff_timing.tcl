@@ -1,0 +1,34 @@
+# Hand-off constraints on the hand-off netlist
+
+# Read one corner's libraries and the netlist
+foreach path $::env(HANDOFF_LIBS) {
+  read_liberty $path
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_TOP)
+puts "handoff timing: $::env(HANDOFF_CORNER) corner read"
+
+# Read the constraints, and stop on any error in them
+if {[catch {read_sdc $::env(HANDOFF_SDC)} message]} {
+  puts "handoff timing: ERROR reading $::env(HANDOFF_SDC): $message"
+  exit 1
+}
+puts "handoff timing: constraints read"
+
+# List what the constraints leave unclocked or unconstrained
+check_setup -verbose
+puts "handoff timing: setup checked"
+if {$::env(HANDOFF_SPEF) eq ""} {
+  exit 0
+}
+
+# Read the parasitics after the constraints, so that the output loads are annotated with them
+read_spef $::env(HANDOFF_SPEF)
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Write the worst slack of each side in ns
+puts [format "handoff timing: slack setup %.6f hold %.6f" \
+  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+report_checks -path_delay max -digits 1 -format end -group_path_count 5
+report_checks -path_delay min -digits 1 -format end -group_path_count 5
