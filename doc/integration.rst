@@ -246,6 +246,30 @@ so the chain lengths are unchanged but one chain position now holds live
 state: generate scan patterns from the B0 netlist.
 
 In the masks, B0 keeps every layer below M1 as in the base, with no cell
-added, moved or resized. It routes all signal metal anew, so the metal and
-via layers from M1 up change. ``make b0-compare`` lists the layers and their
-changes.
+added, moved or resized. It routes all signal metal anew, so every layer
+that carries signal wiring changes. ``make b0-compare`` counts the shapes
+added and removed on each layer. On runs r12 and r13:
+
+====== ========== ========== ========== ==========
+Layer  Base       B0         Added      Removed
+====== ========== ========== ========== ==========
+V0     3,033,924  3,033,924  0          0
+M1     886,946    886,951    24,034     24,029
+V1     1,881,823  1,881,828  24,034     24,029
+M2     668,488    669,054    164,091    163,550
+V2     232,374    232,600    67,298     67,072
+M3     464,239    464,692    194,884    194,431
+V3     89,481     89,702     45,194     44,973
+M4     179,928    179,688    113,565    113,805
+V4     51,910     51,638     21,458     21,730
+M5     86,275     85,309     60,090     61,056
+V5     14,313     14,117     9,810      10,006
+M6     28,408     28,079     23,284     23,613
+V6     9,288      9,259      4,490      4,519
+M7     9,049      8,957      7,360      7,452
+V7     5,950      5,950      0          0
+M8     180        180        0          0
+====== ========== ========== ========== ==========
+
+The respin therefore needs the thirteen masks M1 to M7 and V1 to V6. The
+block draws nothing on V8 and M9.

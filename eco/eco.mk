@@ -44,18 +44,29 @@ b0-synth-run:
 
 b0-synth: $(B0_DIR)/synth/$(TOP).v
 
-# Layer comparison of the two revisions, and the comparison failing on a moved cell
-B0_COMPARE = $(PYTHON) flow/compare_layers.py --top $(TOP) --base $(RESULTS)/6_final.gds
+# Layer comparison of the two revisions, with the shapes added and removed on each metal and via layer.
+# The block draws nothing above its M8 supply pins, so V8 and M9 may be absent from both layouts.
+B0_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+B0_COMPARE = $(PYTHON) flow/compare_layers.py --top $(TOP) --layer-map $(B0_LAYER_MAP) --top-layer M8
 
 b0-compare: $(B0_RESULTS)/6_final.gds
-	$(B0_COMPARE) --changed $(B0_RESULTS)/6_final.gds | tee $(B0_DIR)/layer_comparison.txt
+	mkdir -p $(B0_DIR)
+	$(B0_COMPARE) --base $(RESULTS)/6_final.gds --changed $(B0_RESULTS)/6_final.gds > $(B0_DIR)/layer_comparison.txt; \
+	  status=$$?; cat $(B0_DIR)/layer_comparison.txt; exit $$status
 
+# Show the comparison failing on a moved cell, and on M5 missing from both layouts
 b0-compare-bad: $(B0_RESULTS)/6_final.gds
 	mkdir -p $(B0_DIR)/cases
 	$(PYTHON) $(CHECK_CASES)/moved_cell.py --gds $(B0_RESULTS)/6_final.gds --top $(TOP) --out $(B0_DIR)/cases/moved_cell.gds
-	$(B0_COMPARE) --changed $(B0_DIR)/cases/moved_cell.gds > $(B0_DIR)/cases/moved_cell.log; test $$? -eq 1
+	$(B0_COMPARE) --base $(RESULTS)/6_final.gds --changed $(B0_DIR)/cases/moved_cell.gds > $(B0_DIR)/cases/moved_cell.log; test $$? -eq 1
 	grep "^FAIL layer comparison" $(B0_DIR)/cases/moved_cell.log
 	@echo "b0-compare-bad: the comparison fails with one cell moved by a site, as it must"
+	$(PYTHON) $(CHECK_CASES)/dropped_layer.py --gds $(RESULTS)/6_final.gds --layer 50/0 --out $(B0_DIR)/cases/base_without_m5.gds
+	$(PYTHON) $(CHECK_CASES)/dropped_layer.py --gds $(B0_RESULTS)/6_final.gds --layer 50/0 --out $(B0_DIR)/cases/b0_without_m5.gds
+	$(B0_COMPARE) --base $(B0_DIR)/cases/base_without_m5.gds --changed $(B0_DIR)/cases/b0_without_m5.gds \
+	  > $(B0_DIR)/cases/without_m5.log; test $$? -eq 1
+	grep "layer M5 missing from both layouts" $(B0_DIR)/cases/without_m5.log
+	@echo "b0-compare-bad: the comparison fails with M5 missing from both layouts, as it must"
 
 # Whole sign-off of B0 against its own configuration
 B0_SIGNOFF_CONFIG := signoff/$(TOP)_b0.toml

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import hashlib
+import re
 import sys
 
 import klayout.db as db
@@ -13,7 +14,12 @@ parser.add_argument("--base", required=True)
 parser.add_argument("--changed", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--first-free-layer", type=int, default=19, help="lowest GDS layer allowed to differ (M1)")
+parser.add_argument("--layer-map", required=True, help="the platform's KLayout technology file, which names the GDS layers")
+parser.add_argument("--top-layer", default="M9", help="highest metal that the block draws")
 args = parser.parse_args()
+
+# Layers of the shape table, bottom up
+TABLE_LAYERS = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 
 def load(path):
@@ -23,6 +29,28 @@ def load(path):
     if top is None:
         sys.exit(f"compare_layers: no cell {args.top} in {path}")
     return layout, top
+
+
+def read_layer_map(path):
+    """GDS layer and datatype of each drawn layer that the technology file names, such as M1 : 19/0."""
+    text = open(path).read()
+    numbers = {}
+    for name, layer, datatype in re.findall(r"'([A-Za-z0-9_.]+) : (\d+)/(\d+)'", text):
+        numbers.setdefault(name, (int(layer), int(datatype)))
+    missing = [name for name in TABLE_LAYERS if name not in numbers]
+    if missing:
+        sys.exit(f"compare_layers: {path} names no GDS layer for {' '.join(missing)}")
+    return {name: numbers[name] for name in TABLE_LAYERS}
+
+
+def layer_region(layout, top, number):
+    """Every shape of one drawn layer, flattened into the top cell, each kept as its own polygon; None if there is none."""
+    index = layout.find_layer(*number)
+    if index is None:
+        return None
+    region = db.Region(top.begin_shapes_rec(index))
+    region.merged_semantics = False
+    return region if not region.is_empty() else None
 
 
 def frozen_layers(layout):
@@ -43,9 +71,8 @@ def cell_digest(layout, cell, layers):
     return digest.hexdigest()
 
 
-def describe(path):
-    """Placed cells and top-level shapes that carry the frozen layers, and a count of the rest."""
-    layout, top = load(path)
+def describe(layout, top):
+    """Placed cells and top-level shapes that carry the frozen layers, and a count of the other instances."""
     layers = frozen_layers(layout)
     frozen_cells = {}
     for cell in layout.each_cell():
@@ -65,19 +92,18 @@ def describe(path):
         else:
             routing_instances += instance.size()
     top_frozen = {}
-    routing_shapes = collections.Counter()
-    for index in layout.layer_indexes():
+    for index in layers:
         info = layout.get_info(index)
         shapes = [str(shape.polygon) for shape in top.shapes(index).each() if shape.polygon is not None]
-        if info.layer < args.first_free_layer:
-            top_frozen[(info.layer, info.datatype)] = sorted(shapes)
-        else:
-            routing_shapes[(info.layer, info.datatype)] = len(shapes)
-    return frozen_cells, placements, top_frozen, routing_shapes, routing_instances
+        top_frozen[(info.layer, info.datatype)] = sorted(shapes)
+    return frozen_cells, placements, top_frozen, routing_instances
 
 
-base = describe(args.base)
-changed = describe(args.changed)
+print(f"compare_layers: reading {args.base} and {args.changed}")
+base_layout, base_top = load(args.base)
+changed_layout, changed_top = load(args.changed)
+base = describe(base_layout, base_top)
+changed = describe(changed_layout, changed_top)
 failed = []
 
 # Compare the cells that carry the frozen layers
@@ -103,9 +129,32 @@ for key in sorted(set(base[2]) | set(changed[2])):
     print(f"{key[0]:>5}/{key[1]:<3} top shapes {len(base[2].get(key, [])):>8} {len(changed[2].get(key, [])):>8}  {'same' if same else 'CHANGED'}")
     if not same:
         failed.append(f"top shapes {key[0]}/{key[1]}")
-for key in sorted(set(base[3]) | set(changed[3])):
-    print(f"{key[0]:>5}/{key[1]:<3} top shapes {base[3].get(key, 0):>8} {changed[3].get(key, 0):>8}  may differ")
-print(f"compare_layers: via and other routing instances {base[4]} and {changed[4]}")
+print(f"compare_layers: via and other routing instances {base[3]} and {changed[3]}")
+
+# Count the shapes added and removed on each metal and via layer. A layer above the block's top metal
+# may be absent from both layouts, since the core's grid draws it; any other layer must be in one of them.
+numbers = read_layer_map(args.layer_map)
+above_top = TABLE_LAYERS[TABLE_LAYERS.index(args.top_layer) + 1:]
+print("compare_layers: drawn shapes (datatype 0) flattened over the whole top cell, each shape one polygon;")
+print("compare_layers: a shape is added or removed when no identical polygon stands at its place in the other layout")
+print(f"{'Layer':<6} {'GDS':>6} {'Base':>10} {'Changed':>10} {'Added':>10} {'Removed':>10}")
+for name in TABLE_LAYERS:
+    number = numbers[name]
+    base_shapes = layer_region(base_layout, base_top, number)
+    changed_shapes = layer_region(changed_layout, changed_top, number)
+    label = f"{number[0]}/{number[1]}"
+    if base_shapes is None and changed_shapes is None:
+        if name in above_top:
+            print(f"{name:<6} {label:>6} {'-':>10} {'-':>10} {'-':>10} {'-':>10}  in neither layout, above {args.top_layer}")
+            continue
+        print(f"{name:<6} {label:>6} in neither layout")
+        failed.append(f"layer {name} missing from both layouts")
+        continue
+    base_shapes = base_shapes if base_shapes is not None else db.Region()
+    changed_shapes = changed_shapes if changed_shapes is not None else db.Region()
+    added = changed_shapes.not_in(base_shapes).count()
+    removed = base_shapes.not_in(changed_shapes).count()
+    print(f"{name:<6} {label:>6} {base_shapes.count():>10} {changed_shapes.count():>10} {added:>10} {removed:>10}")
 
 if failed:
     print("compare_layers: " + "; ".join(failed))

@@ -117,3 +117,39 @@ The paths are r10's. The rerouted metal moved lane 2's worst setup path by under
 hold on ``fill_data[445]`` from 7.8 to about 9 ps, so the register-port counter path, unchanged at
 8.6 ps, is now the first hold path. The B0 gates near the credit counter and the overflow flag are on none of these
 paths. What limits the margin, and what would add to it, is as in the r10 record.
+
+Layers that B0 changes
+----------------------
+
+B0 routes all signal metal anew, so its masks are those layers on which any shape differs.
+``make b0-compare`` counts the drawn shapes (datatype 0) of each layer, flattened over the whole
+top cell, and a shape as added or removed when no identical polygon stands at its place in the
+other layout. On the GDS of r10 and r11 (rebuilt at commit cee1a62; the table was made with the
+comparison script of a later commit)::
+
+   Layer     GDS       Base    Changed      Added    Removed
+   V0       18/0    3014889    3014889          0          0
+   M1       19/0     887840     887862      23013      22991
+   V1       21/0    1871454    1871476      23013      22991
+   M2       20/0     673704     672693     158453     159332
+   V2       25/0     234496     233827      64953      65622
+   M3       30/0     467142     466265     190103     190980
+   V3       35/0      89165      89188      44653      44630
+   M4       40/0     179014     177988     111683     112709
+   V4       45/0      51551      50969      20810      21392
+   M5       50/0      86296      84472      58687      60511
+   V5       55/0      14407      14066       9699      10040
+   M6       60/0      28720      27878      22719      23561
+   V6       65/0       9354       9194       4286       4446
+   M7       70/0       9035       8746       6937       7226
+   V7       75/0       5950       5950          0          0
+   M8       80/0        180        180          0          0
+   V8       85/0          -          -          -          -  in neither layout, above M8
+   M9       90/0          -          -          -          -  in neither layout, above M8
+   PASS layer comparison: nothing below GDS layer 19 (M1) differs
+
+M1 to M7 and V1 to V6 change, thirteen masks; V0, V7 and M8 are identical, and the block draws
+nothing on V8 and M9. The M1 and V1 counts move together, since the router draws an M1 patch under
+each V1 that it places for pin access. The router's incremental mode, which would have kept the
+wires of the untouched nets, did not converge: it left 1,060 violations around the spares, and a
+second call diverged, so B0 keeps the full reroute.

@@ -1,5 +1,5 @@
 r12: whole sign-off on the fixed outline
-=======================================
+========================================
 
 After RTL freeze the outline is part of the chip floorplan, so it no longer follows each
 synthesis. Commit 99e36c6 states it in the outline generator as 183.168 x 114.48 um (die) and

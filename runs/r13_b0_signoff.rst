@@ -94,3 +94,39 @@ than the base's worst path. The repeaters are single-drive inverters on the spar
 stages run at 75 to 135 ps slew. Had more margin been needed, the change script could carry the
 comparison with two repeaters instead of four, from spares nearer the line between the counter and
 the issue gate. Hold is as in r12, on the spare flop's scan link.
+
+Layers that B0 changes
+----------------------
+
+B0 routes all signal metal anew, so its masks are those layers on which any shape differs.
+``make b0-compare`` counts the drawn shapes (datatype 0) of each layer, flattened over the whole
+top cell, and a shape as added or removed when no identical polygon stands at its place in the
+other layout. On the GDS of r12 and r13 (rebuilt at commit 75f83d3; the table was made with the
+comparison script of a later commit)::
+
+   Layer     GDS       Base    Changed      Added    Removed
+   V0       18/0    3033924    3033924          0          0
+   M1       19/0     886946     886951      24034      24029
+   V1       21/0    1881823    1881828      24034      24029
+   M2       20/0     668488     669054     164091     163550
+   V2       25/0     232374     232600      67298      67072
+   M3       30/0     464239     464692     194884     194431
+   V3       35/0      89481      89702      45194      44973
+   M4       40/0     179928     179688     113565     113805
+   V4       45/0      51910      51638      21458      21730
+   M5       50/0      86275      85309      60090      61056
+   V5       55/0      14313      14117       9810      10006
+   M6       60/0      28408      28079      23284      23613
+   V6       65/0       9288       9259       4490       4519
+   M7       70/0       9049       8957       7360       7452
+   V7       75/0       5950       5950          0          0
+   M8       80/0        180        180          0          0
+   V8       85/0          -          -          -          -  in neither layout, above M8
+   M9       90/0          -          -          -          -  in neither layout, above M8
+   PASS layer comparison: nothing below GDS layer 19 (M1) differs
+
+M1 to M7 and V1 to V6 change, thirteen masks; V0, V7 and M8 are identical, and the block draws
+nothing on V8 and M9. The M1 and V1 counts move together, since the router draws an M1 patch under
+each V1 that it places for pin access. The router's incremental mode, which would have kept the
+wires of the untouched nets, did not converge: it left 1,060 violations around the spares, and a
+second call diverged, so B0 keeps the full reroute.
