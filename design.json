@@ -67,7 +67,8 @@
       "+test=credits",
       "+test=sweeps",
       "+test=ageing",
-      "+case=chains,dup_filter,learner_reach,linked_list",
+      "+test=test_mode_reset",
+      "+case=chains,dup_filter,filter_window,learner_reach,linked_list",
       "+case=matches,registers,threshold0",
       "+case=mshr_reuse,pointer_array,learner_hold,filter_age,foreign_way"
     ],

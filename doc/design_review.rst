@@ -69,7 +69,10 @@ Serious findings
        the interface specification and the integration notes; the counter
        saturates at 16 and a credit at 16 sets ``CREDIT_ERR``.
      - Bench runs ``+test=resets`` (``rst_n`` alone with credits
-       outstanding) and ``+test=credits`` (a credit at 16).
+       outstanding), ``+test=test_mode_reset`` (``rst_n`` low for one
+       ``clk`` edge in test mode with credits outstanding, then a credit at
+       16 in the first cycle after it) and ``+test=credits`` (a credit at
+       16).
    * - 7
      - The base used one term for ``pf_valid``, the credit decrement and the
        pop; a B0 change that gates only ``pf_valid`` still decrements, and
@@ -114,7 +117,9 @@ Minor findings
      - The clock-gate wrapper forces its enable on while its domain is in
        reset.
      - The four-state check of the RTL and the routed netlist (``make
-       check-four-state``).
+       check-four-state``), and bench run ``+test=test_mode_reset``, in
+       which a reset of one ``clk`` edge must clear the tracker's records
+       behind their clock gates.
    * - 11
      - An insert before the issue decision left a dropped line marked as
        requested.

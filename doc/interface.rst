@@ -115,6 +115,16 @@ Port               Dir   Width  Meaning
 all outstanding credits as returned when it sees ``rst_n`` low. The block
 starts with 16 credits after every core reset.
 
+In test mode (``test_mode`` high, ``scan_en`` low) ``rst_n`` and
+``reg_rst_n`` are sampled at the rising edge of their clocks like any other
+input, with the same setup and hold. A core reset that is low at a single
+``clk`` edge is a complete core reset. Inputs at that edge are ignored,
+``pf_valid`` is low after it, and the inputs at the next edge, the first at
+which ``rst_n`` is high, are taken. A request launched at the edge before
+the reset edge is still on ``pf_valid`` in the cycle in which ``rst_n`` is
+low, and the L2, which is reset with the block, drops it with its credit. The specification (Clocks, resets and
+modes) gives what the reset clears and when the init walk ends.
+
 Registers
 ---------
 
@@ -225,7 +235,7 @@ the same edge                               forgotten for later heads.
 Filter way cleared while the head's line    The head is a duplicate: the
 was issued at one of the two previous       in-flight comparison holds it.
 edges
-Fill offered to the learner while the      The fill is not recorded and is
+Fill offered to the learner while the       The fill is not recorded and is
 oldest record is held                       counted in ``LEARN_SKIPS``.
 Fill of an MSHR without a miss allocation   The fill is ignored and counted
 since its last fill (the L2 used the MSHR   in ``FILLS_SKIPPED``.

@@ -208,9 +208,17 @@ way of its set holds its tag, or when it equals a line issued at one of the
 two previous edges, whose insert the register-file read cannot see yet. A
 duplicate is popped without a request and counted in ``DUPLICATES``. A line
 dropped for any reason was never inserted, so a later request for it is
-issued. A line evicted by an insert written at edge N still reads as held
-for the heads compared at edges N+1 and N+2, since their reads were made
-before the write.
+issued.
+
+An insert into a full set evicts the line of the victim way, and the
+evicted line still reads as held at the next two compares. When the evicting line
+is issued at edge I, its insert is written at edge I+1. The heads compared
+at edges I+1 and I+2 read the register file at edges I and I+1, before the
+write took effect, so they still find the evicted line held and drop it as
+a duplicate. The head compared at edge I+3 is the first that reads the new
+word, and from that edge on the evicted line is issued again. A clear of
+the evicted line's way at edge I+1 ends the window one edge early (see
+below).
 
 The filter must also forget lines, because the L2 evicts prefetched lines
 and a line that stayed held would never be asked for again. The age interval
@@ -436,6 +444,31 @@ In test mode the reset synchronizers are bypassed and the clock gates are
 enabled by ``scan_en``. Eight scan chains run on ``clk`` and one on
 ``reg_clk``. The scan ports are declared in the RTL with outputs tied low and
 the chains are stitched in the layout.
+
+With the synchronizers bypassed, each reset is a synchronous input of its
+domain in test mode. With ``scan_en`` low, every rising edge of ``clk`` at
+which ``rst_n`` is low is a reset edge, and ``rst_n`` must meet setup and
+hold at that edge like the other inputs. One reset edge is a complete core
+reset, because every flop that has a reset value takes it at that edge,
+including the valid bit of every pipeline stage, lane stage and queue, and
+the clock gates are forced on for it. A core reset held for one edge
+therefore has the same effect at every port and register as a reset held
+for many edges:
+
+- Inputs at a reset edge are ignored. Fills, lane results, queue entries and
+  training events in flight are lost, and ``pf_valid`` is low after every
+  reset edge. Registers, counters, the credit count and every valid bit
+  return to their reset values.
+- The first edge at which ``rst_n`` is high again takes the retire, miss,
+  fill and credit inputs. In function mode the synchronizer holds the logic
+  in reset for two more edges after the release (three when the release
+  falls too close to an edge), so in test mode everything that is timed
+  from the release comes two edges earlier.
+- The init walk clears set 0 at that first edge and set 127 at the 128th
+  edge, which also sets ``STATUS.INIT_DONE``. The epoch and filter age
+  timers count their 256-cycle units from the last reset edge.
+
+The same holds for ``reg_rst_n`` and the handshake registers on ``reg_clk``.
 
 Floorplan
 ---------

@@ -82,9 +82,25 @@ Run                          Covers
                              word offsets 0 to 7; an MSHR filled again
                              without a miss allocation, with the learner
                              free and with every record held
+``+test=test_mode_reset``    Power-up and resets in test mode with
+                             ``scan_en`` low: three lanes trained, fills one
+                             a cycle, and a core reset of one ``clk`` edge
+                             while every lane holds a result and two
+                             requests are outstanding; a miss and a fill in
+                             the reset cycle, which must be ignored, and a
+                             miss, a fill and a credit in the first cycle
+                             after it, which must be taken; reset values,
+                             counters and ``CREDIT_ERR`` after the walk,
+                             training from the fill taken and none from the
+                             fill ignored; the lanes retrained and used; then
+                             the same with a reset of four edges
 ``+case=chains``             Every operation kind and three-operation chains
 ``+case=dup_filter``         Repeated lines, two lanes giving one line,
                              filter replacement and eviction
+``+case=filter_window``      A line evicted by an insert issued at edge I,
+                             compared at I+2, where it still reads as held,
+                             and as the first head of a fill three cycles
+                             later at I+3, where it is gone
 ``+case=learner_reach``      A producer seven and eight recorded fills back
 ``+case=linked_list``        Linked-list traversal through a merged miss
 ``+case=matches``            One to five confident correlations of one
@@ -174,7 +190,9 @@ The filter model keeps the issue edge of every inserted line. At the end of
 an interval the comparison of that edge still sees the old valid bits, then
 the cleared way loses every line but the one issued at the edge before,
 whose insert is written at the clear's edge, and an eviction from that way
-no longer counts as held. Victim bits are kept. The learner model records a
+no longer counts as held. Otherwise a line evicted by an insert issued at
+edge I counts as held for the heads at I+1 and I+2, and from I+3 on it
+does not. Victim bits are kept. The learner model records a
 fill offered at edge 2 only when the record at the write position is free,
 and otherwise counts it in ``LEARN_SKIPS``, so that counter is expected
 exactly in every run. Before it drives a producer load, a test asks the
@@ -189,7 +207,10 @@ specification. A stimulus file holds one record per active cycle with the
 idle cycles before it, and its expectation file holds the requests in order
 and the register values to read at the end. The bench compares the requests
 in order without their cycles and then reads the registers. Each file says
-in its first line that it is generated.
+in its first line that it is generated. The Python model follows the queue
+edge by edge, so the heads of fills that come a few cycles apart are
+compared at their own edges, and ``filter_window`` uses that to put one
+head exactly at each end of the window of an evicted line.
 
 Outcomes the bench accepts
 --------------------------
@@ -200,9 +221,10 @@ outcome that it allows and no other.
 ================================== ==================================== ===========================================
 Case                               Accepted                             Reason
 ================================== ==================================== ===========================================
-Miss or fill in the first 4        Taken or ignored (counted in a       The specification does not say in which
-cycles after ``rst_n`` rises       range, and the fill is not judged)   cycle after the release the first input is
-                                                                        taken.
+Miss or fill in the first 4        Taken or ignored (counted in a       The synchronizer's release may take an
+cycles after ``rst_n`` rises in    range, and the fill is not judged)   edge more. In test mode the first input
+function mode                                                           after the release is taken, and the bench
+                                                                        judges it.
 End of the init walk               Fills looked up up to 120 cycles     The walk's 128 cycles are counted from the
                                    after the release must be skipped,   release, which reaches the logic through
                                    and ``INIT_DONE`` must not read 1    the reset synchronizer.
@@ -227,9 +249,7 @@ write request                      the write                            ``clk`` 
 The bench avoids, and reports as a bench hazard, a stimulus whose outcome it
 cannot predict: a fill whose pending entry may or may not be set, a fill
 looked up near the end of the walk, two credits registered in one cycle, a
-line compared at the filter in the three edges after the issue that evicted
-it (unless the clear of its way made the outcome exact), a ``FILTER_AGE``
-write that could meet the end of a unit, a learner record written while
+``FILTER_AGE`` write that could meet the end of a unit, a learner record written while
 ``LEARN_HOLD`` is written, a producer load within three cycles of a learner
 write, a learner record that a test needs but the model does not hold, and
 a case whose first record is not 128 to 400 cycles after the release. Every
@@ -240,38 +260,48 @@ edge they depend on is known from the release.
 Figures
 -------
 
-The figures come from the sign-off run of the lock, design, bench, coverage
-and mutant checks at commit ``9576049``.
+The figures come from the sign-off run of the design, bench, coverage and
+mutant checks that added ``+test=test_mode_reset`` and the
+``filter_window`` case::
+
+    signoff run signoff/cianjur_pf.toml --only design,bench,coverage,mutants -j 4
+
+The lock check was not part of that run.
 
 =================================== ===========================================
 Figure                              Value
 =================================== ===========================================
-Bench runs                          9 of 9 pass, 16 cases in three of them
+Bench runs                          10 of 10 pass, 17 cases in three of them
 Line coverage                       100% (711 of 711 lines)
 Branch coverage                     100% (249 of 249 branches)
 Mutants caught                      30 of 30 (100%)
-Control mutants caught              19 of 20 (95%), one more set aside
-Simulation time of the 9 runs       2.3 s
-Bench check, build and runs         385 s
+Control mutants caught              20 of 20 (100%), one more set aside
+Simulation time of the 10 runs      1.7 s
+Bench check, build and runs         217 s
 Issue rate, sustained               100 requests per 100 cycles
 Fill to first request               8 cycles
 =================================== ===========================================
 
-Surviving mutants
------------------
+Mutants
+-------
 
 The sign-off run above draws 30 mutants from the whole design and 20 from
-its control logic. One control mutant survives.
+its control logic, and catches every one.
 
 Mutant 108 removes the reset of lane 2's ``out_valid`` (``replay_lane``), so
-that the flop keeps loading ``second_valid`` in reset. Because
-``second_valid`` is reset, ``out_valid`` is low from the second reset edge
-on, and in function mode the reset synchronizer always gives at least two
-reset edges. Over both edges the queue's pointers and occupancy are held in
-reset, so a stale lane result is neither written nor counted, and no port or
-register can differ. Only a reset of a single edge in test mode, where the
-synchronizer is bypassed, could let it through, and the bench does not run
-test mode. The same mutant was number 107 before the second review's change.
+that the flop keeps loading ``second_valid`` in reset. In function mode the
+reset synchronizer always gives at least two reset edges. ``out_valid`` is
+then low from the second one on, while the queue's pointers and occupancy
+are still held in reset, so no port or register can differ, and the mutant
+survived every bench that ran function mode only. In test mode the
+synchronizer is bypassed, and the specification (Clocks, resets and modes)
+makes a reset of one ``clk`` edge a complete core reset.
+``+test=test_mode_reset`` resets the block for one edge while lane 2's
+second stage holds a result. The mutant's ``out_valid`` carries that result
+out of reset, the queue takes it at the next edge, and the block sends a
+request three edges after the reset that the reference does not expect.
+Sign-off counts the mutant as caught by that run. It was number 107 before
+the second review's change.
 
 Mutant 100 was set aside by sign-off's own rule without a proof, because it
 changes only a RAM's idle pins, unused reads, the order of words or scan
@@ -316,6 +346,110 @@ Victim bits reset by a clear             None (see below)
 The MSHR-reuse part passes on the RTL before the change, which already
 ignored a fill without a pending entry.
 
+``+test=test_mode_reset`` and the ``filter_window`` case were run on copies
+of the working tree with one fault each, with the bench built by Verilator
+on sign-off's command line at seed 1, and the model tests were run on a copy
+of the model with one fault.
+
+========================================== ========================= ========================================
+Fault                                      Run                       Result
+========================================== ========================= ========================================
+Lane 2's ``out_valid`` without reset       ``+test=test_mode_reset`` Fails: a request three cycles after the
+(mutant 108)                                                         one-edge reset, and ``REQUESTS`` reads 1
+                                                                     for 0. ``+test=resets`` passes.
+Clock gates not forced on in reset         ``+test=test_mode_reset`` Fails after each reset: a stale tracker
+                                                                     record trains, ``TRAIN_EVENTS`` reads 2
+                                                                     for 1. ``+test=resets`` fails too.
+Evicted line forgotten at the write        ``+case=filter_window``   Fails: E is issued at I+2
+(window one edge short)
+Filter insert written one edge late        ``+case=filter_window``   Fails: E2 is dropped at I+3,
+(window one edge long)                                               ``REQUESTS`` 13 for 14, ``DUPLICATES`` 2
+                                                                     for 1
+Expected file from a model whose window    ``+case=filter_window``   Fails at the request after E
+is one edge short
+Expected file from a model whose window    ``+case=filter_window``   Fails at E2, then on ``REQUESTS`` and
+is one edge long                                                     ``DUPLICATES``
+Model's reset keeps the pending valid bits model tests               ``test_core_reset_in_mid_traffic`` fails
+========================================== ========================= ========================================
+
+The model test ``test_filter_window_case_catches_a_shifted_window`` runs
+the case file against the model with its window one edge shorter and one
+edge longer, and both disagree with the expected file.
+
+Faults planted by sign-off
+--------------------------
+
+Sign-off's ``faults`` check plants each fault below in a copy of the
+project and its build folder, and passes only when the fault turns a
+passing check into a failing one. Both configurations plant the three RTL
+faults of ``tests/cases/faults/``. Each takes one fix of the second design
+review out of the RTL and keeps the ports and registers of the interface,
+so that the bench still builds, and each must fail sign-off's ``bench``
+check. In the B0 configuration the copy then runs ``make b0-rtl``, so the
+B0 RTL is made from the faulty RTL.
+
+================= ============================== ==============================================
+Fault             Fix taken out                  Runs that fail
+================= ============================== ==============================================
+``filter_age``    Filter ageing                  ``+test=ageing`` (filter part) and the case
+                                                 run with ``filter_age``
+``learner_hold``  Learner hold                   ``+test=workload``, ``resets``,
+                                                 ``collisions`` and ``ageing`` (learner part,
+                                                 and every ``LEARN_SKIPS`` read), and the case
+                                                 runs with ``registers`` and ``learner_hold``
+``pointer_array`` Word offset in a               ``+test=collisions``, ``sweeps`` and
+                  correlation's identity         ``ageing`` (pointer part), and the case run
+                                                 with ``pointer_array``
+================= ============================== ==============================================
+
+The table comes from runs made by hand in Verilator, on copies of the RTL
+of commit ``75f83d3`` with one patch each and without any, all with one copy
+of the bench. Every run passed without a patch. The simulator exits with 0
+on ``BENCH FAIL``, so each run was judged by its last ``BENCH`` line, as
+sign-off judges it.
+
+The own checks' bad inputs are planted too. A fault's build damages the
+built file in the copy, and its command runs the check's script on that
+file, never a make target, which would rebuild the layout in the copy. The
+command must exit with an error and print the text in the last column,
+which it does not print on the undamaged file.
+
+============================== ========= ================================== =============================================
+Fault                          Revision  Planted input                      Printed
+============================== ========= ================================== =============================================
+``floorplan_missing_spare``    Base      Placed DEF without                 ``FAIL spare distances``
+                                         ``spare_logic_3_0_nand2``
+``spares_flop_unlinked``       Base      Final netlist with the scan input  ``spare_flop_1_1 is not linked into a chain``
+                                         of ``spare_flop_1_1`` tied low
+``outline_pin_moved_west``     Base, B0  Final DEF with ``pf_valid`` on     ``outline: pin edges failed``
+                                         the west edge
+``slvt_swap``                  Base, B0  Final netlist with the AO and OA   ``FAIL check-slvt``
+                                         cells in SLVT
+============================== ========= ================================== =============================================
+
+The other bad cases stay make targets, run by ``make own-checks-bad``,
+``make check-floorplan-bad`` and ``make b0-compare-bad``: the scan shift,
+four-state and clock-tree cases, which need a simulator build or a timing
+session each, the spare flops moved behind a clock gate, onto ``reg_clk``
+or into the ``reg_clk`` chain, the outline generator on a grown netlist, and
+the layer comparison's two cases.
+
+The faults check of the base configuration passed with all seven faults
+caught, in 296 s with ``-j 4`` (``signoff run signoff/cianjur_pf.toml
+--only faults`` on the working tree of commit ``cccb5fd``). The three bench
+faults ran side by side in about 150 s, the own-check faults took about a
+minute beside them, and the remaining 140 s re-ran the bench without a
+fault, which a whole run has already done. The check therefore adds about
+three minutes to a whole run.
+
+For B0, sign-off's bench check was run with the B0 configuration on
+scratch copies of the project, each with one RTL patch and ``make b0-rtl``,
+and on one without a patch. The same runs failed as in the base, and
+``learner_hold`` also failed ``+test=credits`` and ``+test=b0`` on their
+``LEARN_SKIPS`` reads. Every run passed without a patch. The faults check of
+the B0 configuration has not been run, because the B0 layout was not built
+at the time.
+
 Known weaknesses
 ----------------
 
@@ -336,7 +470,15 @@ from outside. A walk that skipped a set, as mutant 105 does, therefore looks
 the same as one that cleared it. Only the walk's length and its effect on
 fills are checked.
 
-Test mode, scan shift and capture are not run in this bench.
+Scan shift and capture are not run in this bench. Test mode is run with
+``scan_en`` low only, in ``+test=test_mode_reset``, and at the functional
+clock period rather than the 10 ns of the test modes, which makes no
+difference to RTL without delays. No test-mode run makes a register access
+across a core reset.
+
+The bench's reference predicts a head in the window of an evicted line, but
+no ``+test=`` run puts one there. The window is run only in the
+``dup_filter`` and ``filter_window`` cases.
 
 Revision B0 bench
 -----------------
@@ -455,6 +597,11 @@ Run                                                                    Result  T
 
 ``+test=b0`` and ``+test=credits`` also pass at seeds 2 to 6. The base bench
 on the base RTL still passes ``+test=credits``.
+
+The bench patch was brought up to date when ``+test=test_mode_reset`` and
+the ``filter_window`` case were added, and all eleven B0 runs, the new ones
+included, pass on a B0 copy of the working tree, built by Verilator on
+sign-off's command line at seed 1. The B0 sign-off was not run again.
 
 The B0 bench's ``+test=b0`` was run against the base RTL and against copies
 of the B0 RTL with one fault each:

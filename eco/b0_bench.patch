@@ -1,6 +1,6 @@
 --- a/tb/cianjur_pf_tb.sv
 +++ b/tb/cianjur_pf_tb.sv
-@@ -91,16 +91,19 @@
+@@ -91,17 +91,20 @@
      end
    endfunction
  
@@ -13,6 +13,7 @@
 -  `include "tb/cianjur_pf_tb_credits.svh"
 -  `include "tb/cianjur_pf_tb_sweeps.svh"
 -  `include "tb/cianjur_pf_tb_ageing.svh"
+-  `include "tb/cianjur_pf_tb_test_mode.svh"
 -  `include "tb/cianjur_pf_tb_cases.svh"
 +  // Include through the B0 folder by name, because a simulator that looks in the project root first
 +  // would take the base bench's files of the same names from there.
@@ -25,17 +26,18 @@
 +  `include "../b0/tb/cianjur_pf_tb_credits.svh"
 +  `include "../b0/tb/cianjur_pf_tb_sweeps.svh"
 +  `include "../b0/tb/cianjur_pf_tb_ageing.svh"
++  `include "../b0/tb/cianjur_pf_tb_test_mode.svh"
 +  `include "../b0/tb/cianjur_pf_tb_cases.svh"
 +  `include "../b0/tb/cianjur_pf_tb_b0.svh"
  
    // core clock from the period plusarg
    real period_ns = 1.111;
-@@ -153,6 +156,7 @@
-         "credits":    test_credits();
-         "sweeps":     test_sweeps();
-         "ageing":     test_ageing();
-+        "b0":         test_b0();
-         default:      fail($sformatf("unknown test %s", test_name));
+@@ -155,6 +158,7 @@
+         "sweeps":          test_sweeps();
+         "ageing":          test_ageing();
+         "test_mode_reset": test_mode_reset();
++        "b0":              test_b0();
+         default:           fail($sformatf("unknown test %s", test_name));
        endcase
      end else if ($value$plusargs("case=%s", case_name)) begin
 --- /dev/null
@@ -399,7 +401,7 @@
  
 --- a/tb/cianjur_pf_tb_monitor.svh
 +++ b/tb/cianjur_pf_tb_monitor.svh
-@@ -124,7 +124,7 @@
+@@ -125,7 +125,7 @@
      if (rst_n !== 1'b1) begin
        owed.delete();
      end else if (seen && !edge_in_reset) begin
@@ -408,7 +410,7 @@
        if (prepaid > 0) prepaid--;
        else owed.push_back(k + credit_delay);
      end
-@@ -194,6 +194,6 @@
+@@ -195,6 +195,6 @@
    task automatic check_status(string what);
      bit [31:0] expected;
      expected = 32'(model.lanes) << 16 | 32'(model.credit_count) << 8
@@ -477,7 +479,7 @@
      // training read-modify-write of one event
      function void train(event_t ev);
        int index;
-@@ -461,14 +490,12 @@
+@@ -466,14 +495,12 @@
      // one rising edge of the queue, filter and issue; gives the request launched there
      function bit edge_step(longint k, output queued_t issued);
        bit issue;
@@ -492,9 +494,9 @@
        issued = '0;
        last_edge = k;
        occupancy = queue.size();
-@@ -481,18 +508,18 @@
-         end
-         if (filter_has(head.line)) begin
+@@ -483,18 +510,18 @@
+         head = queue[0];
+         if (filter_has(head.line) || evicted_held(head.line, k)) begin
            void'(queue.pop_front());
 -          popped = 1'b1;
            count_add(DUPS, 1, 1);
@@ -515,7 +517,7 @@
          end
        end
  
-@@ -523,8 +550,11 @@
+@@ -525,8 +552,11 @@
                              waited: 1'b0});
            free--;
          end else begin

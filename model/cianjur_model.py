@@ -6,9 +6,10 @@ The model follows the Cianjur-PF specification and the Cianjur-PF interface
 document. It works on transactions (a retire cycle, a miss allocation, a
 fill, a register access) rather than on clock edges, so its results hold for
 stimulus whose events are separated by the idle gaps that ``run_records``
-checks. The learner's hold and the filter's age interval are kept in clock
-cycles, and ``check_timing`` runs a stimulus over the start cycles and
-register write lengths that the testbench leaves open. The main entry
+checks. The learner's hold, the filter's age interval and the edges at
+which queue heads are compared are kept in clock cycles, and
+``check_timing`` runs a stimulus over the start cycles and register write
+lengths that the testbench leaves open. The main entry
 points are:
 
 * ``pc_hash``, ``consumer_tag``, ``fold``, ``evaluate_chain``,
@@ -120,6 +121,7 @@ COUNT_MAX = 63
 
 # pipeline edges after a fill's beat cycle, and the timers' unit
 LEARNER_EDGE = 2
+QUEUE_EDGE = 6
 COMPARE_EDGE = 8
 TIMER_UNIT = 256
 
@@ -409,7 +411,11 @@ class CianjurModel:
         self.reset(start_cycle)
 
     def reset(self, start_cycle=0):
-        """Core reset followed by the init walk."""
+        """Core reset followed by the init walk.
+
+        Every state is cleared, so a reset of one clk edge in test mode, where
+        the reset synchronizer is bypassed, leaves the same model as a long one.
+        """
         self.ctrl = 0x3
         self.conf_thresh = 0x1
         self.hot_thresh = 0x4
@@ -448,6 +454,8 @@ class CianjurModel:
         self.hidden = []
         self.issue_edges = {}
         self.last_compare = -COMPARE_EDGE
+        self.last_drain_cycle = None
+        self.pop_edges = collections.deque()
         self.waiting_edge = None
         self.inserted = False
         self.aged_with_lines = False
@@ -624,7 +632,7 @@ class CianjurModel:
         for way, entry in chosen:
             result.lines.append(evaluate_chain(words[entry.offset], entry.ops))
         for line in result.lines:
-            self.enqueue(line)
+            self.enqueue(line, self.cycle + QUEUE_EDGE)
         result.outcomes = self.drain()
         return result
 
@@ -681,9 +689,19 @@ class CianjurModel:
 
     # queue, filter and issue
 
-    def enqueue(self, line):
-        # Free entries are counted before any pop of the same edge.
-        if len(self.queue) >= REQUEST_QUEUE_ENTRIES:
+    def enqueue(self, line, edge=None):
+        """Line address written to the queue, at ``edge`` when it is known.
+
+        Free entries are counted before any pop of the same edge, so the
+        heads of earlier fills that leave at that edge or later still take
+        their entries.
+        """
+        occupied = len(self.queue)
+        if edge is not None:
+            while self.pop_edges and self.pop_edges[0] < edge:
+                self.pop_edges.popleft()
+            occupied += len(self.pop_edges)
+        if occupied >= REQUEST_QUEUE_ENTRIES:
             self.count(REG_QUEUE_OVFL)
             return False
         self.queue.append(line)
@@ -693,19 +711,21 @@ class CianjurModel:
         """Issue or drop queue heads until the queue is empty or a head waits for a credit.
 
         Returns (line, 'issued' | 'duplicate') pairs. The first head of a
-        fill is compared at edge 8 after its beat cycle and the next heads
-        one an edge later; calls made without time passing are taken as
+        fill is compared at edge 8 after its beat cycle, or at the edge
+        after the last head of an earlier fill when that is later, and the
+        next heads one an edge later. Calls made in one cycle are taken as
         four edges apart. A head is a duplicate when its line was issued at
         one of the two previous edges, or when a valid way holds it. A line
-        evicted by an issue still reads as held for the next
-        FILTER_HIDDEN_EDGES compares, unless its way was cleared meanwhile.
-        Whether the compare right after that still reads the evicted line
-        is not settled, so a head equal to it there raises TimingHazard.
+        evicted by an insert that was issued at edge I still reads as held
+        for the heads compared at edges I + 1 and I + 2
+        (FILTER_HIDDEN_EDGES), unless its way was cleared at the write,
+        and the head at I + 3 finds it gone.
 
         A head that waits for a credit ends the call, and the next call
-        starts with it. Since the edge at which the credit arrives is not
-        known, a resumed head equal to a line evicted within the three
-        edges before the wait raises TimingHazard too.
+        starts with it. The edge at which the credit arrives is not known,
+        but a head that waits was not held at its first compare, and every
+        head behind it is compared at least three edges after the last issue
+        before the wait, so the outcome does not depend on that edge.
         """
         outcomes = []
         resumed = self.waiting_edge is not None
@@ -713,12 +733,16 @@ class CianjurModel:
             edge = self.waiting_edge + 1
             self.waiting_edge = None
         else:
-            edge = max(self.cycle + COMPARE_EDGE, self.last_compare + 4)
+            gap = 4 if self.cycle == self.last_drain_cycle else 1
+            edge = max(self.cycle + COMPARE_EDGE, self.last_compare + gap)
+            if self.queue:
+                self.last_drain_cycle = self.cycle
         while self.queue:
             line = self.queue[0]
             self.run_filter_timer(edge - 1)
-            if self.held(line, edge, resumed):
+            if self.held(line, edge):
                 self.queue.popleft()
+                self.pop_edges.append(edge)
                 self.count(REG_DUPLICATES)
                 outcomes.append((line, "duplicate"))
             elif self.credits < 1:
@@ -727,6 +751,7 @@ class CianjurModel:
                 break
             else:
                 self.queue.popleft()
+                self.pop_edges.append(edge)
                 self.credits -= 1
                 self.count(REG_REQUESTS)
                 self.requests.append(line)
@@ -743,7 +768,7 @@ class CianjurModel:
         self.clear_log = [item for item in self.clear_log if item[0] >= self.last_compare - 8]
         return outcomes
 
-    def held(self, line, edge, resumed=False):
+    def held(self, line, edge):
         """True when the head compared at an edge is a duplicate."""
         issued = self.issue_edges.get(line)
         if issued is not None and edge - issued <= FILTER_HIDDEN_EDGES:
@@ -756,15 +781,8 @@ class CianjurModel:
         for evicted, way, issue in self.hidden:
             if evicted != line or self.cleared(way, issue + 1, edge):
                 continue
-            distance = edge - issue
-            if resumed and distance <= FILTER_HIDDEN_EDGES + 1:
-                raise TimingHazard(f"line {line:#x} compared after a credit wait, "
-                                   "at an unknown edge after its eviction")
-            if distance <= FILTER_HIDDEN_EDGES:
+            if edge - issue <= FILTER_HIDDEN_EDGES:
                 return True
-            if distance == FILTER_HIDDEN_EDGES + 1:
-                raise TimingHazard(f"line {line:#x} compared just after the window "
-                                   "in which its eviction is hidden")
         return self.filter.contains(line)
 
     def credit_return(self, count=1):
@@ -1057,7 +1075,6 @@ def read_exp(path):
 # timed run of records
 
 # gaps, in clk cycles, that make a record stream independent of cycle timing
-FILL_SPACING = 16
 LEARNER_WINDOW = (-2, 10)
 SAMPLER_WINDOW = (-8, 2)
 TRAINING_QUIET = 32
@@ -1111,8 +1128,7 @@ def run_records(records, lanes=LANES, timing=None):
     """Apply records to a fresh model and return a RunResult.
 
     Raises TimingHazard when the stimulus breaks a gap that the transaction
-    view needs: fills at least FILL_SPACING cycles apart around a fill that
-    sends a line to the queue; no retired load within LEARNER_WINDOW of a
+    view needs: no retired load within LEARNER_WINDOW of a
     recorded fill's valid cycle (-2 to +10); no miss or prefetch hit within
     SAMPLER_WINDOW of a load whose base record is valid, except a prefetch
     hit in that load's own cycle; TRAINING_QUIET cycles after a cycle with
@@ -1138,7 +1154,6 @@ def run_records(records, lanes=LANES, timing=None):
     trace = []
     last_activity = None
     fill_starts = []
-    lane_fill_starts = []
     recorded_fills = []
     load_cycles = []
     sampler_changes = []
@@ -1178,16 +1193,9 @@ def run_records(records, lanes=LANES, timing=None):
             model.return_all_credits()
             if fill.lines:
                 trace.append((model.cycle - timing.start, None, fill.lines))
-            if fill.lines:
-                start = cycle - 2
-                if any(0 < abs(other - start) < FILL_SPACING for other in fill_starts):
-                    hazard(index, "fill that sends lines too close to another fill")
-                lane_fill_starts.append(start)
 
         # fill start
         if record.fill is not None:
-            if any(cycle - start < FILL_SPACING for start in lane_fill_starts):
-                hazard(index, "fill too soon after a fill that sent lines")
             if last_training is not None and cycle - last_training < TRAINING_QUIET:
                 hazard(index, "fill too soon after a training event")
             token = model.fill_capture(record.fill)
@@ -1283,7 +1291,7 @@ def replay_filter(trace, lanes, start):
             model.write_register(REG_FILTER_AGE, age)
             continue
         for line in lines:
-            model.enqueue(line)
+            model.enqueue(line, model.cycle + QUEUE_EDGE)
         outcomes.append(tuple(model.drain()))
         model.return_all_credits()
     return tuple(model.requests), tuple(outcomes)

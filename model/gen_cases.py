@@ -13,7 +13,9 @@ Gap rules, so that no expected value depends on cycle timing:
 
 * A fill that sends lines to the queue is at least 16 cycles from any other
   fill, so its requests leave the queue before the next fill's requests
-  arrive. Fills that send nothing may come one a cycle.
+  arrive. Fills that send nothing may come one a cycle, and so may fills
+  whose heads a case times against each other, since the model follows
+  the queue edge by edge.
 * A retired load comes at least 13 cycles after the last fill and at least
   9 cycles after the last miss allocation or prefetch hit, so the learner
   and the sampler have seen them. A prefetch hit in the load's own cycle is
@@ -1138,9 +1140,75 @@ def case_foreign_way():
     return case
 
 
+def case_filter_window():
+    case = Case("filter_window", "a line evicted by an insert issued at edge I, compared at "
+                "I + 2, the last edge at which it still reads as held, and at I + 3, the first "
+                "at which it is gone", 0xC1AD)
+    case.write(REG_EPOCH, 0)
+    case.write(REG_FILTER_AGE, 0)
+    case.write(REG_LEARN_HOLD, 0)
+
+    producer = 0x00005555A0000700
+    fields = [producer, producer + 4, producer + 8]
+    consumers = hot_consumers(case, 0x00005555A0100000, 3)
+    base = 11
+
+    # three chains adding 0 to words 0 to 2, trained twice, so lane k sends word k's line
+    for _ in range(2):
+        words = case.line(w0=case.pointer(align=64), w1=case.pointer(align=64),
+                          w2=case.pointer(align=64))
+        case.miss(1, producer)
+        case.fill(1, words)
+        case.run([[load(fields[0], 10, base, 0, words[0]), load(fields[1], 12, base, 8, words[1])],
+                  [load(fields[2], 13, base, 16, words[2])]])
+        for index, source in enumerate((10, 12, 13)):
+            case.retire(load(consumers[index], 14 + index, source, 0, case.word()))
+
+    # lines of one filter set, and lines of sets of their own
+    used = {pc_hash(producer) & 0x3F}
+    sets = [index for index in range(1, 64) if index not in used]
+    case.random.shuffle(sets)
+
+    def line_in(index, tag=None):
+        tag = case.random.getrandbits(30) if tag is None else tag
+        return (0x3F << 36) | (tag << 6) | index
+
+    def fill(mshr, lines, spacing=FILL_SPACING):
+        case.miss(mshr, producer)
+        case.fill(mshr, case.line(**{f"w{k}": line << 6 for k, line in enumerate(lines)}), spacing)
+
+    # E then F fill one set, so E is in the victim way. A's first head P, in
+    # that set, is issued at edge I and evicts E at I + 1. E as A's third
+    # head is compared at I + 2 and still reads as held.
+    line_e, line_f, line_p = (line_in(sets[0], tag) for tag in (0x101, 0x102, 0x103))
+    line_r = line_in(sets[1])
+    line_x = line_in(sets[2])
+    fill(2, [line_e, line_f, line_x])
+    case.expect(line_e, line_f, line_x)
+    fill(2, [line_p, line_r, line_e])
+    case.expect(line_p, line_r)
+
+    # The same in another set, and E2 as the first head of a fill three cycles
+    # after A2's, compared at I + 3, when it is gone
+    line_e2, line_f2, line_p2 = (line_in(sets[3], tag) for tag in (0x201, 0x202, 0x203))
+    others = [line_in(index) for index in sets[4:9]]
+    fill(3, [line_e2, line_f2, others[0]])
+    case.expect(line_e2, line_f2, others[0])
+    case.miss(4, producer)
+    fill(3, [line_p2, others[1], others[2]])
+    case.expect(line_p2, others[1], others[2])
+    case.fill(4, case.line(w0=line_e2 << 6, w1=others[3] << 6, w2=others[4] << 6), spacing=3)
+    case.expect(line_e2, others[3], others[4])
+
+    case.expect_counters(REQUESTS=len(case.intended), DUPLICATES=1, LOOKUP_HITS=15,
+                         LANE_DROPS=0, TRAIN_EVENTS=6, TRAIN_WRITES=6, FILLS=7,
+                         FILLS_SKIPPED=0, QUEUE_OVFL=0)
+    return case
+
+
 CASES = [case_chains, case_matches, case_threshold0, case_learner_reach, case_linked_list,
          case_dup_filter, case_registers, case_mshr_reuse, case_pointer_array, case_learner_hold,
-         case_filter_age, case_foreign_way]
+         case_filter_age, case_foreign_way, case_filter_window]
 
 
 # files

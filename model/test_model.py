@@ -631,7 +631,7 @@ def filled_set():
 
 
 def test_evicted_line_held_two_compares():
-    # 0x1080 evicts 0x1000, which still reads as held for the next two heads
+    # 0x1080, issued at edge I, evicts 0x1000, which still reads as held at I + 1 and I + 2
     for heads in ([0x1000], [0x2001, 0x1000], [0x1000, 0x1000]):
         model = filled_set()
         for line in [0x1080] + heads:
@@ -640,22 +640,19 @@ def test_evicted_line_held_two_compares():
         assert outcomes[-1] == (0x1000, "duplicate")
         assert not model.filter.contains(0x1000)
         assert model.requests[-1] != 0x1000
-    # the third head is not settled, the fourth reads the insert
-    model = filled_set()
-    for line in (0x1080, 0x2001, 0x2002, 0x1000):
-        model.enqueue(line)
-    expect_raises(TimingHazard, model.drain)
-    model = filled_set()
-    for line in (0x1080, 0x2001, 0x2002, 0x2003, 0x1000):
-        model.enqueue(line)
-    assert model.drain()[-1] == (0x1000, "issued")
-    # a wait right after the issue leaves the next head to the credit's timing
+    # the heads at I + 3 and later read the insert
+    for heads in ([0x2001, 0x2002, 0x1000], [0x2001, 0x2002, 0x2003, 0x1000]):
+        model = filled_set()
+        for line in [0x1080] + heads:
+            model.enqueue(line)
+        assert model.drain()[-1] == (0x1000, "issued")
+    # a wait right after the issue puts every later head at I + 3 or later
     model = filled_set()
     model.credits = 1
     for line in (0x1080, 0x2001, 0x1000):
         model.enqueue(line)
     assert model.drain() == [(0x1080, "issued")]
-    expect_raises(TimingHazard, model.credit_return, 2)
+    assert model.credit_return(2) == [(0x2001, "issued"), (0x1000, "issued")]
     # a wait one head later ends the window
     model = filled_set()
     model.credits = 1
@@ -663,6 +660,59 @@ def test_evicted_line_held_two_compares():
         model.enqueue(line)
     assert model.drain() == [(0x1080, "issued"), (0x1080, "duplicate")]
     assert model.credit_return(2) == [(0x2001, "issued"), (0x1000, "issued")]
+
+
+def three_chain_model(lanes=cm.LANES):
+    """Model whose PRODUCER has chains adding 0 on words 0, 1 and 2, each at confidence 1."""
+    model = CianjurModel(lanes)
+    for offset in range(3):
+        install(model, cm.pc_hash(PRODUCER), offset + 1, offset, [(KIND_ADD, 0)], 1)
+    return model
+
+
+def fill_at(model, cycle, mshr, lines):
+    """Fill of PRODUCER whose beat is in a given cycle, with line addresses in words 0 to 2;
+    the credits come back at once, as the testbench returns them before they run out."""
+    model.advance(cycle - model.cycle)
+    model.miss(mshr, PRODUCER)
+    result = model.fill(mshr, [line << 6 for line in lines] + [0] * (8 - len(lines)))
+    model.return_all_credits()
+    return result
+
+
+def test_close_fills():
+    # the heads of a fill one cycle later follow the last head of the first
+    model = three_chain_model()
+    fill_at(model, 100, 1, [0x2001, 0x2002, 0x2003])
+    fill_at(model, 101, 2, [0x3001, 0x3002, 0x3003])
+    assert [model.issue_edges[line] for line in (0x2001, 0x2003, 0x3001, 0x3003)] == [
+        108, 110, 111, 113]
+
+    # P, issued at 108, evicts E: E as A's third head at 110 is held, and as
+    # the first head of a fill three cycles later, at 111, it is not
+    for second, outcomes in ((None, ["issued", "issued", "duplicate"]),
+                             (103, ["issued", "issued", "issued", "issued"])):
+        model = three_chain_model()
+        for edge, line in ((20, 0x1000), (21, 0x1040)):
+            model.advance(edge - cm.COMPARE_EDGE - model.cycle)
+            model.enqueue(line)
+            model.drain()
+        lines = [0x1080, 0x2001, 0x1000 if second is None else 0x2002]
+        outcomes_seen = [outcome for _, outcome in fill_at(model, 100, 1, lines).outcomes]
+        if second is not None:
+            result = fill_at(model, second, 2, [0x1000, 0x3001, 0x3002])
+            outcomes_seen += [outcome for _, outcome in result.outcomes[:1]]
+            assert model.issue_edges[0x1000] == 111
+        assert outcomes_seen == outcomes, second
+
+    # fills one a cycle, three lines each: the seventh finds 14 entries, since
+    # the head compared at its write edge still takes an entry, and drops one
+    model = three_chain_model()
+    for index in range(7):
+        fill_at(model, 100 + index, index, [0x4000 + 3 * index + k for k in range(3)])
+    assert model.counters[cm.REG_QUEUE_OVFL] == 1
+    assert model.counters[cm.REG_REQUESTS] == 20
+    assert 0x4000 + 20 not in model.requests
 
 
 # filter age
@@ -813,6 +863,27 @@ def test_dropped_line_not_inserted():
     assert model.drain() == [(16, "issued")]
 
 
+def test_core_reset_in_mid_traffic():
+    # pending entries, learner records, tracker, table, waiting heads, credits and registers
+    model = trained_model()
+    model.retire(Retire(PRODUCER, CLASS_LOAD, rd=10, rs1=11, data=0x0000_7F00_0000_1000))
+    model.miss(7, PRODUCER)
+    model.credit_return()
+    model.credits = 0
+    model.enqueue(0x1234)
+    model.drain()
+    model.write_register(cm.REG_HOT_THRESH, 9)
+    assert model.queue and model.credit_err
+    model.reset()
+    fresh = CianjurModel()
+    for name in ("table", "pending_valid", "learner", "tracker", "requests", "counters"):
+        assert getattr(model, name) == getattr(fresh, name), name
+    assert not model.queue and model.credits == cm.CREDITS
+    assert model.filter.tags == fresh.filter.tags and model.sampler.entries == fresh.sampler.entries
+    assert [model.read_register(a) for a in range(0, 0x50, 4)] == [
+        fresh.read_register(a) for a in range(0, 0x50, 4)]
+
+
 # registers
 
 def test_registers():
@@ -894,26 +965,10 @@ def trained_case(seed=5):
 def test_run_records_hazards():
     words = cm.words_to_beat([0] * 8)
 
-    # fills that send nothing may come one a cycle
+    # fills may come one a cycle
     quiet_fills = [Record(fill=1), Record(fill=2), Record(fill_data=words),
                    Record(fill_data=words)]
     assert len(cm.run_records(quiet_fills).fills) == 2
-
-    # a fill that sends lines needs 16 cycles to any other fill, before or after it
-    for before in (True, False):
-        case = trained_case()
-        if before:
-            case.fill(40, case.line())
-        case.miss(1, PRODUCER)
-        case.fill(1, case.line(w0=case.pointer()), spacing=3)
-        if not before:
-            case.fill(40, case.line(), spacing=3)
-        expect_raises(TimingHazard, cm.run_records, case.records())
-    case = trained_case()
-    case.miss(1, PRODUCER)
-    case.fill(1, case.line(w0=case.pointer()))
-    case.fill(40, case.line())
-    assert len(cm.run_records(case.records()).requests) == 1
     busy_write = [Record(miss=(1, PRODUCER)), Record(reg_write=(0x04, 0), idle=5)]
     expect_raises(TimingHazard, cm.run_records, busy_write)
     late_beat = [Record(fill=1)]
@@ -1062,6 +1117,21 @@ def test_cases_catch_model_faults():
             setattr(owner, attribute, original)
     assert exp_mismatches("matches", lanes=2) == 1
     assert exp_mismatches("registers", lanes=2) == 1
+
+
+def test_filter_window_case_catches_a_shifted_window():
+    """A window one edge shorter issues E at I + 2, one edge longer drops E2 at I + 3."""
+    assert exp_mismatches("filter_window") == 0
+    original = cm.FILTER_HIDDEN_EDGES
+    for hidden in (original - 1, original + 1):
+        cm.FILTER_HIDDEN_EDGES = hidden
+        try:
+            result = cm.run_stimulus(os.path.join(CASES, "filter_window.stim"))
+            assert exp_mismatches("filter_window") == 1, hidden
+        finally:
+            cm.FILTER_HIDDEN_EDGES = original
+        duplicates = result.model.counters[cm.REG_DUPLICATES]
+        assert duplicates == (0 if hidden < original else 2), hidden
 
 
 def test_new_cases_under_old_rules():

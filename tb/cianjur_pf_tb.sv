@@ -100,6 +100,7 @@ module cianjur_pf_tb;
   `include "tb/cianjur_pf_tb_credits.svh"
   `include "tb/cianjur_pf_tb_sweeps.svh"
   `include "tb/cianjur_pf_tb_ageing.svh"
+  `include "tb/cianjur_pf_tb_test_mode.svh"
   `include "tb/cianjur_pf_tb_cases.svh"
 
   // core clock from the period plusarg
@@ -147,13 +148,14 @@ module cianjur_pf_tb;
     if ($value$plusargs("test=%s", test_name)) begin
       note($sformatf("test %s, clk period %0.3f ns", test_name, period_ns));
       case (test_name)
-        "workload":   test_workload();
-        "resets":     test_resets();
-        "collisions": test_collisions();
-        "credits":    test_credits();
-        "sweeps":     test_sweeps();
-        "ageing":     test_ageing();
-        default:      fail($sformatf("unknown test %s", test_name));
+        "workload":        test_workload();
+        "resets":          test_resets();
+        "collisions":      test_collisions();
+        "credits":         test_credits();
+        "sweeps":          test_sweeps();
+        "ageing":          test_ageing();
+        "test_mode_reset": test_mode_reset();
+        default:           fail($sformatf("unknown test %s", test_name));
       endcase
     end else if ($value$plusargs("case=%s", case_name)) begin
       test_name = case_name;

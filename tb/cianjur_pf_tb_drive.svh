@@ -5,8 +5,9 @@
   longint release_cycle;
 
   // inputs driven now are taken for certain
+  // In test mode the reset synchronizers are bypassed, so the first cycle after the release counts.
   function automatic bit inputs_sure();
-    return rst_n === 1'b1 && cycle >= release_cycle + 4;
+    return rst_n === 1'b1 && cycle >= release_cycle + (test_mode === 1'b1 ? 0 : 4);
   endfunction
 
   // wait for the next cycle; its inputs start idle
@@ -165,7 +166,9 @@
     #0.05;
     rst_n = 1'b1;
     release_cycle = cycle;
-    model.release_edge = cycle;
+    // The reference's age timer starts two edges after the release, at the last reset edge of
+    // function mode. In test mode the last reset edge is the one just before the release.
+    model.release_edge = test_mode === 1'b1 ? cycle - 2 : cycle;
     model.init_sure_until = cycle + 120;
     note("core reset released");
   endtask

@@ -2,7 +2,8 @@
 
   // reset seen by the core flops at each rising edge, through the synchronizer
   // Start as in reset, so that nothing is judged before the reset has acted,
-  // whatever state the simulator starts the bench in.
+  // whatever state the simulator starts the bench in. In test mode the
+  // synchronizer is bypassed and adds no edges.
   int reset_edges = 2;
   bit edge_in_reset = 1'b1;
   bit core_reset_acted = 1'b0;
@@ -10,7 +11,7 @@
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       edge_in_reset = 1'b1;
-      reset_edges = 2;
+      reset_edges = test_mode === 1'b1 ? 0 : 2;
       core_reset_acted = 1'b1;
     end else if (reset_edges > 0) begin
       edge_in_reset = 1'b1;

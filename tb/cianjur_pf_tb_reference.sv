@@ -382,6 +382,11 @@ package cianjur_pf_tb_reference;
       filter_victim[s] = (w == 0);
     endfunction
 
+    // a line evicted by an insert issued at edge I still reads as held at I + 1 and I + 2
+    function bit evicted_held(bit [41:0] line, longint edge_number);
+      return evicted_at.exists(line) && edge_number - evicted_at[line] <= 2;
+    endfunction
+
     // way that holds a line, or -1
     function int filter_way(bit [41:0] line);
       int s;
@@ -476,10 +481,7 @@ package cianjur_pf_tb_reference;
       // decide the head
       if (queue.size() != 0 && queue[0].written <= k - 2) begin
         head = queue[0];
-        if (!filter_has(head.line) && evicted_at.exists(head.line) && evicted_at[head.line] >= k - 3) begin
-          hazard($sformatf("line %h compared just after its eviction", head.line));
-        end
-        if (filter_has(head.line)) begin
+        if (filter_has(head.line) || evicted_held(head.line, k)) begin
           void'(queue.pop_front());
           popped = 1'b1;
           count_add(DUPS, 1, 1);
