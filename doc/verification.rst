@@ -447,8 +447,9 @@ scratch copies of the project, each with one RTL patch and ``make b0-rtl``,
 and on one without a patch. The same runs failed as in the base, and
 ``learner_hold`` also failed ``+test=credits`` and ``+test=b0`` on their
 ``LEARN_SKIPS`` reads. Every run passed without a patch. The faults check of
-the B0 configuration has not been run, because the B0 layout was not built
-at the time.
+the B0 configuration then passed with all five faults caught, in 277 s with
+``-j 4`` (``signoff run signoff/cianjur_pf_b0.toml --only faults`` on the
+working tree of commit ``ee958e3``, with the bench of commit ``1f944a4``).
 
 Known weaknesses
 ----------------

@@ -15,6 +15,25 @@ ways in four facing columns, the pending table in the north-west corner and
 the two duplicate-filter ways on the east edge. The routed layouts are in
 `runs/r12_routed.png` and `runs/r13_b0_routed.png`.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`: the base layout and the metal-only
+B0 respin, each signed off, with hand-off views that `make handoff` and
+`make b0-handoff` write. `doc/release.rst` lists what the release contains
+and how each view is rebuilt. The layout figures below come from runs r12
+(base) and r13 (B0) at commit 75f83d3, whose layout inputs the release
+keeps; the release commit changed only the testbench, documents, sign-off
+faults and hand-off scripts after them. The release rebuild, from a fresh
+clone of the tagged commit with an empty build folder, is recorded as runs
+r14 and r15.
+
+Closed in this release: the fixed outline, stand-alone hand-off SDCs for
+every mode of both revisions with a check of the views, the surviving
+control mutant (now caught by a test-mode reset run), the evicted-line
+window of the duplicate filter (tested at both edges), sign-off faults for
+the second review's fixes and the own checks' bad inputs, and the list of
+masks that B0 changes. What stays open is listed under Open below.
+
 ## Targets and results
 
 Run r12 at commit 75f83d3 gave **SIGNOFF PASS** (28 checks passed, 6 not
@@ -37,7 +56,7 @@ typical-only views and are estimates.
 | Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 |
 | Spare cells | 20 um and 40 um | 16.2 um logic, 29.1 um flops |
 | Coverage | 90% of lines and branches | 100% and 100% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 (with `+test=test_mode_reset`, which came after r12) |
 | DRC, LVS, routing | clean | 0 violations |
 
 The block is one flat level, so its own timing is the flat timing.
@@ -86,22 +105,26 @@ netlist passed after it. The record is `runs/r13_b0_signoff.rst`.
 - The core grid's M9 landing points are assumed at a 21.6 um pitch (see the
   specification's power grid section); the drop must be run again on the
   real bump map.
-- One control mutant survives, argued equivalent at the ports in
-  `doc/verification.rst`.
 - B0 routes all signal metal anew, because the router's incremental mode
-  did not converge around the spares; every layer from M1 up therefore
-  changes, not only the wires of the changed nets.
+  did not converge around the spares, so the respin needs the thirteen
+  masks M1 to M7 and V1 to V6, not only those of the changed nets.
+- ASAP7 has one set of extraction rules, so one SPEF serves both corners of
+  the hand-off, and it is the flow's extraction, not sign-off's (7 ps apart
+  on the worst setup path).
+- Each hand-off SDC is exact at one corner for each bound: setup at SS and
+  hold at FF. Hold at SS reads about 25 ps pessimistic with it, as the
+  integration notes explain.
 
 ## Using the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review, verification |
+| `doc/` | specification, interface, integration notes, design review, verification, release |
 | `rtl/`, `macros/` | RTL, one module per file, and the SRAM behavioural models |
 | `model/`, `tests/cases/` | reference model and the cases it generates |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
-| `flow/` | floorplan, grid, scan, spares, clock tree and layout hooks |
+| `flow/` | fixed outline, grid, scan, spares, clock tree, layout hooks and hand-off scripts |
 | `eco/` | B0 patches of the RTL and bench, and its change scripts on the routed base |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -111,7 +134,9 @@ netlist passed after it. The record is `runs/r13_b0_signoff.rst`.
 The test command is `make ci`, which `.ci/run` calls. `make all` builds the
 design through placement, `make final` through routing and GDS, and
 `make handoff` the hand-off views. `make signoff` rebuilds the level from a
-clean checkout to GDS, runs the whole sign-off and then `make own-checks`.
+clean checkout to GDS, runs the whole sign-off, the own checks and the
+hand-off views with their checks, and then does the same for B0.
+`make image-units` draws the README's picture.
 
 The project needs the installed `signoff` command, which is its sign-off;
 only SIGNOFF PASS signs the design off. The synthesis, layout, simulation and
