@@ -266,7 +266,9 @@ mutant checks that added ``+test=test_mode_reset`` and the
 
     signoff run signoff/cianjur_pf.toml --only design,bench,coverage,mutants -j 4
 
-The lock check was not part of that run.
+The lock check was not part of that run. The release rebuild of ``v1.0``
+(run r14, commit 454a75e) repeated the bench, coverage and mutant figures
+in its whole sign-off.
 
 =================================== ===========================================
 Figure                              Value

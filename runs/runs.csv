@@ -12,3 +12,5 @@ r10,06393aa,routed and streamed after the second review's RTL change; whole sign
 r11,cee1a62,B0 metal-only respin routed on the r10 base; whole sign-off PASS,0.083,0.000,0.009,0,0,10435,20882.6
 r12,75f83d3,routed and streamed on the fixed outline; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
 r13,75f83d3,B0 metal-only respin routed on the r12 base; whole sign-off PASS,0.068,0.000,0.008,0,0,10418,20969.1
+r14,454a75e,release rebuild of v1.0 from a clean clone; whole sign-off PASS with --release,0.079,0.000,0.008,0,0,10418,20969.1
+r15,454a75e,B0 in the release rebuild of v1.0; whole sign-off PASS with --release,0.068,0.000,0.008,0,0,10418,20969.1

@@ -24,8 +24,11 @@ and how each view is rebuilt. The layout figures below come from runs r12
 (base) and r13 (B0) at commit 75f83d3, whose layout inputs the release
 keeps; the release commit changed only the testbench, documents, sign-off
 faults and hand-off scripts after them. The release rebuild, from a fresh
-clone of the tagged commit with an empty build folder, is recorded as runs
-r14 and r15.
+clone of the tagged commit with an empty build folder, gave **SIGNOFF PASS**
+with the release bars for both revisions (runs r14 and r15, 30 and 31
+checks passed, faults and record among them), with every own check and view
+check passing, in 74 minutes; every recorded figure came out as in r12 and
+r13. Its record is `runs/r14_r15_release.rst`.
 
 Closed in this release: the fixed outline, stand-alone hand-off SDCs for
 every mode of both revisions with a check of the views, the surviving
@@ -56,7 +59,7 @@ typical-only views and are estimates.
 | Signal layers | M1 to M7 | M2 to M7 used, supply pins on M8 |
 | Spare cells | 20 um and 40 um | 16.2 um logic, 29.1 um flops |
 | Coverage | 90% of lines and branches | 100% and 100% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 (with `+test=test_mode_reset`, which came after r12) |
+| Mutants | 85% of all, 70% of control | 30 of 30, 20 of 20 in r14 (r12: 19 of 20, before the test-mode reset run) |
 | DRC, LVS, routing | clean | 0 violations |
 
 The block is one flat level, so its own timing is the flat timing.
