@@ -17,7 +17,7 @@ the two duplicate-filter ways on the east edge. The routed layouts are in
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`: the base layout and the metal-only
+Release 1.0 is commit 454a75e, tagged `v1.0`: the base layout and the metal-only
 B0 respin, each signed off, with hand-off views that `make handoff` and
 `make b0-handoff` write. `doc/release.rst` lists what the release contains
 and how each view is rebuilt. The layout figures below come from runs r12
