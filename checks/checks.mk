@@ -129,7 +129,7 @@ define floorplan_log
 	  --floorplan $(FLOORPLAN_JSON) > $(2) 2>&1 || true
 endef
 
-# Outline, utilization and pins of the final layout
+# Outline, utilization and pins of the final layout, failing on any item that the floorplan check fails
 check-outline:
 	$(call floorplan_log,$(FINAL_DEF),$(CHECKS_DIR)/floorplan.log)
 	$(PYTHON) checks/outline.py --def $(FINAL_DEF) --floorplan-log $(CHECKS_DIR)/floorplan.log
@@ -143,6 +143,20 @@ check-outline-bad:
 	  $(PYTHON) checks/outline.py --def $(CASES_DIR)/pin_moved_west.def --floorplan-log $(CASES_DIR)/pin_moved_west_floorplan.log)
 	grep -q "^outline: pin edges failed" $(CASES_DIR)/pin_moved_west.log
 	@echo "check-outline-bad: the pin edges fail with pf_valid on the west edge, as they must"
+	$(call scan_net_fault,link_cut,chain links: .* is fed by nothing)
+	$(call scan_net_fault,link_inverted,chain links: .* inverted)
+	$(call scan_net_fault,enable_tied,scan enable: .* from .* L$$)
+	$(call scan_net_fault,enable_inverted,scan enable: .* 1 inverted)
+	@echo "check-outline-bad: the outline fails with a scan link cut or inverted and with a scan enable tied low or inverted, as it must"
+
+# Plant one scan net fault in a copy of the final layout and see the outline fail on it: case, message
+define scan_net_fault
+	$(PYTHON) $(CHECK_CASES)/scan_net_fault.py --def $(FINAL_DEF) --case $(1) --out $(CASES_DIR)/scan_$(1).def
+	$(call floorplan_log,$(CASES_DIR)/scan_$(1).def,$(CASES_DIR)/scan_$(1)_floorplan.log)
+	$(call expect_failure,check-outline,$(CASES_DIR)/scan_$(1).log,\
+	  $(PYTHON) checks/outline.py --def $(CASES_DIR)/scan_$(1).def --floorplan-log $(CASES_DIR)/scan_$(1)_floorplan.log)
+	grep -E "^outline: floorplan item $(2)" $(CASES_DIR)/scan_$(1).log
+endef
 
 # Spare cells of the final layout
 check-spares:
@@ -163,6 +177,13 @@ check-spares-bad:
 	$(call spare_moved,reg_clk,spare_flop_1_1 is clocked from)
 	$(call spare_moved,reg_chain,spare_flop_1_1 is in the reg_clk chain)
 	@echo "check-spares-bad: the spares fail with a spare flop behind a clock gate, on reg_clk or in the reg_clk chain, as they must"
+	$(PYTHON) $(CHECK_CASES)/scan_net_fault.py --def $(FINAL_DEF) --case link_cut --out $(CASES_DIR)/spares_link_cut.def
+	$(call floorplan_log,$(CASES_DIR)/spares_link_cut.def,$(CASES_DIR)/spares_link_cut_floorplan.log)
+	$(call expect_failure,check-spares,$(CASES_DIR)/spares_link_cut.log,\
+	  $(PYTHON) checks/spares.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) \
+	  --floorplan-log $(CASES_DIR)/spares_link_cut_floorplan.log)
+	grep -q "chain links failed" $(CASES_DIR)/spares_link_cut.log
+	@echo "check-spares-bad: the spares fail on a floorplan log with one scan link cut, as they must"
 
 # Run the spare check on one moved spare flop case: case, expected message
 define spare_moved

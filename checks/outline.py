@@ -8,7 +8,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "flow"))
 from check_floorplan import ASPECT  # noqa: E402
-from floorplan_lines import read_items  # noqa: E402
+from floorplan_lines import other_failures, read_items  # noqa: E402
 from lefdef import Def  # noqa: E402
 
 ITEMS = ("outline", "utilization", "pin edges", "fill order")
@@ -32,6 +32,9 @@ def main():
         print(f"outline: {name}: {detail}")
         if not passed:
             failed.append(name)
+
+    # Fail on every other item that failed, and on a log that stopped early
+    failed += other_failures(args.floorplan_log, ITEMS, "outline")
 
     # Measure the core from the rows
     if not pathlib.Path(args.def_path).is_file():

@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "flow"))
-from floorplan_lines import read_items  # noqa: E402
+from floorplan_lines import other_failures, read_items  # noqa: E402
 from lefdef import unescape  # noqa: E402
 from netlist import Netlist  # noqa: E402
 
@@ -31,6 +31,9 @@ def main():
         print(f"spares: distances: {detail}")
         if not passed:
             failed.append("spare distances")
+
+    # Fail on every other item that failed, and on a log that stopped early
+    failed += other_failures(args.floorplan_log, ("spare distances",), "spares")
 
     for path in (args.netlist, args.chains):
         if not pathlib.Path(path).is_file():

@@ -204,33 +204,49 @@ def main():
     report("slvt share", flavours["SL"] <= SLVT_SHARE * total,
            f"SLVT {flavours['SL']} of {total} cells ({100.0 * flavours['SL'] / total:.1f}%), at most 28%")
 
-    # Connections by pin, and drivers by net
+    # Connections and drivers by net
     pin_net = {}
     net_pins = {}
+    net_driver = {}
     for net_name, net in layout.nets.items():
         net_pins[net_name] = net["connections"]
         for inst, pin in net["connections"]:
             pin_net[(inst, pin)] = net_name
+            if inst == "PIN":
+                if layout.pins.get(pin, {}).get("direction") == "INPUT":
+                    net_driver[net_name] = (inst, pin)
+            elif inst in layout.components and \
+                    sizes[layout.components[inst]["master"]]["pins"].get(pin) == "OUTPUT":
+                net_driver[net_name] = (inst, pin)
 
-    def is_buffer(inst):
-        component = layout.components.get(inst)
-        return component is not None and component["master"].startswith("BUF")
+    # Repair and hold fixing put buffers, inverters and delay cells on scan nets after placement.
+    # Only single-input, single-output cells of those families are followed, so no gate or flop passes.
+    passing = {}
+    for master, size in sizes.items():
+        inputs = [pin for pin, direction in size["pins"].items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in size["pins"].items() if direction == "OUTPUT"]
+        if len(inputs) == 1 and len(outputs) == 1 and re.match(r"^(BUF|HB\d|INV|CKINV)", master):
+            passing[master] = (inputs[0], master.startswith(("INV", "CKINV")))
 
-    def downstream(net_name):
-        """Pins reached from a net through buffers."""
-        reached = set()
-        queue = [net_name]
-        seen = set()
-        while queue:
-            current = queue.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for inst, pin in net_pins.get(current, []):
-                reached.add((inst, pin))
-                if is_buffer(inst) and pin == "A" and (inst, "Y") in pin_net:
-                    queue.append(pin_net[(inst, "Y")])
-        return reached
+    def source(net_name):
+        """First driver of a net that is not a passing cell, with the inversions and cells on the way."""
+        inversions = 0
+        cells = []
+        while net_name in net_driver:
+            inst, pin = net_driver[net_name]
+            master = layout.components[inst]["master"] if inst != "PIN" else None
+            if master not in passing or inst in cells:
+                return (inst, pin), inversions, cells
+            input_pin, inverting = passing[master]
+            inversions += inverting
+            cells.append(inst)
+            net_name = pin_net.get((inst, input_pin))
+        return None, inversions, cells
+
+    def named(end):
+        if end is None:
+            return "nothing"
+        return end[1] if end[0] == "PIN" else f"{end[0]} {end[1]}"
 
     # Scan chains: count, balance, links, enable tree and ends
     chains = []
@@ -254,29 +270,53 @@ def main():
     report("chain cover", set(listed) == scan_flops and len(listed) == len(scan_flops) and not plain,
            f"{len(listed)} chained of {len(scan_flops)} scan flops, "
            f"{len(plain)} flops outside scan other than the reset synchronizers")
+
+    # Trace every link back to the previous flop's QN. The stitch joins QN to SI directly, so a link
+    # must keep an even number of inversions, or the patterns no longer match the chain file.
     broken = []
+    buffered = 0
+    linked_inverters = 0
+    longest = 0
     for chain in chains:
-        reached = downstream(layout.pins[chain["in"]]["net"]) if chain["in"] in layout.pins else set()
-        previous = reached
-        for flop in chain["flops"]:
-            if (flop, "SI") not in previous:
-                broken.append(f"{flop} is not fed by the previous link of {chain['in']}")
-                break
-            previous = downstream(pin_net.get((flop, "QN"), ""))
-        else:
-            if ("PIN", chain["out"]) not in previous:
-                broken.append(f"{chain['out']} is not driven by the end of its chain")
+        expected = ("PIN", chain["in"])
+        ends = [(flop, pin_net.get((flop, "SI"))) for flop in chain["flops"]]
+        ends.append((chain["out"], layout.pins.get(chain["out"], {}).get("net")))
+        for index, (sink, net_name) in enumerate(ends):
+            found, inversions, passed = source(net_name)
+            if found != expected:
+                broken.append(f"{sink} is fed by {named(found)}, not by {named(expected)} of {chain['in']}")
+            elif inversions % 2:
+                broken.append(f"{sink} is fed by {named(found)} inverted, last through {passed[0]}")
+            buffered += bool(passed)
+            linked_inverters += inversions > 0
+            longest = max(longest, len(passed))
+            if index < len(chain["flops"]):
+                expected = (chain["flops"][index], "QN")
         last = chain["flops"][-1] if chain["flops"] else ""
         if re.search(r"sync[^.]*\.meta", last):
             broken.append(f"{chain['out']} ends on a synchronizer's first stage {last}")
-    report("chain links", not broken, "; ".join(broken[:4]) or
-           f"{len(chains)} chains linked from scan input to scan output")
-    enable = downstream(layout.pins["scan_en"]["net"]) if "scan_en" in layout.pins else set()
-    loose = [f for f in scan_flops if (f, "SE") not in enable]
-    port_fanout = len(net_pins.get(layout.pins.get("scan_en", {}).get("net"), []))
-    report("scan enable", not loose and port_fanout <= 64,
-           f"{len(scan_flops) - len(loose)} of {len(scan_flops)} scan enables reach scan_en through buffers, "
-           f"{port_fanout} pins on the port's net")
+    report("chain links", not broken, f"{len(broken)} broken: " + "; ".join(broken[:4]) if broken else
+           f"{len(chains)} chains linked from scan input to scan output, {buffered} links through "
+           f"buffers or inverters (up to {longest} cells), {linked_inverters} through inverters, none inverted")
+
+    # Trace every scan enable back to the port, with no inversion
+    enable_net = layout.pins.get("scan_en", {}).get("net")
+    loose = []
+    inverted = []
+    through_inverters = 0
+    for flop in sorted(scan_flops):
+        found, inversions, passed = source(pin_net.get((flop, "SE")))
+        if found != ("PIN", "scan_en"):
+            loose.append(f"{flop} from {named(found)}")
+        elif inversions % 2:
+            inverted.append(flop)
+        through_inverters += inversions > 0
+    port_fanout = len(net_pins.get(enable_net, []))
+    problems = loose[:3] + [f"{flop} inverted" for flop in inverted[:3]]
+    report("scan enable", not loose and not inverted and port_fanout <= 64,
+           f"{len(scan_flops) - len(loose)} of {len(scan_flops)} scan enables reach scan_en through buffers "
+           f"and inverters, {len(inverted)} inverted, {through_inverters} through inverters, "
+           f"{port_fanout} pins on the port's net" + (": " + "; ".join(problems) if problems else ""))
 
     # Spares: every cell near one of each kind
     spares = collections.defaultdict(list)

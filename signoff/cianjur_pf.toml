@@ -64,6 +64,21 @@ python3 checks/outline.py --def build/flow/results/asap7/cianjur_pf/base/6_final
 says = "outline: pin edges failed"
 needs = ["build/flow/results/asap7/cianjur_pf/base/6_final.def"]
 
+# One scan link cut behind the inverters that repair added
+[[fault]]
+name = "outline_scan_link_cut"
+build = "python3 tests/cases/checks/scan_net_fault.py --def build/flow/results/asap7/cianjur_pf/base/6_final.def --case link_cut --out build/flow/planted.def && mv build/flow/planted.def build/flow/results/asap7/cianjur_pf/base/6_final.def"
+command = '''
+mkdir -p build/checks/faults
+python3 flow/check_floorplan.py --def build/flow/results/asap7/cianjur_pf/base/6_final.def \
+  --lef $FLOW_HOME/platforms/asap7/lef/{asap7_tech_1x_201209,asap7sc7p5t_28_R_1x_220121a,asap7sc7p5t_28_L_1x_220121a,asap7sc7p5t_28_SL_1x_220121a,fakeram7_128x64,fakeregfile_64x64}.lef \
+  --chains build/flow/reports/asap7/cianjur_pf/base/scan_chains.txt --config flow/config.mk --floorplan build/flow/floorplan.json \
+  > build/checks/faults/floorplan.log || true
+python3 checks/outline.py --def build/flow/results/asap7/cianjur_pf/base/6_final.def --floorplan-log build/checks/faults/floorplan.log
+'''
+says = "outline: chain links failed"
+needs = ["build/flow/results/asap7/cianjur_pf/base/6_final.def"]
+
 # AO and OA cells turned to SLVT
 [[fault]]
 name = "slvt_swap"
