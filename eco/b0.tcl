@@ -13,35 +13,72 @@ read_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_thread_count $::env(NUM_CORES)
-set cells_before [llength [[ord::get_db_block] getInsts]]
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+set faults_before [check_wiring]
 
-# Connect the spares of both changes
+# Hold the clock tree's wires while the changed nets are routed
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+puts "eco: [llength $clock_nets] clock nets held"
+
+# Connect the spares of both changes inside an incremental global route
+global_route -start_incremental
 source $::env(ECO_DIR)/spares.tcl
 source $::env(ECO_DIR)/b0_credit_drop.tcl
 source $::env(ECO_DIR)/b0_overflow_flag.tcl
-puts "eco: [llength $::eco_touched] nets lost a pin"
 
-# Route every signal and clock net anew. The router's incremental mode did
-# not converge around the spares in the crowded M2 and M3 tracks, and a whole
-# route takes seconds on this block; cells and fill stay where they are.
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
+# Keep each changed net to M2-M5, or up to the top layer of its own base
+# wire, so that the upper masks and their vias stay as in the base
+proc wire_top_layer {net} {
+  set top 0
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  if {$wire eq "NULL"} {
+    return $top
   }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+      set top [$layer getRoutingLevel]
+    }
+  }
+  return $top
 }
-puts "eco: $rerouted nets to route"
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/b0_congestion.rpt -congestion_iterations 30
+
+foreach net $::eco_touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    eco_fail "the change touches the clock net [$net getName]"
+  }
+  set top [expr {max(5, [wire_top_layer $net])}]
+  set_net_routing -layers M2-M$top [get_nets [$net getName]]
+  dict incr layer_counts M2-M$top
+}
+puts "eco: layers of the changed nets: $layer_counts"
+puts "eco: [llength $::eco_touched] nets changed pins"
+
+# Route the changed nets; the other nets keep their wires unless the router moves one aside
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/b0_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/b0_drc.rpt -verbose 1
+set faults_after [check_wiring]
+if {$faults_after > $faults_before} {
+  eco_fail "the wiring has $faults_after faults, the base $faults_before"
+}
+if {[file size $::env(REPORTS_DIR)/b0_drc.rpt] > 0} {
+  eco_fail "the route left violations in b0_drc.rpt"
+}
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 
 # Keep the cell count: a metal-only change adds no cell
-set cells_after [llength [[ord::get_db_block] getInsts]]
+set cells_after [llength [$block getInsts]]
 if {$cells_after != $cells_before} {
   eco_fail "the cell count went from $cells_before to $cells_after"
 }

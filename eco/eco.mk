@@ -44,14 +44,16 @@ b0-synth-run:
 
 b0-synth: $(B0_DIR)/synth/$(TOP).v
 
-# Layer comparison of the two revisions, with the shapes added and removed on each metal and via layer.
+# Layer comparison of the two revisions, with the shapes added and removed on each metal and via layer,
+# and the nets whose wires differ, which must hold no clock net.
 # The block draws nothing above its M8 supply pins, so V8 and M9 may be absent from both layouts.
 B0_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 B0_COMPARE = $(PYTHON) flow/compare_layers.py --top $(TOP) --layer-map $(B0_LAYER_MAP) --top-layer M8
 
 b0-compare: $(B0_RESULTS)/6_final.gds
 	mkdir -p $(B0_DIR)
-	$(B0_COMPARE) --base $(RESULTS)/6_final.gds --changed $(B0_RESULTS)/6_final.gds > $(B0_DIR)/layer_comparison.txt; \
+	$(B0_COMPARE) --base $(RESULTS)/6_final.gds --changed $(B0_RESULTS)/6_final.gds \
+	  --base-def $(RESULTS)/6_final.def --changed-def $(B0_RESULTS)/6_final.def > $(B0_DIR)/layer_comparison.txt; \
 	  status=$$?; cat $(B0_DIR)/layer_comparison.txt; exit $$status
 
 # Show the comparison failing on a moved cell, and on M5 missing from both layouts
@@ -67,6 +69,11 @@ b0-compare-bad: $(B0_RESULTS)/6_final.gds
 	  > $(B0_DIR)/cases/without_m5.log; test $$? -eq 1
 	grep "layer M5 missing from both layouts" $(B0_DIR)/cases/without_m5.log
 	@echo "b0-compare-bad: the comparison fails with M5 missing from both layouts, as it must"
+	$(PYTHON) $(CHECK_CASES)/moved_clock_wire.py --def $(B0_RESULTS)/6_final.def --out $(B0_DIR)/cases/moved_clock_wire.def
+	$(B0_COMPARE) --base-def $(RESULTS)/6_final.def --changed-def $(B0_DIR)/cases/moved_clock_wire.def \
+	  > $(B0_DIR)/cases/moved_clock_wire.log; test $$? -eq 1
+	grep "1 clock nets rerouted" $(B0_DIR)/cases/moved_clock_wire.log
+	@echo "b0-compare-bad: the comparison fails with one clock wire moved by a track, as it must"
 
 # Whole sign-off of B0 against its own configuration
 B0_SIGNOFF_CONFIG := signoff/$(TOP)_b0.toml

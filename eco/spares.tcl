@@ -33,7 +33,7 @@ proc eco_center {inst} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $::eco_dbu}]]
 }
 
-# Note a net whose wires must be routed again, because it lost a pin
+# Note a net whose wires must be routed again, because it lost or gained a pin
 proc eco_touch {net} {
   if {$net ne "NULL" && [lsearch -exact $::eco_touched $net] < 0} {
     lappend ::eco_touched $net
@@ -48,6 +48,7 @@ proc eco_connect {inst pin net} {
   }
   set old [$iterm getNet]
   eco_touch $old
+  eco_touch $net
 
   # Lift the spares' own protection for the move, and give it back
   set kept [$inst isDoNotTouch]

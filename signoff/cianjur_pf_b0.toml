@@ -10,7 +10,13 @@ gds = "build/flow/results/asap7/cianjur_pf/b0/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/cianjur_pf/base/6_final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "B0 connects spare cells by metal alone: no cell is added, moved or resized, and the layers below M1 stay as in the base."
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "B0 connects spare cells by metal alone: no cell is added, moved or resized, the layers below M1 stay as in the base, and the changed nets are routed on M1 to M5 with the vias between, so V5 and every layer above it keep the base's masks."
+
+# Route only the nets that the change touches: under 2% of the base's 47,690 nets
+[[goal]]
+figure = "nets_rerouted"
+max = 950
 
 # Second-review fixes taken out of the RTL, then the B0 copy made from it
 [[fault]]
