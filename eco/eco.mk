@@ -53,7 +53,8 @@ B0_COMPARE = $(PYTHON) flow/compare_layers.py --top $(TOP) --layer-map $(B0_LAYE
 b0-compare: $(B0_RESULTS)/6_final.gds
 	mkdir -p $(B0_DIR)
 	$(B0_COMPARE) --base $(RESULTS)/6_final.gds --changed $(B0_RESULTS)/6_final.gds \
-	  --base-def $(RESULTS)/6_final.def --changed-def $(B0_RESULTS)/6_final.def > $(B0_DIR)/layer_comparison.txt; \
+	  --base-def $(RESULTS)/6_final.def --changed-def $(B0_RESULTS)/6_final.def --nets-out $(B0_DIR)/changed_nets.txt \
+	  > $(B0_DIR)/layer_comparison.txt; \
 	  status=$$?; cat $(B0_DIR)/layer_comparison.txt; exit $$status
 
 # Show the comparison failing on a moved cell, and on M5 missing from both layouts
@@ -75,6 +76,11 @@ b0-compare-bad: $(B0_RESULTS)/6_final.gds
 	grep "1 clock nets rerouted" $(B0_DIR)/cases/moved_clock_wire.log
 	@echo "b0-compare-bad: the comparison fails with one clock wire moved by a track, as it must"
 
+# Picture of the nets that B0 changes or adds, over the placed cells by unit
+b0-image: b0-compare
+	$(PYTHON) flow/unit_image.py --def $(B0_RESULTS)/6_final.def --lef $(SYNTH_LEFS) --out $(FLOW_DIR)/b0_changes.png \
+	  --nets $(B0_DIR)/changed_nets.txt --title "cianjur_pf B0, changed and new nets in black, commit $(shell git rev-parse --short HEAD)"
+
 # Whole sign-off of B0 against its own configuration
 B0_SIGNOFF_CONFIG := signoff/$(TOP)_b0.toml
 
@@ -93,7 +99,7 @@ b0-own-checks: b0
 	  $(MAKE) --no-print-directory $$check $(B0_CHECK_VARS) || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "B0 own checks: FAIL$$failed"; exit 1; fi; echo "B0 own checks: PASS"
 
-.PHONY: b0 b0-rtl b0-synth b0-synth-run b0-compare b0-compare-bad b0-signoff b0-own-checks
+.PHONY: b0 b0-rtl b0-synth b0-synth-run b0-compare b0-compare-bad b0-image b0-signoff b0-own-checks
 
 # Hand-off views of B0, written and checked as the base's are
 B0_HANDOFF_DIR     ?= $(B0_DIR)/handoff

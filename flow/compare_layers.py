@@ -18,6 +18,7 @@ parser.add_argument("--layer-map", help="the platform's KLayout technology file,
 parser.add_argument("--top-layer", default="M9", help="highest metal that the block draws")
 parser.add_argument("--base-def", help="DEF of the base, for the comparison of each net's wires")
 parser.add_argument("--changed-def", help="DEF of the change")
+parser.add_argument("--nets-out", help="file that gets the names of the nets with other or new wires")
 args = parser.parse_args()
 if bool(args.base) != bool(args.changed) or bool(args.base_def) != bool(args.changed_def):
     sys.exit("compare_layers: give both GDS files or neither, and both DEF files or neither")
@@ -217,6 +218,9 @@ if args.base_def:
     print(f"compare_layers: {len(base_nets)} nets in the base DEF, {len(rerouted)} with other wires, "
           f"{len(new_nets)} new, {len(gone)} gone")
     print(f"compare_layers: {len(clocks)} clock nets, {len(moved_clocks)} with other wires")
+    if args.nets_out:
+        with open(args.nets_out, "w") as stream:
+            stream.write("".join(f"{name}\n" for name in rerouted + new_nets))
     for name in moved_clocks[:5]:
         print(f"compare_layers: clock net {name} has other wires")
     if moved_clocks:

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -82,6 +83,41 @@ def label_cells(layout, sizes):
     return units
 
 
+def net_segments(path, names):
+    """Straight wire segments of the named nets in a DEF, as pairs of points in microns."""
+    wanted = set(names)
+    segments = []
+    inside = False
+    entry = []
+    units = 1000.0
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            entry.append(line.strip())
+            if not line.rstrip().endswith(";"):
+                continue
+            text = " ".join(entry)
+            entry = []
+            if text.split()[1] not in wanted:
+                continue
+            for path_text in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+                previous = None
+                for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", path_text.split("RECT")[0]):
+                    point = (float(x) / units if x != "*" else previous[0], float(y) / units if y != "*" else previous[1])
+                    if previous is not None and point != previous:
+                        segments.append((previous, point))
+                    previous = point
+    return segments
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -89,6 +125,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--title", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--nets", help="file of net names whose wires are drawn over the cells")
     args = parser.parse_args()
 
     # Read the placement
@@ -147,6 +184,15 @@ def main():
         left, top = (box[0] - x0) * scale, (y1 - box[3]) * scale
         right, bottom = (box[2] - x0) * scale, (y1 - box[1]) * scale
         draw += ["-draw", f"rectangle {left:.0f},{top:.0f} {right:.0f},{bottom:.0f}"]
+    if args.nets:
+        names = open(args.nets).read().split()
+        segments = net_segments(args.def_path, names)
+        if not segments:
+            sys.exit(f"unit_image: no wires of the {len(names)} nets in {args.nets}")
+        print(f"unit_image: drawing {len(segments)} wire segments of {len(names)} nets")
+        draw += ["-stroke", "black", "-strokewidth", "2"]
+        for (ax, ay), (bx, by) in segments:
+            draw += ["-draw", f"line {(ax - x0) * scale:.0f},{(y1 - ay) * scale:.0f} {(bx - x0) * scale:.0f},{(y1 - by) * scale:.0f}"]
     labels = ["-stroke", "none", "-fill", "black", "-font", "DejaVu-Sans", "-pointsize", "10"]
     for name, master, box in macros:
         left, top = (box[0] - x0) * scale, (y1 - box[3]) * scale
