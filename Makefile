@@ -175,7 +175,7 @@ $(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
 
 final: $(RESULTS)/6_final.gds
 
-# Hand-off views: each corner's Liberty in a session of its own, and a stand-alone SDC for each mode
+# Hand-off views: each corner's Liberty in a session of its own, and a stand-alone SDC for each mode and corner
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full/report.json
 HANDOFF_MODES   := func shift capture
@@ -193,13 +193,14 @@ HANDOFF_TIMING = $(PYTHON) checks/handoff_timing.py --netlist $(1)/$(TOP).v --sd
 # Write and check the views of one routed layout: results folder, view folder, top-level RTL
 define write_handoff
 	mkdir -p $(2)/logs
+	rm -f $(2)/$(TOP)_*.sdc
 	$(PYTHON) flow/handoff_sdc.py --run "$(run_layout_script)" --check-log "$(check_layout_logs)" --odb $(1)/6_final.odb --spef $(1)/6_final.spef \
 	  --slow-libs $(VIEW_LIBS_slow) --fast-libs $(VIEW_LIBS_fast) --sdc-dir $(SDC_DIR) --modes $(HANDOFF_MODES) \
 	  --top $(TOP) --out $(2)
 	for corner in slow fast; do \
 	  libs="$(VIEW_LIBS_slow)"; test $$corner = slow || libs="$(VIEW_LIBS_fast)"; \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DIR=$(2) \
-	    HANDOFF_ODB=$(1)/6_final.odb HANDOFF_SPEF=$(1)/6_final.spef HANDOFF_SDC=$(2)/$(TOP)_func.sdc \
+	    HANDOFF_ODB=$(1)/6_final.odb HANDOFF_SPEF=$(1)/6_final.spef HANDOFF_SDC=$(2)/$(TOP)_func_$$corner.sdc \
 	    $(run_layout_script) flow/handoff.tcl > $(2)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(2)/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -219,7 +220,8 @@ check-handoff-timing:
 	$(call HANDOFF_TIMING,$(HANDOFF_DIR),$(HANDOFF_DIR),$(HANDOFF_DIR)/logs/timing) --spef $(HANDOFF_DIR)/$(TOP).spef \
 	  --signoff $(HANDOFF_SIGNOFF)
 
-# Show both checks failing: a pin moved to the west edge in a copy of the LEF, and a source of a missing file
+# Show both checks failing: a pin moved to the west edge in a copy of the LEF, a source of a missing file, and the
+# fast corner timed with the SDC that was moved by the slow corner's arrival
 HANDOFF_CASES = $(HANDOFF_DIR)/cases
 
 check-handoff-bad:
@@ -230,12 +232,22 @@ check-handoff-bad:
 	grep "^FAIL lef edges: pf_valid is not on the east edge" $(HANDOFF_CASES)/pin_moved_west.log
 	@echo "check-handoff-bad: the view check fails with pf_valid on the west edge of the LEF, as it must"
 	mkdir -p $(HANDOFF_CASES)/missing_source
-	sed -E -f $(CHECK_CASES)/sdc_missing_source.sed $(HANDOFF_DIR)/$(TOP)_func.sdc > $(HANDOFF_CASES)/missing_source/$(TOP)_func.sdc
+	sed -E -f $(CHECK_CASES)/sdc_missing_source.sed $(HANDOFF_DIR)/$(TOP)_func_slow.sdc \
+	  > $(HANDOFF_CASES)/missing_source/$(TOP)_func_slow.sdc
 	$(call HANDOFF_TIMING,$(HANDOFF_DIR),$(HANDOFF_CASES)/missing_source,$(HANDOFF_CASES)/missing_source) --modes func \
-	  --spef $(HANDOFF_DIR)/$(TOP).spef --signoff $(HANDOFF_SIGNOFF) > $(HANDOFF_CASES)/missing_source.log; test $$? -eq 1
+	  --corners slow --spef $(HANDOFF_DIR)/$(TOP).spef --signoff $(HANDOFF_SIGNOFF) > $(HANDOFF_CASES)/missing_source.log; \
+	  test $$? -eq 1
 	cat $(HANDOFF_CASES)/missing_source.log
 	grep "func slow: handoff timing: ERROR reading .*couldn't read file" $(HANDOFF_CASES)/missing_source.log
 	@echo "check-handoff-bad: the timing check fails on an SDC that sources a missing file, as it must"
+	mkdir -p $(HANDOFF_CASES)/swapped_corner
+	cp $(HANDOFF_DIR)/$(TOP)_func_slow.sdc $(HANDOFF_CASES)/swapped_corner/$(TOP)_func_fast.sdc
+	$(call HANDOFF_TIMING,$(HANDOFF_DIR),$(HANDOFF_CASES)/swapped_corner,$(HANDOFF_CASES)/swapped_corner) --modes func \
+	  --corners fast --spef $(HANDOFF_DIR)/$(TOP).spef --signoff $(HANDOFF_SIGNOFF) > $(HANDOFF_CASES)/swapped_corner.log; \
+	  test $$? -eq 1
+	cat $(HANDOFF_CASES)/swapped_corner.log
+	grep "handoff timing: func setup at fast is .* against sign-off's" $(HANDOFF_CASES)/swapped_corner.log
+	@echo "check-handoff-bad: the timing check fails at FF on the SDC moved by the SS arrival, as it must"
 
 # Whole sign-off of the routed layout, the project's own checks and the hand-off views, then the same for B0
 SIGNOFF_ARGS ?=

@@ -14,10 +14,9 @@ import time
 CORNERS = {"slow": "SS", "fast": "FF"}
 MODES = ("func", "shift", "capture")
 
-# The SDCs count -max from the slow corner's mean clock arrival and -min from the fast corner's, so setup is judged
-# at the slow corner and hold at the fast one. There the slack may differ from sign-off's only by the extraction,
-# since sign-off extracts afresh (7 ps on the base layout).
-JUDGED = {("setup", "slow"), ("hold", "fast")}
+# Each SDC counts its port delays from the reference register's arrival at its own corner, as sign-off does, so setup
+# and hold are judged at both corners. The slack may differ from sign-off's only by the extraction, since sign-off
+# extracts afresh (up to 7 ps on the release layouts).
 TOLERANCE_NS = 0.010
 
 
@@ -28,8 +27,8 @@ def fail(name, message):
 
 
 def session(args, mode, corner, out, spef):
-    """One mode at one corner in a fresh timing session; returns the log's text and the slacks, if timed."""
-    sdc = pathlib.Path(args.sdc_dir) / f"{args.top}_{mode}.sdc"
+    """One mode at one corner in a fresh timing session, with that corner's SDC; returns the status and the log."""
+    sdc = pathlib.Path(args.sdc_dir) / f"{args.top}_{mode}_{corner}.sdc"
     libs = getattr(args, f"{corner}_libs")
     log = out / f"{mode}_{corner}.log"
     environment = dict(os.environ, HANDOFF_LIBS=" ".join(libs), HANDOFF_NETLIST=args.netlist,
@@ -73,14 +72,14 @@ def unchecked(text):
 
 
 def read_all(args, name, out, spef):
-    """Read every mode's SDC, at every corner if timed; returns {(mode, corner): (setup, hold)}."""
+    """Read each mode's SDC of each corner with that corner's libraries, and time it if given the parasitics;
+    returns {(mode, corner): (setup, hold)}."""
     slacks, failed = {}, []
-    corners = CORNERS if spef else {"slow": "SS"}
     for mode in args.modes:
-        sdc = pathlib.Path(args.sdc_dir) / f"{args.top}_{mode}.sdc"
-        if not sdc.is_file():
-            fail(name, f"missing constraints {sdc}")
-        for corner in corners:
+        for corner in args.corners:
+            sdc = pathlib.Path(args.sdc_dir) / f"{args.top}_{mode}_{corner}.sdc"
+            if not sdc.is_file():
+                fail(name, f"missing constraints {sdc}")
             start = time.time()
             status, text = session(args, mode, corner, out, spef)
             found = problems(status, text, bool(spef))
@@ -108,6 +107,7 @@ def main():
     parser.add_argument("--sdc-dir", required=True)
     parser.add_argument("--top", default="cianjur_pf")
     parser.add_argument("--modes", nargs="+", default=list(MODES))
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--slow-libs", nargs="+", required=True)
     parser.add_argument("--fast-libs", nargs="+", required=True)
     parser.add_argument("--signoff", default="", help="sign-off's report.json of this revision")
@@ -143,24 +143,25 @@ def main():
         print(f"handoff timing: the sign-off figures are missing, no report at {report or '(none given)'}")
         failed.append("the sign-off figures are missing")
 
-    print(f"{'mode':8s} {'corner':6s} {'setup ns':>9s} {'sign-off':>9s} {'hold ns':>9s} {'sign-off':>9s}")
+    print(f"{'mode':8s} {'corner':6s} {'setup ns':>9s} {'sign-off':>9s} {'off ps':>7s} "
+          f"{'hold ns':>9s} {'sign-off':>9s} {'off ps':>7s}")
     for mode in args.modes:
-        for corner, label in CORNERS.items():
+        for corner in args.corners:
             own = slacks.get((mode, corner))
             cells = []
             for index, side in enumerate(("setup", "hold")):
-                key = f"{side}_slack_{mode}_{label}_ns"
+                key = f"{side}_slack_{mode}_{CORNERS[corner]}_ns"
                 theirs = figures.get(key) if figures is not None else None
                 cells.append(f"{own[index]:9.4f}" if own else f"{'failed':>9s}")
                 cells.append(f"{theirs:9.4f}" if theirs is not None else f"{'missing':>9s}")
+                cells.append(f"{(own[index] - theirs) * 1000:7.1f}" if own and theirs is not None else f"{'':7s}")
                 if figures is not None and theirs is None:
                     failed.append(f"{key} missing from the sign-off report")
-                elif own and theirs is not None and (side, corner) in JUDGED \
-                        and abs(own[index] - theirs) > TOLERANCE_NS:
+                elif own and theirs is not None and abs(own[index] - theirs) > TOLERANCE_NS:
                     failed.append(f"{mode} {side} at {corner} is {own[index]:.4f} ns against sign-off's {theirs:.4f}")
             print(f"{mode:8s} {corner:6s} " + " ".join(cells))
-    print(f"handoff timing: setup is judged at the slow corner and hold at the fast one, within "
-          f"{TOLERANCE_NS * 1000:.0f} ps of sign-off; the other two are off-corner for the port budgets")
+    print(f"handoff timing: setup and hold of each mode and corner are judged within {TOLERANCE_NS * 1000:.0f} ps "
+          f"of sign-off")
 
     for item in failed:
         print(f"handoff timing: {item}")

@@ -20,24 +20,29 @@ against the RTL's ports, the fixed outline and the planned pin edges.
 ``make check-handoff-timing`` and ``make b0-check-handoff-timing`` time each
 SDC with the netlist and parasitics and set the slack beside sign-off's.
 
-========================== =============================== ====================
-File                       View                            Corner
-========================== =============================== ====================
-``cianjur_pf.gds``         layout, macros as empty cells   none
-``cianjur_pf.lef``         abstract with pins and M8       none
-                           supply straps
-``cianjur_pf_slow.lib``    timing model                    SS, 0.63 V, 100 C
-``cianjur_pf_fast.lib``    timing model                    FF, 0.77 V, 0 C
-``cianjur_pf.v``           final netlist, without filler   none
-                           and tap cells
-``cianjur_pf.spef``        parasitics                      both (see below)
-``cianjur_pf_func.sdc``    constraints, function           setup SS, hold FF
-``cianjur_pf_shift.sdc``   constraints, scan shift         setup SS, hold FF
-``cianjur_pf_capture.sdc`` constraints, scan capture       setup SS, hold FF
-========================== =============================== ====================
+================================ =============================== ====================
+File                             View                            Corner
+================================ =============================== ====================
+``cianjur_pf.gds``               layout, macros as empty cells   none
+``cianjur_pf.lef``               abstract with pins and M8       none
+                                 supply straps
+``cianjur_pf_slow.lib``          timing model                    SS, 0.63 V, 100 C
+``cianjur_pf_fast.lib``          timing model                    FF, 0.77 V, 0 C
+``cianjur_pf.v``                 final netlist, without filler   none
+                                 and tap cells
+``cianjur_pf.spef``              parasitics                      both (see below)
+``cianjur_pf_func_slow.sdc``     constraints, function           SS
+``cianjur_pf_func_fast.sdc``     constraints, function           FF
+``cianjur_pf_shift_slow.sdc``    constraints, scan shift         SS
+``cianjur_pf_shift_fast.sdc``    constraints, scan shift         FF
+``cianjur_pf_capture_slow.sdc``  constraints, scan capture       SS
+``cianjur_pf_capture_fast.sdc``  constraints, scan capture       FF
+================================ =============================== ====================
 
-Each Liberty view is written in a session that loads only its own corner,
-from the routed layout with its parasitics and the functional constraints.
+Each SDC and Liberty view holds one corner, the one in its name, so time
+each corner with the files of that corner. Each Liberty view is written in a
+session that loads only its own corner, from the routed layout with its
+parasitics and that corner's functional SDC.
 The timing model holds no exception between ``clk`` and ``reg_clk``, so
 such paths are timed in it without the bound of the SDC.
 
@@ -137,46 +142,60 @@ block's registers, as the neighbouring partitions do, and sign-off times
 them so. Minimum delays are 0 from the same point.
 
 The hand-off SDCs count from the clock port instead, which is what you need
-against the block's views. Each input delay is the budget plus the mean
-clock arrival, and each output delay the budget less it, taken at the slow
-corner for ``-max`` and at the fast corner for ``-min``. The files contain
-no ``source``, variable or branch, and every exception keeps its written
-reason. They keep ``set_load`` of 10 fF on the outputs but set no driving
-cell: the Liberty views are written without one, because the timing model
-would count a driving cell of the slow library into every arc of both views.
-Put the real driver (BUFx2_ASAP7_75t_R in the specification) in your own
-netlist.
+against the block's views. Sign-off counts each budget from the register
+whose clock arrival is nearest the mean, at that register's derated arrival,
+the late one for maximum delays and the early one for minimum delays. Each
+SDC takes the two arrivals of that register at its own corner, measured
+without a driving cell on the clock port, as the file itself is timed. Mean
+arrivals measured so are 14 to 20 ps (SS) and 7 to 9 ps (FF) below the
+figures under Clocks and resets, which include the specification's driver on
+the clock port. Every ``-max`` input delay is the budget plus the late
+arrival, every ``-min`` input delay is the early arrival, and each output
+delay is the budget less the same figure. The files contain no ``source``,
+variable or branch, and every exception keeps its written reason. They keep
+``set_load`` of 10 fF on the outputs but set no driving cell, because the
+timing model would count a driving cell of the slow library into every arc
+of both Liberty views. Put the real driver (BUFx2_ASAP7_75t_R in the
+specification) in your own netlist.
 
-======================== ========= =========== ============ ============
-Ports (``func``)         Clock     Budget      SDC ``-max`` SDC ``-min``
-                                               (r12)        (r12)
-======================== ========= =========== ============ ============
-``ret*``                 ``clk``   445 ps in   692.7 ps     145.6 ps
-``fill_*``, ``miss_*``,  ``clk``   555 ps in   802.7 ps     145.6 ps
+The ``func`` figures of the base of run r14, the release rebuild of r12's
+layout, are as follows (ps):
+
+======================== ========= =========== ======== ======== ======== ========
+Ports                    Clock     Budget      SS       SS       FF       FF
+                                               ``-max`` ``-min`` ``-max`` ``-min``
+======================== ========= =========== ======== ======== ======== ========
+``ret*``                 ``clk``   445 ps in   696.4    216.0    595.0    127.8
+``fill_*``, ``miss_*``,  ``clk``   555 ps in   806.4    216.0    705.0    127.8
 ``pf_credit``,
 ``scan_in``, test inputs
-``pf_valid``,            ``clk``   500 ps out  252.3 ps     -145.6 ps
+``pf_valid``,            ``clk``   500 ps out  248.6    -216.0   350.0    -127.8
 ``pf_vline``,
 ``scan_out``
-``reg_*`` inputs         reg_clk   4 ns in     4069.6 ps    39.7 ps
-``reg_ack``,             reg_clk   4 ns out    3930.4 ps    -39.7 ps
+``reg_*`` inputs         reg_clk   4 ns in     4053.9   46.0     4033.4   28.8
+``reg_ack``,             reg_clk   4 ns out    3946.1   -46.0    3966.6   -28.8
 ``reg_rdata``
-``scan_reg_in``, test    reg_clk   555 ps in   624.6 ps     39.7 ps
+``scan_reg_in``, test    reg_clk   555 ps in   608.9    46.0     588.4    28.8
 inputs
-``scan_reg_out``         reg_clk   500 ps out  430.4 ps     -39.7 ps
-======================== ========= =========== ============ ============
+``scan_reg_out``         reg_clk   500 ps out  446.1    -46.0    466.6    -28.8
+======================== ========= =========== ======== ======== ======== ========
 
 In ``shift`` and ``capture`` both clocks run at 10 ns and every port has
-3 ns, so the ``clk`` ports read 3247.7 ps in and 2752.3 ps out, and the
-``reg_clk`` ports 3069.6 ps in and 2930.4 ps out.
+3 ns, so the ``clk`` ports read 3251.4 ps in and 2748.6 ps out at SS and
+3150.0 ps in and 2850.0 ps out at FF, and the ``reg_clk`` ports 3053.9 ps in
+and 2946.1 ps out at SS and 3033.4 ps in and 2966.6 ps out at FF. The
+minimum delays are as in ``func``.
 
-Each figure is exact at the corner it was taken from, so time setup with the
-slow corner and hold with the fast one. At the other corner the port figures
-are off by the difference of the two mean arrivals (102 ps for ``clk``): at
-FF, input setup reads that much pessimistic and output setup that much
-optimistic, and at SS the reverse holds for hold. On r12 the
-worst hold at SS reads -25.5 ps with the hand-off SDC where sign-off reads
-+24.9 ps, on inputs of the retire stage.
+A file used at the other corner is off by 88 to 101 ps on every ``clk``
+port, the difference of the two corners' arrivals. The FF file at SS reads
+input setup that much optimistic and shows hold violations on the retire
+inputs that the block does not have, and the SS file at FF errs the other
+way. ``make check-handoff-timing``
+and ``make b0-check-handoff-timing`` time every mode at both corners, each
+with its own file, and fail where the worst setup or hold slack differs from
+sign-off's by more than 10 ps. On r14 and r15 the largest difference is
+7.2 ps (``func`` setup at FF on the base), and the differences come from
+sign-off's own extraction.
 
 With the kit's clock-gate Liberty, OpenSTA passes no clock through a gate
 whose test enable is held at 1, so in ``shift`` it leaves the registers

@@ -8,8 +8,8 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 read_db $::env(HANDOFF_ODB)
 
-# Read the stand-alone functional constraints. They set no driving cell, which the timing model would otherwise
-# count into every arc, with the slow library's cell in the fast view too.
+# Read this corner's stand-alone functional constraints. They set no driving cell, which the timing model would
+# otherwise count into every arc, with the slow library's cell in the fast view too.
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)

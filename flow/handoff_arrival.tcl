@@ -7,7 +7,7 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
-# Read the mode's constraints as sign-off does, after the clock tree
+# Read the mode's constraints, less the driving cells, as sign-off does after the clock tree
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
 
