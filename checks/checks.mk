@@ -32,7 +32,11 @@ CLOCK_MACROS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
 OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-slvt check-outline check-spares
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) listed-misses listed-misses-bad
+
+# Bench runs that fail on the released RTL, each with a row of its check's name in signoff/pending
+LISTED_MISSES := check-reg-reset
+PENDING       := signoff/pending
 
 # Run every check, and fail at the end if any failed
 own-checks:
@@ -42,6 +46,25 @@ own-checks:
 
 own-checks-bad: $(addsuffix -bad,$(OWN_CHECKS))
 	@echo "own checks: every check failed on its bad case"
+
+# Run each listed miss: it must still fail and keep its row. One that passes must leave the list.
+listed-misses:
+	@failed=; for check in $(LISTED_MISSES); do \
+	  mkdir -p $(CHECKS_DIR); $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/$$check.log; if [ $$status -eq 0 ]; then \
+	    echo "listed misses: $$check passes, so it must leave LISTED_MISSES and $(PENDING)"; failed="$$failed $$check"; \
+	  elif ! grep -q "^FAIL $$check: BENCH FAIL" $(CHECKS_DIR)/$$check.log; then \
+	    echo "listed misses: $$check did not run to its end"; failed="$$failed $$check"; \
+	  elif grep -q "^$$check " $(PENDING); then echo "listed misses: $$check fails, as $(PENDING) lists it"; \
+	  else echo "listed misses: $$check fails and $(PENDING) has no row for it"; failed="$$failed $$check"; fi; \
+	  done; if [ -n "$$failed" ]; then echo "listed misses: FAIL$$failed"; exit 1; fi; echo "listed misses: OPEN $(LISTED_MISSES)"
+
+# Show the listed misses failing without their rows
+listed-misses-bad:
+	mkdir -p $(CASES_DIR)
+	$(MAKE) --no-print-directory listed-misses PENDING=/dev/null > $(CASES_DIR)/listed_misses.log 2>&1; test $$? -ne 0
+	grep "check-reg-reset fails and /dev/null has no row for it" $(CASES_DIR)/listed_misses.log
+	@echo "listed-misses-bad: a listed miss without its row in the pending list fails, as it must"
 
 # Run a check on a bad case: check name, log, command. It must fail, with the reason given.
 define expect_failure
@@ -194,3 +217,18 @@ define spare_moved
 	  --floorplan-log $(CHECKS_DIR)/floorplan.log)
 	grep -q "$(2)" $(CASES_DIR)/spare_$(1).log
 endef
+
+# Register access caught by a core reset, the bench's reg_reset run in four states
+REG_RESET_DIR ?= $(CHECKS_DIR)/reg_reset
+BENCH_PERIOD  := 1.111
+
+check-reg-reset: $(CELL_MODELS)
+	mkdir -p $(REG_RESET_DIR)
+	{ $(PYTHON) flow/design_files.py $(DESIGN) bench; printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS); } > $(REG_RESET_DIR)/files.f
+	$(call run_bench,$(REG_RESET_DIR)/files.f,$(shell $(PYTHON) flow/design_files.py $(DESIGN) bench-top),\
+	  +test=reg_reset +period_ns=$(BENCH_PERIOD),$(REG_RESET_DIR)/run.log)
+	@grep -E "ERROR|BENCH (PASS|FAIL)" $(REG_RESET_DIR)/run.log | tail -8
+	@if test "$$(cat $(REG_RESET_DIR)/run.log.status)" = 0 && tail -1 $(REG_RESET_DIR)/run.log | grep -q "^BENCH PASS"; then \
+	  echo "PASS check-reg-reset"; \
+	elif grep -q "^BENCH FAIL" $(REG_RESET_DIR)/run.log; then echo "FAIL check-reg-reset: BENCH FAIL"; exit 1; \
+	else tail -5 $(REG_RESET_DIR)/run.log; echo "FAIL check-reg-reset: the run ended without BENCH PASS or FAIL"; exit 1; fi

@@ -87,11 +87,70 @@ Port             Dir   Width  Meaning
 The handshake has four phases. The requester raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until
 ``reg_ack`` rises. It then lowers ``reg_req``, and the block lowers
-``reg_ack``. A new request may start once ``reg_ack`` is low. The access
-itself is made in the ``clk`` domain, so one access takes about two
-``reg_clk`` and three ``clk`` cycles to ``reg_ack``, and ``reg_ack`` falls
-one ``reg_clk`` cycle after ``reg_req``. An address with no register reads
-0 and ignores writes. ``reg_rdata`` is defined for reads only.
+``reg_ack``. A new request may start once ``reg_ack`` is low. An address
+with no register reads 0 and ignores writes. ``reg_rdata`` is defined for
+reads only.
+
+The access itself is made in the ``clk`` domain, at one ``clk`` edge called
+the take. On a port that has been idle for three ``reg_clk`` cycles since
+``reg_ack`` fell, the handshake takes these edges:
+
+=============================================== ==============================
+Edge                                            Action
+=============================================== ==============================
+R, the first rising ``reg_clk`` edge at which   The request is registered
+``reg_req`` is high
+The take, the third rising ``clk`` edge after R The write takes effect, or the
+                                                read value is held
+The third rising ``reg_clk`` edge after the     ``reg_ack`` rises with
+take                                            ``reg_rdata``
+The first rising ``reg_clk`` edge at which      ``reg_ack`` falls
+``reg_req`` is low
+=============================================== ==============================
+
+A request raised sooner after the previous access can be registered at a
+later ``reg_clk`` edge. These are the edges of the RTL. In silicon each of
+the two synchronizers can add one edge.
+
+Core reset during an access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset that begins while an access is in progress catches it at one
+of three steps of the handshake. The step is set by the first reset edge,
+which in function mode is the first rising ``clk`` edge after ``rst_n``
+falls, and in test mode the first rising ``clk`` edge at which ``rst_n`` is
+low. A reset edge at the take wins, so the access is not taken.
+
+=========================== ============================== ===============================
+Step of the first reset     Read                           Write
+edge
+=========================== ============================== ===============================
+1. At or before the take    Held through the reset and     Held through the reset and
+                            taken after the release.       carried out after the release.
+                            ``reg_rdata`` is the           The register then holds the
+                            register's value after the     written value.
+                            release, which for a
+                            configuration register is its
+                            reset value.
+2. After the take, before   ``reg_rdata`` is the           Carried out before the reset,
+   ``reg_ack`` rises        register's value before the    which returns the register to
+                            reset or its reset value.      its reset value. It is not
+                                                           carried out again after the
+                                                           release.
+3. After ``reg_ack`` rose   ``reg_rdata`` is the           Carried out before the reset,
+                            register's value before the    which returns the register to
+                            reset.                         its reset value.
+=========================== ============================== ===============================
+
+In every step ``reg_ack`` rises once for the access and falls after
+``reg_req``, as in any access. The table holds in function mode and in
+test mode with ``scan_en`` low, and for a reset of one ``clk`` edge as for a
+longer one. Which of the two read values step 2 gives depends on the phase
+of ``reg_clk`` against the reset, which the ports do not show. The
+``reg_clk`` side is not reset by ``rst_n``, so in step 2 ``reg_ack`` can
+rise while ``rst_n`` is still low. A request raised in the first cycle after
+the release is held until the logic leaves reset and is then served with
+the reset values.
 
 Clocks, resets and test (west edge)
 -----------------------------------
@@ -245,6 +304,9 @@ consumer and operations of an entry but     differ: the event trains an
 another word offset                         entry of its own.
 Register request during ``rst_n`` low       Held; served after the release,
                                             with reset values.
+Register access caught by ``rst_n``         By the step of the handshake that
+                                            the first reset edge meets (see
+                                            Core reset during an access).
 ``reg_rst_n`` low during an access          ``reg_ack`` goes low; the access
                                             is carried out if the ``clk``
                                             side had taken the request.

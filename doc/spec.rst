@@ -424,7 +424,10 @@ counters, and returns the credit count to 16. ``rst_n`` is also the reset of
 the L2's request interface, so the L2 returns its credit state at the same
 time; the integration notes repeat this. While it is low the retire, miss,
 fill and credit inputs are ignored and ``pf_valid`` is low. A register
-request made meanwhile is held and served after the release.
+request made meanwhile is held and served after the release. A register
+access that the reset catches has the outcome that the interface
+specification (Register port, Core reset during an access) gives for the
+step of the handshake at which the first reset edge comes.
 
 A register-port reset (``reg_rst_n`` low) clears only the handshake
 registers in ``reg_clk``. ``reg_ack`` is low and requests are ignored while
@@ -467,6 +470,8 @@ for many edges:
 - The init walk clears set 0 at that first edge and set 127 at the 128th
   edge, which also sets ``STATUS.INIT_DONE``. The epoch and filter age
   timers count their 256-cycle units from the last reset edge.
+- A register access caught by a reset edge has the outcome that the
+  interface specification gives for its step, as under a longer reset.
 
 The same holds for ``reg_rst_n`` and the handshake registers on ``reg_clk``.
 

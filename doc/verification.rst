@@ -94,6 +94,20 @@ Run                          Covers
                              training from the fill taken and none from the
                              fill ignored; the lanes retrained and used; then
                              the same with a reset of four edges
+``+test=reg_reset``          A read of ``EPOCH`` and a write of
+                             ``HOT_THRESH``, each caught by a core reset at
+                             six points: with the request, one edge before
+                             the take, two edges after it, after the second
+                             ``reg_clk`` edge after it, while ``reg_ack`` is
+                             high, and after the handshake. Each point runs
+                             in traffic of one fill a cycle with four
+                             requests outstanding and checks the number of
+                             acknowledges, the read data, a read raised in
+                             the first cycle after the release wherever the
+                             port is free then, and every register and
+                             counter after the walk. Function mode with
+                             resets of 30 cycles, then test mode with resets
+                             of one ``clk`` edge. A listed miss (see below).
 ``+case=chains``             Every operation kind and three-operation chains
 ``+case=dup_filter``         Repeated lines, two lanes giving one line,
                              filter replacement and eviction
@@ -244,7 +258,18 @@ Counter written while it counts    Between the fills after the          The acce
                                    cycles before the request            after the request.
 Register-port reset just after a   ``EPOCH`` keeps its value or takes   The access is carried out only if the
 write request                      the write                            ``clk`` side had taken the request.
+Read caught by a core reset after  The value before the reset or the    The interface specification leaves it
+the take and before ``reg_ack``    reset value                          open, since the ports do not show when the
+                                                                        acknowledge reaches the ``reg_clk`` side.
 ================================== ==================================== ===========================================
+
+``+test=reg_reset`` places its resets against the take, which the ports do
+not show. It raises each caught request on a port that has been idle for
+three ``reg_clk`` cycles, at a falling ``reg_clk`` edge whose next rising
+edge meets no rising ``clk`` edge, so the take falls at the edge that the
+interface specification gives (Register port). Where no reset comes before
+the acknowledge, the run checks that ``reg_ack`` rises at the third
+``reg_clk`` edge after that take.
 
 The bench avoids, and reports as a bench hazard, a stimulus whose outcome it
 cannot predict: a fill whose pending entry may or may not be set, a fill
@@ -378,6 +403,24 @@ The model test ``test_filter_window_case_catches_a_shifted_window`` runs
 the case file against the model with its window one edge shorter and one
 edge longer, and both disagree with the expected file.
 
+``+test=reg_reset`` fails on the frozen RTL (see Listed misses). It was
+also run, built the same way, on a copy of the RTL in which the core reset
+leaves the ``clk`` side's acknowledge and held read data alone, and on
+copies of that one with one fault each:
+
+=============================================== ===================================================
+RTL                                             ``+test=reg_reset``
+=============================================== ===================================================
+Acknowledge and read data kept through the core Passes. Both step-2 points read ``5a5a``, the value
+reset                                           before the reset, and every other run passes.
+The same, with ``reg_ack`` one ``reg_clk`` edge Fails at the eight step-3 points: ``reg_ack`` not
+late                                            at the third ``reg_clk`` edge after the take
+The same, with each acknowledge repeated three  Fails: ``reg_ack`` rises without a request
+``reg_clk`` edges later
+The same, with a write of ``2a`` to             Fails: no acknowledge within 4 us, 0 acknowledges
+``HOT_THRESH`` never acknowledged
+=============================================== ===================================================
+
 Faults planted by sign-off
 --------------------------
 
@@ -453,6 +496,46 @@ the B0 configuration then passed with all five faults caught, in 277 s with
 ``-j 4`` (``signoff run signoff/cianjur_pf_b0.toml --only faults`` on the
 working tree of commit ``ee958e3``, with the bench of commit ``1f944a4``).
 
+Listed misses
+-------------
+
+``+test=reg_reset`` fails on the frozen RTL at four of its 24 points, all
+in step 2 of the handshake, the reset coming after the take and before
+``reg_ack``. It passes the other 20, with one acknowledge for every access,
+no hang and every register and counter as the reference gives them after
+the walk. The lines below come from sign-off's bench check
+(``--only design,bench``) on a copy of the working tree with the run
+added to its list (39 us simulated, 0.53 s)::
+
+    ERROR [7944] function mode, write caught at step 2 (reset edge two edges after the take): HOT_THRESH reads 0000002a after the release, expected 00000004: the write was carried out after the reset
+    ERROR [9365] function mode, read caught at step 2 (reset edge while the acknowledge crosses): EPOCH reads 00000000, expected 00005a5a from before the reset or the reset value 00000040
+    ERROR [25732] test mode, write caught at step 2 (reset edge two edges after the take): HOT_THRESH reads 0000002a after the release, expected 00000004: the write was carried out after the reset
+    ERROR [28573] test mode, write caught at step 2 (reset edge while the acknowledge crosses): HOT_THRESH reads 0000002a after the release, expected 00000004: the write was carried out after the reset
+    BENCH FAIL (4 errors)
+
+The core reset clears the ``clk`` side of the handshake: the request
+synchronizer, the acknowledge level and the held read data. A reset within
+the first ``reg_clk`` cycle after the take clears the acknowledge before
+the ``reg_clk`` side has sampled it. The request is still high, so the
+``clk`` side takes it again after the release: a write is carried out a
+second time, after the reset, and a read returns the reset value, which the
+interface specification allows. A later reset, once the acknowledge has
+been sampled, lets ``reg_ack`` rise, but with the read data that the reset
+cleared, so a read returns 0. A write is then lost to the reset, as
+specified. A reset of one edge in test mode ends before ``reg_ack`` rises,
+so at both points the request is taken again, and the write is carried out
+after the reset. The same four points fail on the B0 RTL.
+
+Sign-off counts a mutant as caught when a run fails and needs every run to
+pass without one, so a failing run in the design description's list would
+stop the mutant and gate-level checks as well. The run therefore stays out
+of that list until the RTL is changed, and ``make check-reg-reset`` runs it
+in four states with the cell models, where it fails at the same four
+points. ``make signoff`` runs it through ``make listed-misses`` for both
+revisions, which passes only while the run still ends in ``BENCH FAIL`` and
+``signoff/pending`` holds its row, and fails once the run passes or the row
+is gone (``make listed-misses-bad`` shows the missing row failing).
+
 Known weaknesses
 ----------------
 
@@ -476,8 +559,12 @@ fills are checked.
 Scan shift and capture are not run in this bench. Test mode is run with
 ``scan_en`` low only, in ``+test=test_mode_reset``, and at the functional
 clock period rather than the 10 ns of the test modes, which makes no
-difference to RTL without delays. No test-mode run makes a register access
-across a core reset.
+difference to RTL without delays. ``+test=reg_reset`` also runs test mode
+at the functional period, so the register handshake against a one-edge
+reset is not run with both clocks at 10 ns.
+
+The resets of ``+test=reg_reset`` are placed by the handshake edges of the
+RTL. The one synchronizer edge that silicon can add is not modelled.
 
 The bench's reference predicts a head in the window of an evicted line, but
 no ``+test=`` run puts one there. The window is run only in the
@@ -605,6 +692,14 @@ The bench patch was brought up to date when ``+test=test_mode_reset`` and
 the ``filter_window`` case were added, and all eleven B0 runs, the new ones
 included, pass on a B0 copy of the working tree, built by Verilator on
 sign-off's command line at seed 1. The B0 sign-off was not run again.
+
+The patch was brought up to date again for ``+test=reg_reset``, whose file
+the patched bench includes through the B0 folder like the others. Sign-off's
+bench check of the B0 configuration (``--only design,bench``), run on a copy
+of the working tree with ``+test=reg_reset`` in its list, passed the other
+eleven runs and failed ``+test=reg_reset`` at the same four points as the
+base. With that run the B0 bench has twelve runs, the most that sign-off
+takes.
 
 The B0 bench's ``+test=b0`` was run against the base RTL and against copies
 of the B0 RTL with one fault each:

@@ -1,6 +1,6 @@
 --- a/tb/cianjur_pf_tb.sv
 +++ b/tb/cianjur_pf_tb.sv
-@@ -91,17 +91,20 @@
+@@ -91,18 +91,21 @@
      end
    endfunction
  
@@ -14,6 +14,7 @@
 -  `include "tb/cianjur_pf_tb_sweeps.svh"
 -  `include "tb/cianjur_pf_tb_ageing.svh"
 -  `include "tb/cianjur_pf_tb_test_mode.svh"
+-  `include "tb/cianjur_pf_tb_reg_reset.svh"
 -  `include "tb/cianjur_pf_tb_cases.svh"
 +  // Include through the B0 folder by name, because a simulator that looks in the project root first
 +  // would take the base bench's files of the same names from there.
@@ -27,15 +28,16 @@
 +  `include "../b0/tb/cianjur_pf_tb_sweeps.svh"
 +  `include "../b0/tb/cianjur_pf_tb_ageing.svh"
 +  `include "../b0/tb/cianjur_pf_tb_test_mode.svh"
++  `include "../b0/tb/cianjur_pf_tb_reg_reset.svh"
 +  `include "../b0/tb/cianjur_pf_tb_cases.svh"
 +  `include "../b0/tb/cianjur_pf_tb_b0.svh"
  
    // core clock from the period plusarg
    real period_ns = 1.111;
-@@ -155,6 +158,7 @@
-         "sweeps":          test_sweeps();
+@@ -157,6 +160,7 @@
          "ageing":          test_ageing();
          "test_mode_reset": test_mode_reset();
+         "reg_reset":       test_reg_reset();
 +        "b0":              test_b0();
          default:           fail($sformatf("unknown test %s", test_name));
        endcase

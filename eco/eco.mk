@@ -86,13 +86,14 @@ B0_SIGNOFF_CONFIG := signoff/$(TOP)_b0.toml
 
 b0-signoff: b0 b0-synth b0-compare b0-compare-bad
 	status=0; signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b0 || status=1; \
-	  $(MAKE) --no-print-directory b0-own-checks || status=1; exit $$status
+	  $(MAKE) --no-print-directory b0-own-checks || status=1; \
+	  $(MAKE) --no-print-directory listed-misses $(B0_CHECK_VARS) || status=1; exit $$status
 
 # Own checks of the B0 netlist and layout. The spare check stays with the
 # base, since B0 has taken some of its spares into use.
 B0_OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-slvt check-outline
 B0_CHECK_VARS := DESIGN=$(B0_DIR)/design.json FINAL_NETLIST=$(B0_RESULTS)/6_final.v \
-  FINAL_DEF=$(B0_RESULTS)/6_final.def FINAL_SPEF=$(B0_RESULTS)/6_final.spef
+  FINAL_DEF=$(B0_RESULTS)/6_final.def FINAL_SPEF=$(B0_RESULTS)/6_final.spef REG_RESET_DIR=$(B0_DIR)/reg_reset
 
 b0-own-checks: b0
 	@failed=; for check in $(B0_OWN_CHECKS); do \

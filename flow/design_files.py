@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Source list for synthesis
+# Source lists of a design
 
 import json
 import sys
@@ -12,6 +12,14 @@ if key == "files":
     print(" ".join(path for path in design["files"] if not path.startswith("macros/")))
 elif key == "inc":
     print(" ".join(design.get("inc") or []))
+elif key == "bench":
+    bench = design["bench"]
+    for folder in (design.get("inc") or []) + (bench.get("inc") or []):
+        print(f"-I {folder}")
+    print(f"--timescale {bench.get('timescale', '1ns/1ps')}")
+    print("\n".join(design["files"] + bench["files"]))
+elif key == "bench-top":
+    print(design["bench"]["top"])
 elif key == "top":
     print(design["top"])
 else:

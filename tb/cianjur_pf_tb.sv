@@ -101,6 +101,7 @@ module cianjur_pf_tb;
   `include "tb/cianjur_pf_tb_sweeps.svh"
   `include "tb/cianjur_pf_tb_ageing.svh"
   `include "tb/cianjur_pf_tb_test_mode.svh"
+  `include "tb/cianjur_pf_tb_reg_reset.svh"
   `include "tb/cianjur_pf_tb_cases.svh"
 
   // core clock from the period plusarg
@@ -155,6 +156,7 @@ module cianjur_pf_tb;
         "sweeps":          test_sweeps();
         "ageing":          test_ageing();
         "test_mode_reset": test_mode_reset();
+        "reg_reset":       test_reg_reset();
         default:           fail($sformatf("unknown test %s", test_name));
       endcase
     end else if ($value$plusargs("case=%s", case_name)) begin
