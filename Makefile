@@ -175,7 +175,8 @@ $(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
 
 final: $(RESULTS)/6_final.gds
 
-# Hand-off views: each corner's Liberty in a session of its own, and a stand-alone SDC for each mode and corner
+# Hand-off views: parasitics extracted as sign-off extracts them, each corner's Liberty in a session of its own,
+# and a stand-alone SDC for each mode and corner
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full/report.json
 HANDOFF_MODES   := func shift capture
@@ -183,7 +184,7 @@ FAST_GROUPS := $(subst _SS_,_FF_,$(SLOW_GROUPS))
 MACRO_LIBS  := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 VIEW_LIBS_slow := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SLOW_GROUPS)))) $(MACRO_LIBS)
 VIEW_LIBS_fast := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(FAST_GROUPS)))) $(MACRO_LIBS)
-HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_sdc.py flow/handoff_arrival.tcl checks/handoff_views.py \
+HANDOFF_INPUTS := flow/handoff.tcl flow/handoff_spef.tcl flow/handoff_sdc.py flow/handoff_arrival.tcl checks/handoff_views.py \
   checks/handoff_timing.py checks/handoff_timing.tcl $(foreach mode,$(HANDOFF_MODES),$(SDC_DIR)/$(mode).sdc)
 
 # Read or time the hand-off SDCs with the hand-off netlist: view folder, SDC folder, log folder, then options
@@ -193,20 +194,23 @@ HANDOFF_TIMING = $(PYTHON) checks/handoff_timing.py --netlist $(1)/$(TOP).v --sd
 # Write and check the views of one routed layout: results folder, view folder, top-level RTL
 define write_handoff
 	mkdir -p $(2)/logs
-	rm -f $(2)/$(TOP)_*.sdc
-	$(PYTHON) flow/handoff_sdc.py --run "$(run_layout_script)" --check-log "$(check_layout_logs)" --odb $(1)/6_final.odb --spef $(1)/6_final.spef \
+	rm -f $(2)/$(TOP)_*.sdc $(2)/$(TOP).spef
+	HANDOFF_DEF=$(1)/6_final.def HANDOFF_SPEF=$(2)/$(TOP).spef openroad -no_splash -exit flow/handoff_spef.tcl \
+	  > $(2)/logs/spef.log 2>&1 || { tail -20 $(2)/logs/spef.log; exit 1; }
+	grep "^handoff_spef:" $(2)/logs/spef.log
+	$(PYTHON) flow/handoff_sdc.py --run "openroad -no_splash -exit" --check-log "$(check_layout_logs)" \
+	  --layout $(1)/6_final.def --spef $(2)/$(TOP).spef \
 	  --slow-libs $(VIEW_LIBS_slow) --fast-libs $(VIEW_LIBS_fast) --sdc-dir $(SDC_DIR) --modes $(HANDOFF_MODES) \
 	  --top $(TOP) --out $(2)
 	for corner in slow fast; do \
 	  libs="$(VIEW_LIBS_slow)"; test $$corner = slow || libs="$(VIEW_LIBS_fast)"; \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DIR=$(2) \
-	    HANDOFF_ODB=$(1)/6_final.odb HANDOFF_SPEF=$(1)/6_final.spef HANDOFF_SDC=$(2)/$(TOP)_func_$$corner.sdc \
+	    HANDOFF_ODB=$(1)/6_final.odb HANDOFF_SPEF=$(2)/$(TOP).spef HANDOFF_SDC=$(2)/$(TOP)_func_$$corner.sdc \
 	    $(run_layout_script) flow/handoff.tcl > $(2)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(2)/logs/views_$$corner.log; exit 1; }; \
 	done
 	cp $(1)/6_final.gds $(2)/$(TOP).gds
 	cp $(1)/6_final.v $(2)/$(TOP).v
-	cp $(1)/6_final.spef $(2)/$(TOP).spef
 	$(PYTHON) checks/handoff_views.py --views $(2) --rtl $(3) --top $(TOP) --modes $(HANDOFF_MODES) \
 	  --sdc-read "$(call HANDOFF_TIMING,$(2),$(2),$(2)/logs/sdc_read) --name sdc-read"
 	ls -l $(2)

@@ -15,6 +15,9 @@ if {[catch {read_sdc $::env(HANDOFF_SDC)} message]} {
 }
 puts "handoff timing: constraints read"
 
+# Drive every input as the specification's neighbouring partitions do, which the integrating netlist provides
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
 # List what the constraints leave unclocked or unconstrained
 check_setup -verbose
 puts "handoff timing: setup checked"

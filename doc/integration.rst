@@ -47,12 +47,12 @@ The timing model holds no exception between ``clk`` and ``reg_clk``, so
 such paths are timed in it without the bound of the SDC.
 
 ASAP7 ships one set of extraction rules, with a single process corner, and
-no maximum or minimum RC variant. The layout flow therefore writes one SPEF,
-and sign-off also times its slow and fast corners on one extraction. Use
-``cianjur_pf.spef`` with both Liberty corners. Sign-off extracts the layout
-again with its own via resistances, so slack on this SPEF differs a little
-from sign-off's: on r12 the worst setup path at SS read
-+72.1 ps with it and +78.8 ps with sign-off's extraction.
+no maximum or minimum RC variant, so sign-off times its slow and fast
+corners on one extraction. Use ``cianjur_pf.spef`` with both Liberty
+corners. It is extracted from the final DEF with the platform's rules and
+via resistances, as sign-off extracts, and equals sign-off's SPEF. The
+layout flow's own SPEF reads about 9% more capacitance on nets over 2 fF,
+which on B0 of run r16 made the credit comparison's path 39 ps slower.
 
 Outline and pins
 ----------------
@@ -146,56 +146,59 @@ against the block's views. Sign-off counts each budget from the register
 whose clock arrival is nearest the mean, at that register's derated arrival,
 the late one for maximum delays and the early one for minimum delays. Each
 SDC takes the two arrivals of that register at its own corner, measured
-without a driving cell on the clock port, as the file itself is timed. Mean
-arrivals measured so are 14 to 20 ps (SS) and 7 to 9 ps (FF) below the
-figures under Clocks and resets, which include the specification's driver on
-the clock port. Every ``-max`` input delay is the budget plus the late
+on the extracted layout with the specification's driver on the clock port,
+as sign-off measures them. Every ``-max`` input delay is the budget plus the late
 arrival, every ``-min`` input delay is the early arrival, and each output
 delay is the budget less the same figure. The files contain no ``source``,
 variable or branch, and every exception keeps its written reason. They keep
 ``set_load`` of 10 fF on the outputs but set no driving cell, because the
 timing model would count a driving cell of the slow library into every arc
 of both Liberty views. Put the real driver (BUFx2_ASAP7_75t_R in the
-specification) in your own netlist.
+specification) in your own netlist: without it, the clock reaches the
+registers 14 to 20 ps earlier at SS and 7 to 9 ps earlier at FF, and an
+input path into a register that is clocked early reads up to 11 ps
+optimistic.
 
-The ``func`` figures of the base of run r14, the release rebuild of r12's
-layout, are as follows (ps):
+The ``func`` figures of the base layout (run r12, rebuilt unchanged in the
+releases) are as follows (ps):
 
 ======================== ========= =========== ======== ======== ======== ========
 Ports                    Clock     Budget      SS       SS       FF       FF
                                                ``-max`` ``-min`` ``-max`` ``-min``
 ======================== ========= =========== ======== ======== ======== ========
-``ret*``                 ``clk``   445 ps in   696.4    216.0    595.0    127.8
-``fill_*``, ``miss_*``,  ``clk``   555 ps in   806.4    216.0    705.0    127.8
+``ret*``                 ``clk``   445 ps in   717.4    227.6    604.4    135.5
+``fill_*``, ``miss_*``,  ``clk``   555 ps in   827.4    227.6    714.4    135.5
 ``pf_credit``,
 ``scan_in``, test inputs
-``pf_valid``,            ``clk``   500 ps out  248.6    -216.0   350.0    -127.8
+``pf_valid``,            ``clk``   500 ps out  227.6    -227.6   340.6    -135.5
 ``pf_vline``,
 ``scan_out``
-``reg_*`` inputs         reg_clk   4 ns in     4053.9   46.0     4033.4   28.8
-``reg_ack``,             reg_clk   4 ns out    3946.1   -46.0    3966.6   -28.8
+``reg_*`` inputs         reg_clk   4 ns in     4075.0   62.1     4042.6   35.9
+``reg_ack``,             reg_clk   4 ns out    3925.0   -62.1    3957.4   -35.9
 ``reg_rdata``
-``scan_reg_in``, test    reg_clk   555 ps in   608.9    46.0     588.4    28.8
+``scan_reg_in``, test    reg_clk   555 ps in   630.0    62.1     597.6    35.9
 inputs
-``scan_reg_out``         reg_clk   500 ps out  446.1    -46.0    466.6    -28.8
+``scan_reg_out``         reg_clk   500 ps out  425.0    -62.1    457.4    -35.9
 ======================== ========= =========== ======== ======== ======== ========
 
 In ``shift`` and ``capture`` both clocks run at 10 ns and every port has
-3 ns, so the ``clk`` ports read 3251.4 ps in and 2748.6 ps out at SS and
-3150.0 ps in and 2850.0 ps out at FF, and the ``reg_clk`` ports 3053.9 ps in
-and 2946.1 ps out at SS and 3033.4 ps in and 2966.6 ps out at FF. The
-minimum delays are as in ``func``.
+3 ns. In ``shift`` the ``clk`` ports read 3271.1 ps in and 2728.9 ps out at
+SS and 3160.9 ps in and 2839.1 ps out at FF, and the ``reg_clk`` ports
+3075.0 ps in and 2925.0 ps out at SS and 3042.6 ps in and 2957.4 ps out at
+FF. ``capture`` counts from the same registers as ``func``, so its ``clk``
+figures differ from these by 1.5 ps at most. The minimum delays are as in
+``func``.
 
-A file used at the other corner is off by 88 to 101 ps on every ``clk``
+A file used at the other corner is off by about 110 ps on every ``clk``
 port, the difference of the two corners' arrivals. The FF file at SS reads
 input setup that much optimistic and shows hold violations on the retire
 inputs that the block does not have, and the SS file at FF errs the other
 way. ``make check-handoff-timing``
 and ``make b0-check-handoff-timing`` time every mode at both corners, each
-with its own file, and fail where the worst setup or hold slack differs from
-sign-off's by more than 10 ps. On r14 and r15 the largest difference is
-7.2 ps (``func`` setup at FF on the base), and the differences come from
-sign-off's own extraction.
+with its own file and the specification's driver on every input, and fail
+where the worst setup or hold slack differs from sign-off's by more than
+10 ps. The release records give the figures of
+each revision.
 
 With the kit's clock-gate Liberty, OpenSTA passes no clock through a gate
 whose test enable is held at 1, so in ``shift`` it leaves the registers
@@ -265,30 +268,35 @@ so the chain lengths are unchanged but one chain position now holds live
 state: generate scan patterns from the B0 netlist.
 
 In the masks, B0 keeps every layer below M1 as in the base, with no cell
-added, moved or resized. It routes all signal metal anew, so every layer
-that carries signal wiring changes. ``make b0-compare`` counts the shapes
-added and removed on each layer. On runs r12 and r13:
+added, moved or resized. It routes only the nets that the change touches:
+33 nets whose pins changed get new wires and 20 new nets are routed, on M2
+to M5 (and up to M7 for the two changed nets whose base wires reach it), and
+every clock net keeps the base's wires. ``make b0-compare`` counts the
+shapes added and removed on each layer and the nets whose wires differ. On
+runs r12 and r16:
 
 ====== ========== ========== ========== ==========
 Layer  Base       B0         Added      Removed
 ====== ========== ========== ========== ==========
 V0     3,033,924  3,033,924  0          0
-M1     886,946    886,951    24,034     24,029
-V1     1,881,823  1,881,828  24,034     24,029
-M2     668,488    669,054    164,091    163,550
-V2     232,374    232,600    67,298     67,072
-M3     464,239    464,692    194,884    194,431
-V3     89,481     89,702     45,194     44,973
-M4     179,928    179,688    113,565    113,805
-V4     51,910     51,638     21,458     21,730
-M5     86,275     85,309     60,090     61,056
-V5     14,313     14,117     9,810      10,006
-M6     28,408     28,079     23,284     23,613
-V6     9,288      9,259      4,490      4,519
-M7     9,049      8,957      7,360      7,452
+M1     886,946    886,961    63         48
+V1     1,881,823  1,881,838  63         48
+M2     668,488    668,572    253        167
+V2     232,374    232,418    87         43
+M3     464,239    464,417    266        88
+V3     89,481     89,552     77         6
+M4     179,928    180,179    269        18
+V4     51,910     52,000     94         4
+M5     86,275     86,411     142        6
+V5     14,313     14,313     0          0
+M6     28,408     28,408     0          0
+V6     9,288      9,288      0          0
+M7     9,049      9,049      0          0
 V7     5,950      5,950      0          0
 M8     180        180        0          0
 ====== ========== ========== ========== ==========
 
-The respin therefore needs the thirteen masks M1 to M7 and V1 to V6. The
-block draws nothing on V8 and M9.
+The respin therefore needs the nine masks M1 to M5 and V1 to V4. B0's
+sign-off configuration holds V5 and every layer above it to the base. The
+block draws nothing on V8 and M9. Release 1.0's B0 routed every signal net
+anew and changed the thirteen masks M1 to M7 and V1 to V6.

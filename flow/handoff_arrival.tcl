@@ -1,13 +1,20 @@
 # Mean clock arrival of the routed cianjur_pf
 
-# Load one corner's libraries, the routed block and its parasitics
+# Load one corner's libraries, the routed block and its parasitics. The block is read from its DEF into the
+# timer that sign-off uses, so that the register nearest the mean arrival is the one that sign-off picks.
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
-read_db $::env(HANDOFF_ODB)
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
+             fakeram7_128x64 fakeregfile_64x64} {
+  read_lef $platform/$lef.lef
+}
+read_def $::env(HANDOFF_DEF)
 read_spef $::env(HANDOFF_SPEF)
 
-# Read the mode's constraints, less the driving cells, as sign-off does after the clock tree
+# Read the mode's constraints as sign-off does after the clock tree
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
 
