@@ -1,11 +1,24 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is Cianjur-PF as chip integration receives it: the base layout
-of ``cianjur_pf`` and its metal-only B0 respin, each with its views. The
-release commit is tagged ``v1.0``. Everything in it is built again from that
-commit and the installed tools, so the release holds sources and scripts,
-and the views are written by ``make``.
+A release is Cianjur-PF as chip integration receives it: the base layout of
+``cianjur_pf`` and its metal-only B0 respin, each with its views. Everything
+in a release is built again from its commit and the installed tools, so the
+release holds sources and scripts, and the views are written by ``make``.
+Not every copy of the repository carries its tags, so each release is named
+here by its commit.
+
+======= ========= ======= ================================================
+Release Commit    Tag     Content
+======= ========= ======= ================================================
+1.0     454a75e   v1.0    base, B0 routed anew on every signal layer
+1.1     this one  v1.1    base as in 1.0, B0 routed only on its changed
+                          nets, hand-off SDCs for each corner
+======= ========= ======= ================================================
+
+The base layout is the same in both releases: its RTL, constraints and
+layout scripts did not change between them, and 1.1's rebuild repeats
+every sign-off figure of 1.0's.
 
 Contents
 --------
@@ -48,16 +61,17 @@ B0             ``make b0-handoff``   ``build/b0/handoff``
 
 Each folder holds the GDS, the LEF abstract, Liberty at the slow and fast
 corners, the final netlist, the parasitics and one stand-alone SDC for each
-mode. ``make check-handoff-timing`` and ``make b0-check-handoff-timing`` time
-each SDC with the netlist and parasitics beside the sign-off figures.
+mode and corner. ``make check-handoff-timing`` and
+``make b0-check-handoff-timing`` time each SDC at its corner with the
+netlist and parasitics beside the sign-off figures.
 
 Rebuilding
 ----------
 
 You need the installed ``signoff`` command, the tools listed in
 ``tools/README.rst`` and the ASAP7 platform of the installed
-OpenROAD-flow-scripts. From a clean checkout of ``v1.0`` with an empty
-``build`` folder::
+OpenROAD-flow-scripts. From a clean checkout of the release commit with an
+empty ``build`` folder::
 
     make signoff
 
@@ -68,7 +82,27 @@ with the release bars, under which nothing may be open::
 
     make signoff SIGNOFF_ARGS=--release
 
+A release with a listed miss (``signoff/pending``) passes sign-off but not
+the release bars, which allow nothing open. Release 1.1 has one, the
+register access caught by a core reset (see the verification plan, Listed
+misses).
+
 A single view is rebuilt by its stage target (``make final`` for the base's
 GDS, DEF, netlist and SPEF, ``make b0`` for B0's), and the views by the two
 hand-off targets above. A stage is redone only when the content of its
 inputs changes.
+
+Release 1.0's B0
+----------------
+
+Release 1.0's B0 routes every signal net anew and changes thirteen masks
+(M1 to M7 and V1 to V6), where 1.1's changes nine. To rebuild it, check out
+commit 454a75e into a folder of its own with an empty ``build`` folder and
+run::
+
+    make b0
+
+which builds the base and then 1.0's B0 from the same base database.
+``make b0-signoff`` signs it off against 1.0's B0 configuration, and
+``make b0-handoff`` writes its views, one SDC for each mode. Its sign-off
+figures are those of run r15.

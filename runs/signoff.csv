@@ -21,11 +21,11 @@ cianjur_pf_b0,core_area_um2,19701.9
 cianjur_pf_b0,die_area_um2,20969.1
 cianjur_pf_b0,excepted_endpoints,18314
 cianjur_pf_b0,exceptions,19
-cianjur_pf_b0,hold_slack_ns,0.008342
+cianjur_pf_b0,hold_slack_ns,0.008246
 cianjur_pf_b0,max_delays_ns,11.111
 cianjur_pf_b0,period_ns,1.111
-cianjur_pf_b0,power_mw,44.4517
-cianjur_pf_b0,setup_slack_ns,0.068329
+cianjur_pf_b0,power_mw,44.4535
+cianjur_pf_b0,setup_slack_ns,0.078724
 cianjur_pf_b0,synth_cells,36942
 cianjur_pf_b0,timed_endpoints,56445
-cianjur_pf_b0,wire_length_um,305031
+cianjur_pf_b0,wire_length_um,305164

@@ -15,27 +15,35 @@ ways in four facing columns, the pending table in the north-west corner and
 the two duplicate-filter ways on the east edge. The routed layouts are in
 `runs/r12_routed.png` and `runs/r13_b0_routed.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 454a75e, tagged `v1.0`: the base layout and the metal-only
-B0 respin, each signed off, with hand-off views that `make handoff` and
-`make b0-handoff` write. `doc/release.rst` lists what the release contains
-and how each view is rebuilt. The layout figures below come from runs r12
-(base) and r13 (B0) at commit 75f83d3, whose layout inputs the release
-keeps; the release commit changed only the testbench, documents, sign-off
-faults and hand-off scripts after them. The release rebuild, from a fresh
-clone of the tagged commit with an empty build folder, gave **SIGNOFF PASS**
-with the release bars for both revisions (runs r14 and r15, 30 and 31
-checks passed, faults and record among them), with every own check and view
-check passing, in 74 minutes; every recorded figure came out as in r12 and
-r13. Its record is `runs/r14_r15_release.rst`.
+Release 1.1 is the commit tagged `v1.1`: the base layout of release 1.0,
+unchanged, and a B0 respin that now routes only the nets that its change
+touches. `doc/release.rst` lists what a release contains, names each
+release's commit and says how each view is rebuilt, release 1.0's B0
+included.
 
-Closed in this release: the fixed outline, stand-alone hand-off SDCs for
-every mode of both revisions with a check of the views, the surviving
-control mutant (now caught by a test-mode reset run), the evicted-line
-window of the duplicate filter (tested at both edges), sign-off faults for
-the second review's fixes and the own checks' bad inputs, and the list of
-masks that B0 changes. What stays open is listed under Open below.
+Changed since release 1.0 (commit 454a75e, tag `v1.0`):
+
+- B0 is an incremental route: 53 nets rerouted instead of 14,611, no clock
+  net touched, and nine masks (M1 to M5, V1 to V4) instead of thirteen.
+  B0's sign-off holds V5 to M9 to the base and the rerouted nets under 950.
+  The credit comparison's path gained 26 ps (run r16).
+- The hand-off has one SDC for each mode and corner, each moved by its own
+  corner's clock arrivals, and a SPEF extracted as sign-off extracts.
+  `check-handoff-timing` holds every mode and corner of both revisions to
+  within 10 ps of sign-off (1.5 ps at most on the r12 base and on r16).
+- The floorplan and scan check follows the buffers and inverters that
+  repair adds, so every item passes on the final layouts, and the outline
+  and spare checks fail on any failed item.
+- The interface specification gives the outcome of a register access
+  caught by a core reset at each step of the handshake, and
+  `+test=reg_reset` tests it. It fails on the released RTL and is listed
+  (see Open).
+
+Release 1.0 stays as it was: its rebuild (runs r14 and r15) gave SIGNOFF
+PASS with the release bars for both revisions. Its record is
+`runs/r14_r15_release.rst`.
 
 ## Targets and results
 
@@ -81,42 +89,55 @@ B0 is a metal-only respin of the routed base, scripted in `eco/`: heads that
 find fewer than three credits are dropped, and `STATUS` bit 2 is a sticky
 queue-overflow flag. `make b0` applies the two change scripts to the base
 database (8 and 12 spare gates, and one spare flop on the ungated `clk`
-tree) and routes the metal anew with every cell and fill cell in place.
+tree) inside an incremental route. Only the 51 nets that gain or lose a pin
+lose their wires, the router trims and extends them and routes the new
+nets, on M2 to M5 or their own base layers, and the 524 clock nets are held.
 `make b0-rtl` patches a copy of the RTL and the bench, and `make b0-signoff`
-runs the layer comparison, its failing case and the sign-off of
-`signoff/cianjur_pf_b0.toml`, whose `[frozen]` table holds placement, the
-base layers, the clock tree, pins and outline to the base. `make handoff`
-and `make b0-handoff` write the views of the two databases.
+runs the layer comparison, its failing cases and the sign-off of
+`signoff/cianjur_pf_b0.toml`. Its `[frozen]` table holds placement, the
+base layers, the clock tree, pins and outline to the base, and V5 to M9 to
+the base's masks, and a goal keeps the nets rerouted under 950 (2% of the
+base's nets). `make b0-image` draws the changed nets over the placed cells.
 
-Run r13 (commit 75f83d3, B0 on the r12 base) gave **SIGNOFF PASS** for B0
-(29 checks passed, `frozen` among them), and the own checks of the B0
-netlist passed after it. The record is `runs/r13_b0_signoff.rst`.
+Run r16 (commit d04a74a, B0 on the r12 base) gave **SIGNOFF PASS** for B0
+(30 checks passed, `frozen` and `goals` among them), and the own checks of
+the B0 netlist passed after it. The record is `runs/r16_b0_incremental.rst`,
+and `runs/r16_b0_changes.png` shows the changed nets.
 
-| B0 target | Limit | Result (r13) |
+| B0 target | Limit | Result (r16) |
 |---|---|---|
 | Spare gates a change | at most 30 | 8 (credit drop), 12 and one spare flop (flag) |
 | Cells added, moved or resized | none | 0, 0 and 0 (sign-off `frozen`) |
-| Layers below M1 | unchanged | unchanged: 233 cell masters, 106,339 placements |
+| Nets rerouted | under 950 | 53 (33 changed, 20 new); r13 14,611 |
+| Clock nets rerouted | none | 0 of 524 |
+| Masks | V5 to M9 as the base | M1 to M5 and V1 to V4 changed |
 | Equivalence to the patched RTL | proved | 7,690 of 7,690 registers |
-| Setup and hold | 0 ns | +0.068 ns at SS, +0.008 ns at FF |
+| Setup and hold | 0 ns | +0.079 ns at SS, +0.008 ns at FF |
+| Credit comparison path | r13's +0.068 ns | +0.094 ns at SS |
 | B0 bench run ends with 16 credits | yes | `+test=b0` passes |
 
 ## Open
 
+- Release 1.1 is not signed off in full. `+test=reg_reset` fails on the
+  released RTL: a register write caught by a core reset between the take
+  and `reg_ack` is carried out again after the reset, and such a read can
+  return 0. The register port needs the change that the verification plan
+  gives under Listed misses. The run is listed in `signoff/pending` as
+  `check-reg-reset`, and `make signoff` runs it through
+  `make listed-misses`.
 - The SRAM views are typical only, so slack, power and drop that involve the
   macros are estimates.
 - The core grid's M9 landing points are assumed at a 21.6 um pitch (see the
   specification's power grid section); the drop must be run again on the
   real bump map.
-- B0 routes all signal metal anew, because the router's incremental mode
-  did not converge around the spares, so the respin needs the thirteen
-  masks M1 to M7 and V1 to V6, not only those of the changed nets.
+- B0 still needs nine masks, M1 to M5 and V1 to V4. The spares' pins are
+  on M1, the changed nets reach them through M1 to M3, and the credit
+  comparison crosses the block on M4 and M5. With the new nets kept to M4,
+  M5 and V4 still changed on nets whose base wires use M5, and the flow's
+  worst slack fell by 4 ps, so M5 stays in the list.
 - ASAP7 has one set of extraction rules, so one SPEF serves both corners of
-  the hand-off, and it is the flow's extraction, not sign-off's (7 ps apart
-  on the worst setup path).
-- Each hand-off SDC is exact at one corner for each bound: setup at SS and
-  hold at FF. Hold at SS reads about 25 ps pessimistic with it, as the
-  integration notes explain.
+  the hand-off. It is extracted as sign-off extracts, not with the layout
+  tool's extraction, which reads about 9% more capacitance on long nets.
 
 ## Using the repository
 
