@@ -12,7 +12,7 @@ here by its commit.
 Release Commit    Tag     Content
 ======= ========= ======= ================================================
 1.0     454a75e   v1.0    base, B0 routed anew on every signal layer
-1.1     this one  v1.1    base as in 1.0, B0 routed only on its changed
+1.1     5bf498e   v1.1    base as in 1.0, B0 routed only on its changed
                           nets, hand-off SDCs for each corner
 ======= ========= ======= ================================================
 

@@ -17,11 +17,20 @@ the two duplicate-filter ways on the east edge. The routed layouts are in
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`: the base layout of release 1.0,
-unchanged, and a B0 respin that now routes only the nets that its change
-touches. `doc/release.rst` lists what a release contains, names each
+Release 1.1 is commit 5bf498e, tagged `v1.1`: the base layout of release
+1.0, unchanged, and a B0 respin that now routes only the nets that its
+change touches. `doc/release.rst` lists what a release contains, names each
 release's commit and says how each view is rebuilt, release 1.0's B0
 included.
+
+The release rebuild, from a fresh clone of 5bf498e with an empty build
+folder and the plain `make signoff`, gave **SIGNOFF PASS** for the base
+(run r17, 30 checks passed, `faults` and `record` among them) and for B0
+(run r18, 31 checks passed, `frozen`, `goals`, `faults` and `record` among
+them), with every own check, view check and hand-off timing check passing,
+in 94 minutes. Every base figure repeated r14's, and B0's repeated r16's.
+The listed miss failed as listed, so release 1.1 is not signed off in full
+(see Open). The record is `runs/r17_r18_release.rst`.
 
 Changed since release 1.0 (commit 454a75e, tag `v1.0`):
 
