@@ -5,10 +5,13 @@ B0_RESULTS  := $(FLOW_DIR)/results/asap7/$(TOP)/b0
 B0_LOGS     := $(FLOW_DIR)/logs/asap7/$(TOP)/b0
 B0_REPORTS  := $(FLOW_DIR)/reports/asap7/$(TOP)/b0
 B0_PATCHES  := eco/b0_credit_drop.patch eco/b0_overflow_flag.patch eco/b0_bench.patch
-B0_SCRIPTS  := eco/b0.tcl eco/spares.tcl eco/b0_credit_drop.tcl eco/b0_overflow_flag.tcl
+B0_SCRIPTS  := eco/b0.tcl eco/route_eco.tcl eco/spares.tcl eco/b0_credit_drop.tcl eco/b0_overflow_flag.tcl
 
 # Patch a copy of the RTL and the bench
-$(B0_DIR)/design.json: design.json $(RTL_FILES) $(wildcard tb/*) $(B0_PATCHES) eco/b0_design.py
+$(STAMP_DIR)/b0-rtl: FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) $(sort $(wildcard tb/*)) $(B0_PATCHES) eco/b0_design.py
+
+$(B0_DIR)/design.json: $(STAMP_DIR)/b0-rtl
 	rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb && mkdir -p $(B0_DIR)
 	cp -r rtl tb $(B0_DIR)/
 	for patch in $(B0_PATCHES); do patch -s -d $(B0_DIR) -p1 < $$patch || exit 1; done
@@ -17,7 +20,10 @@ $(B0_DIR)/design.json: design.json $(RTL_FILES) $(wildcard tb/*) $(B0_PATCHES) e
 b0-rtl: $(B0_DIR)/design.json
 
 # Connect the spares on the routed base and route the changed nets
-$(B0_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(B0_SCRIPTS)
+$(STAMP_DIR)/b0-eco: $(RESULTS)/6_final.gds FORCE
+	@$(STAMP) $@ $(RESULTS)/6_final.odb $(B0_SCRIPTS) --var "DONT_USE=$(LAYOUT_DONT_USE)"
+
+$(B0_RESULTS)/6_1_fill.odb: $(STAMP_DIR)/b0-eco
 	rm -rf $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS) && mkdir -p $(B0_RESULTS) $(B0_LOGS) $(B0_REPORTS)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(B0_RESULTS)/
 	$(LAYOUT_MAKE) $(FLOW_VARS) FLOW_VARIANT=b0 ECO_BASE_ODB=$(abspath $(RESULTS)/6_final.odb) \
@@ -34,7 +40,11 @@ $(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_1_fill.odb
 b0: $(B0_RESULTS)/6_final.gds $(B0_DIR)/design.json
 
 # Synthesis of the patched RTL, the reference that the B0 netlist is proved against
-$(B0_DIR)/synth/$(TOP).v: $(B0_DIR)/design.json
+$(STAMP_DIR)/b0-synth: $(B0_DIR)/design.json FORCE
+	@$(STAMP) $@ $(B0_DIR)/design.json $(sort $(shell find $(B0_DIR)/rtl -type f)) tools/synth.tcl tools/tools.mk \
+	  --var LANES=$(LANES) --var "PRESERVE=$(PRESERVE)" --var "LIBS=$(SYNTH_LIBS)" --var "DONT_USE=$(SYNTH_DONT_USE)"
+
+$(B0_DIR)/synth/$(TOP).v: $(STAMP_DIR)/b0-synth
 	$(MAKE) --no-print-directory b0-synth-run DESIGN=$(B0_DIR)/design.json
 
 b0-synth-run: SYNTH_OUT = $(B0_DIR)/synth
@@ -87,13 +97,15 @@ B0_SIGNOFF_CONFIG := signoff/$(TOP)_b0.toml
 b0-signoff: b0 b0-synth b0-compare b0-compare-bad
 	status=0; signoff run $(B0_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b0 || status=1; \
 	  $(MAKE) --no-print-directory b0-own-checks || status=1; \
-	  $(MAKE) --no-print-directory listed-misses $(B0_CHECK_VARS) || status=1; exit $$status
+	  $(MAKE) --no-print-directory listed-misses $(B0_CHECK_VARS) || status=1; \
+	  $(MAKE) --no-print-directory check-reg-workaround $(B0_CHECK_VARS) || status=1; exit $$status
 
 # Own checks of the B0 netlist and layout. The spare check stays with the
 # base, since B0 has taken some of its spares into use.
 B0_OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-slvt check-outline
 B0_CHECK_VARS := DESIGN=$(B0_DIR)/design.json FINAL_NETLIST=$(B0_RESULTS)/6_final.v \
-  FINAL_DEF=$(B0_RESULTS)/6_final.def FINAL_SPEF=$(B0_RESULTS)/6_final.spef REG_RESET_DIR=$(B0_DIR)/reg_reset
+  FINAL_DEF=$(B0_RESULTS)/6_final.def FINAL_SPEF=$(B0_RESULTS)/6_final.spef REG_RESET_DIR=$(B0_DIR)/reg_reset \
+  REG_WORKAROUND_DIR=$(B0_DIR)/reg_workaround
 
 b0-own-checks: b0
 	@failed=; for check in $(B0_OWN_CHECKS); do \

@@ -80,6 +80,38 @@ proc eco_flop {register} {
   eco_fail "no flop for register $register"
 }
 
+# A spare that an earlier stepping took drives a load other than the scan path:
+# scan inputs, and buffers or inverters that lead only to scan inputs and ports
+proc eco_scan_only {net} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      continue
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && ![eco_scan_only $out]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_spare_taken {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![eco_scan_only $net]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Take the unused spare of a kind nearest to a point
 proc eco_spare {kind x y} {
   set best {}
@@ -92,7 +124,7 @@ proc eco_spare {kind x y} {
     } elseif {![regexp "^spare_logic_\\d+_\\d+_${kind}\$" $name]} {
       continue
     }
-    if {[lsearch -exact $::eco_used $name] >= 0} {
+    if {[lsearch -exact $::eco_used $name] >= 0 || [eco_spare_taken $inst]} {
       continue
     }
     lassign [eco_center $inst] sx sy
