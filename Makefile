@@ -253,16 +253,18 @@ check-handoff-bad:
 	grep "handoff timing: func setup at fast is .* against sign-off's" $(HANDOFF_CASES)/swapped_corner.log
 	@echo "check-handoff-bad: the timing check fails at FF on the SDC moved by the SS arrival, as it must"
 
-# Whole sign-off of the routed layout, the project's own checks and the hand-off views, then the same for B0
+# Whole sign-off of the routed layout, the project's own checks and the hand-off views, then the same for B0 and B1
 SIGNOFF_ARGS ?=
 
 signoff: final
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory listed-misses listed-misses-bad || status=1; \
+	  $(MAKE) --no-print-directory listed-misses listed-misses-bad check-reg-workaround || status=1; \
 	  $(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-bad || status=1; \
 	  $(MAKE) --no-print-directory b0-signoff || status=1; \
 	  $(MAKE) --no-print-directory b0-handoff b0-check-handoff-timing || status=1; \
+	  $(MAKE) --no-print-directory b1-signoff || status=1; \
+	  $(MAKE) --no-print-directory b1-handoff b1-check-handoff-timing || status=1; \
 	  exit $$status
 
 # Timing groups alone, between layouts
@@ -351,3 +353,4 @@ ci-early: $(FLOW_DIR)/placed.def
 # Own sign-off scripts for what the sign-off command does not measure
 -include checks/checks.mk
 include eco/eco.mk
+include eco/b1.mk

@@ -32,7 +32,7 @@ CLOCK_MACROS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
 OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-slvt check-outline check-spares
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) listed-misses listed-misses-bad
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) listed-misses listed-misses-bad check-reg-reset check-reg-workaround
 
 # Bench runs that fail on the released RTL, each with a row of its check's name in signoff/pending
 LISTED_MISSES := check-reg-reset
@@ -218,17 +218,30 @@ define spare_moved
 	grep -q "$(2)" $(CASES_DIR)/spare_$(1).log
 endef
 
-# Register access caught by a core reset, the bench's reg_reset run in four states
-REG_RESET_DIR ?= $(CHECKS_DIR)/reg_reset
-BENCH_PERIOD  := 1.111
+# One register-port bench run in four states: check name, folder, plusargs
+BENCH_PERIOD := 1.111
+
+define reg_bench_run
+	mkdir -p $(2)
+	{ $(PYTHON) flow/design_files.py $(DESIGN) bench; printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS); } > $(2)/files.f
+	$(call run_bench,$(2)/files.f,$(shell $(PYTHON) flow/design_files.py $(DESIGN) bench-top),\
+	  $(3) +period_ns=$(BENCH_PERIOD),$(2)/run.log)
+	@grep -E "ERROR|BENCH (PASS|FAIL)" $(2)/run.log | tail -8
+	@if test "$$(cat $(2)/run.log.status)" = 0 && tail -1 $(2)/run.log | grep -q "^BENCH PASS"; then \
+	  echo "PASS $(1)"; \
+	elif grep -q "^BENCH FAIL" $(2)/run.log; then echo "FAIL $(1): BENCH FAIL"; exit 1; \
+	else tail -5 $(2)/run.log; echo "FAIL $(1): the run ended without BENCH PASS or FAIL"; exit 1; fi
+endef
+
+# Register access caught by a core reset, the bench's reg_reset run
+REG_RESET_DIR  ?= $(CHECKS_DIR)/reg_reset
+REG_RESET_ARGS ?= +test=reg_reset
 
 check-reg-reset: $(CELL_MODELS)
-	mkdir -p $(REG_RESET_DIR)
-	{ $(PYTHON) flow/design_files.py $(DESIGN) bench; printf '%s\n' $(MACRO_MODELS) $(CELL_MODELS); } > $(REG_RESET_DIR)/files.f
-	$(call run_bench,$(REG_RESET_DIR)/files.f,$(shell $(PYTHON) flow/design_files.py $(DESIGN) bench-top),\
-	  +test=reg_reset +period_ns=$(BENCH_PERIOD),$(REG_RESET_DIR)/run.log)
-	@grep -E "ERROR|BENCH (PASS|FAIL)" $(REG_RESET_DIR)/run.log | tail -8
-	@if test "$$(cat $(REG_RESET_DIR)/run.log.status)" = 0 && tail -1 $(REG_RESET_DIR)/run.log | grep -q "^BENCH PASS"; then \
-	  echo "PASS check-reg-reset"; \
-	elif grep -q "^BENCH FAIL" $(REG_RESET_DIR)/run.log; then echo "FAIL check-reg-reset: BENCH FAIL"; exit 1; \
-	else tail -5 $(REG_RESET_DIR)/run.log; echo "FAIL check-reg-reset: the run ended without BENCH PASS or FAIL"; exit 1; fi
+	$(call reg_bench_run,check-reg-reset,$(REG_RESET_DIR),$(REG_RESET_ARGS))
+
+# The erratum's workaround: register accesses kept clear of each core reset
+REG_WORKAROUND_DIR ?= $(CHECKS_DIR)/reg_workaround
+
+check-reg-workaround: $(CELL_MODELS)
+	$(call reg_bench_run,check-reg-workaround,$(REG_WORKAROUND_DIR),+test=reg_workaround)

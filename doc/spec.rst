@@ -642,3 +642,25 @@ so a clear written while the queue is idle is never lost.
 Each change is a metal-only script on the routed base that connects spare
 gates and, for the flag, one spare flop. No cell is added, moved or resized,
 and the layers below M1 are unchanged.
+
+Revision B1
+-----------
+
+B1 changes how the register port's ``clk`` side meets a core reset, so that
+an access taken before the reset is neither taken again nor loses its read
+data. The request synchronizer has no core reset. The acknowledge level
+follows the synchronized request outside reset and can only fall while the
+core reset is asserted, so a request taken before the reset stays
+acknowledged through it. The read register holds data only and has no
+reset. Every register that a take writes has the core reset as its first
+condition, so a take during the reset changes nothing, and the request is
+taken again once after the release. The take itself is therefore not gated
+by the reset.
+
+Because the synchronizer is cleared only through ``request_level``, which
+``reg_rst_n`` clears on ``reg_clk``, B1 adds a power-up rule, which the
+interface specification gives under Clocks, resets and test.
+
+The change is a metal-only script on the routed B0. It connects one spare
+NAND2 and moves the reset inputs of six gates of the register port, with no
+cell added, moved or resized and the layers below M1 as in B0.
