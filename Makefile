@@ -259,7 +259,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory listed-misses listed-misses-bad check-reg-workaround || status=1; \
+	  $(MAKE) --no-print-directory listed-misses listed-misses-bad check-reg-workaround check-reg-workaround-bad || status=1; \
 	  $(MAKE) --no-print-directory handoff check-handoff-timing check-handoff-bad || status=1; \
 	  $(MAKE) --no-print-directory b0-signoff || status=1; \
 	  $(MAKE) --no-print-directory b0-handoff b0-check-handoff-timing || status=1; \

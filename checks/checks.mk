@@ -32,7 +32,7 @@ CLOCK_MACROS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
 OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-slvt check-outline check-spares
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) listed-misses listed-misses-bad check-reg-reset check-reg-workaround
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) listed-misses listed-misses-bad check-reg-reset check-reg-workaround check-reg-workaround-bad
 
 # Bench runs that fail on the released RTL, each with a row of its check's name in signoff/pending
 LISTED_MISSES := check-reg-reset
@@ -245,3 +245,17 @@ REG_WORKAROUND_DIR ?= $(CHECKS_DIR)/reg_workaround
 
 check-reg-workaround: $(CELL_MODELS)
 	$(call reg_bench_run,check-reg-workaround,$(REG_WORKAROUND_DIR),+test=reg_workaround)
+
+# Show the workaround run failing on a copy of the RTL whose core reset leaves HOT_THRESH alone
+REG_WORKAROUND_BAD := $(CASES_DIR)/reg_workaround
+
+check-reg-workaround-bad: $(CELL_MODELS)
+	rm -rf $(REG_WORKAROUND_BAD) && mkdir -p $(REG_WORKAROUND_BAD)
+	cp -r rtl tb $(REG_WORKAROUND_BAD)/
+	patch -s -d $(REG_WORKAROUND_BAD) -p1 < tests/cases/faults/core_reset_keeps_hot.patch
+	$(PYTHON) eco/b0_design.py --base $(DESIGN) --folder $(REG_WORKAROUND_BAD) --out $(REG_WORKAROUND_BAD)/design.json
+	$(MAKE) --no-print-directory check-reg-workaround DESIGN=$(REG_WORKAROUND_BAD)/design.json \
+	  REG_WORKAROUND_DIR=$(REG_WORKAROUND_BAD)/run > $(REG_WORKAROUND_BAD)/check.log 2>&1; test $$? -ne 0
+	grep "^FAIL check-reg-workaround: BENCH FAIL" $(REG_WORKAROUND_BAD)/check.log
+	grep -m1 "HOT_THRESH\|register 08" $(REG_WORKAROUND_BAD)/run/run.log
+	@echo "check-reg-workaround-bad: the workaround run fails on RTL whose core reset keeps HOT_THRESH, as it must"

@@ -34,10 +34,10 @@
  
    // core clock from the period plusarg
    real period_ns = 1.111;
-@@ -157,6 +160,7 @@
-         "ageing":          test_ageing();
-         "test_mode_reset": test_mode_reset();
+@@ -159,6 +162,7 @@
          "reg_reset":       test_reg_reset();
+         "reg_power_up":    test_reg_power_up();
+         "reg_workaround":  test_reg_workaround();
 +        "b0":              test_b0();
          default:           fail($sformatf("unknown test %s", test_name));
        endcase

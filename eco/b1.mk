@@ -6,7 +6,7 @@ B1_LOGS     := $(FLOW_DIR)/logs/asap7/$(TOP)/b1
 B1_REPORTS  := $(FLOW_DIR)/reports/asap7/$(TOP)/b1
 B1_PATCHES  := eco/b1_reg_reset.patch
 B1_SCRIPTS  := eco/b1.tcl eco/route_eco.tcl eco/spares.tcl eco/b1_reg_reset.tcl
-B1_RUNS     := "+test=reg_reset" "+test=reg_power_up +order=core_first" "+test=reg_power_up +order=port_first"
+B1_RUNS     := "+test=reg_reset +read_kept" "+test=reg_power_up +order=core_first" "+test=reg_power_up +order=port_first"
 
 # Patch a copy of B0's RTL and bench, whose includes then name the B1 folder
 $(STAMP_DIR)/b1-rtl: $(B0_DIR)/design.json FORCE

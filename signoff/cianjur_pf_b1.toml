@@ -40,6 +40,24 @@ patch = "tests/cases/faults/b1_without_fix.patch"
 build = "make --no-print-directory b1-rtl"
 fails = "bench"
 
+# B1's acknowledge level following the request during a core reset
+[[fault]]
+patch = "tests/cases/faults/b1_ack_unheld.patch"
+build = "make --no-print-directory b1-rtl"
+fails = "bench"
+
+# The register port reset no longer clearing the request, which alone flushes B1's synchronizer
+[[fault]]
+patch = "tests/cases/faults/b1_request_unreset.patch"
+build = "make --no-print-directory b1-rtl"
+fails = "bench"
+
+# reg_ack held through a port reset while the request stays high
+[[fault]]
+patch = "tests/cases/faults/port_reset_keeps_ack.patch"
+build = "make --no-print-directory b1-rtl"
+fails = "bench"
+
 # Own checks on a planted input. Each command runs the check's script on the planted file, since a make
 # target would rebuild the layout in the copy. The spare check stays with the base, whose spares B0 and B1 use.
 # Pin of pf_valid moved to the west edge

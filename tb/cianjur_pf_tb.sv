@@ -157,6 +157,8 @@ module cianjur_pf_tb;
         "ageing":          test_ageing();
         "test_mode_reset": test_mode_reset();
         "reg_reset":       test_reg_reset();
+        "reg_power_up":    test_reg_power_up();
+        "reg_workaround":  test_reg_workaround();
         default:           fail($sformatf("unknown test %s", test_name));
       endcase
     end else if ($value$plusargs("case=%s", case_name)) begin
