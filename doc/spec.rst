@@ -332,17 +332,20 @@ applied in one cycle. Slot 1 reads slot 0's result through a bypass when its
 ``rs1`` is slot 0's ``rd``. When both slots write one register, slot 1's
 result stays.
 
-================= =========================================================
-Class             New record of ``rd``
-================= =========================================================
-LOAD              valid with the learner's key and offset and no
-                  operations, when the learner matched; else invalid
-ADDI, SHnADD,     the record of ``rs1`` with the operation appended, when
-ANDI              ``rs1`` is valid and has fewer than two operations; else
-                  invalid
-OTHER             invalid
-NONE              unchanged
-================= =========================================================
++---------------+----------------------------------------------------------+
+| Class         | New record of ``rd``                                     |
++===============+==========================================================+
+| LOAD          | valid with the learner's key and offset and no           |
+|               | operations, when the learner matched; else invalid       |
++---------------+----------------------------------------------------------+
+| ADDI, SHnADD, | the record of ``rs1`` with the operation appended, when  |
+| ANDI          | ``rs1`` is valid and has fewer than two operations; else |
+|               | invalid                                                  |
++---------------+----------------------------------------------------------+
+| OTHER         | invalid                                                  |
++---------------+----------------------------------------------------------+
+| NONE          | unchanged                                                |
++---------------+----------------------------------------------------------+
 
 A retiring LOAD that is hot, whose ``rs1`` record is valid, and with
 ``CTRL.TRAIN_EN`` set, forms a training event, also when its ``rd`` is x0: the record's key, offset and
@@ -651,16 +654,19 @@ an access taken before the reset is neither taken again nor loses its read
 data. The request synchronizer has no core reset. The acknowledge level
 follows the synchronized request outside reset and can only fall while the
 core reset is asserted, so a request taken before the reset stays
-acknowledged through it. The read register holds data only and has no
-reset. Every register that a take writes has the core reset as its first
-condition, so a take during the reset changes nothing, and the request is
-taken again once after the release. The take itself is therefore not gated
-by the reset.
+acknowledged through it. The core reset clears the read register only while
+no request is seen, so read data that the requester has not yet taken
+survives the reset, and the register is still known after a power-up reset
+(two scan chains end on it). Every register that a take writes has the core
+reset as its first condition, so a take during the reset changes nothing,
+and the request is taken again once after the release. The take itself is
+therefore not gated by the reset.
 
 Because the synchronizer is cleared only through ``request_level``, which
 ``reg_rst_n`` clears on ``reg_clk``, B1 adds a power-up rule, which the
 interface specification gives under Clocks, resets and test.
 
-The change is a metal-only script on the routed B0. It connects one spare
-NAND2 and moves the reset inputs of six gates of the register port, with no
-cell added, moved or resized and the layers below M1 as in B0.
+The change is a metal-only script on the routed B0. It connects a spare
+NAND2 and a spare AO22 and moves the reset inputs of six gates of the
+register port, with no cell added, moved or resized and the layers below M1
+as in B0.

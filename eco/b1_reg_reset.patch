@@ -25,17 +25,15 @@
      end else begin
        ack_level <= request_seen;
      end
-@@ -316,10 +320,10 @@
+@@ -316,8 +320,10 @@
      end
    end
  
-+  // The read register has no reset, so a read taken before a core reset
-+  // returns the value that it took.
++  // Clear the read register in a core reset only while no request is seen,
++  // so a read taken before the reset returns the value that it took.
    always_ff @(posedge clk) begin
 -    if (!rst_n) begin
--      read_hold <= '0;
--    end else if (access) begin
-+    if (access) begin
++    if (!rst_n && !request_seen) begin
+       read_hold <= '0;
+     end else if (access) begin
        read_hold <= read_value;
-     end
-   end

@@ -118,7 +118,8 @@ set hold [eco_gate nand2 [list $reset [eco_output $ack_flop QN]] b1_ack_level_ho
 eco_connect $gate $pin $hold
 puts "eco: [$gate getName] pin $pin from the core reset to b1_ack_level_hold"
 
-# Take the reset out of the read register's load and keep: the OR gates of reset with the access
+# Clear the read register in reset only while no request is seen: the OR gates of reset with the
+# access take reset & ~request_seen from a spare AO22 whose second product stays tied low
 set or_gates {}
 foreach inst [$::eco_block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
@@ -145,8 +146,20 @@ foreach inst [$::eco_block getInsts] {
 if {[dict size $or_gates] != 2} {
   eco_fail "[dict size $or_gates] OR gates of the core reset feed the read register, not two"
 }
+set clear_gate [eco_spare ao22 $x $y]
+set tie [[$clear_gate findITerm B1] getNet]
+if {$tie eq "NULL" || [[$clear_gate findITerm B2] getNet] ne $tie} {
+  eco_fail "[$clear_gate getName] has no tied second product"
+}
+eco_connect $clear_gate A1 $reset
+eco_connect $clear_gate A2 [eco_output $stable QN]
+set clear [odb::dbNet_create $::eco_block b1_read_hold_clear]
+eco_connect $clear_gate Y $clear
+incr ::eco_gates
 dict for {name gate} $or_gates {
-  b1_drop_reset $gate 0 [b1_other [b1_reset_pin $gate 0]]
+  set pin [b1_reset_pin $gate 0]
+  eco_connect $gate $pin $clear
+  puts "eco: $name ([[$gate getMaster] getName]) pin $pin from the core reset to b1_read_hold_clear"
 }
 
 # B0's STATUS bit 2 term: read_hold[2] = read_d | (read_flag & rst_n); drop rst_n
@@ -154,18 +167,22 @@ set read_flop [eco_flop "u_reg_port.read_hold\[2\]"]
 set gate [b1_driver [[$read_flop findITerm D] getNet] AO22]
 b1_drop_reset $gate 1 [b1_other [b1_reset_pin $gate 1]]
 
-# No register of the change may still see the core reset, and the acknowledge level must
-set registers [concat [list $meta $stable] [lmap inst [$::eco_block getInsts] {
-  expr {[regexp {^u_reg_port\.read_hold\[\d+\]\$} [string map {\\ ""} [$inst getName]]] ? $inst : [continue]}}]]
-foreach flop $registers {
+# The synchronizer may no longer see the core reset; the acknowledge level and the read register
+# must see it, and the read register the synchronized request as well
+foreach flop [list $meta $stable] {
   if {[lsearch -glob [eco_cone [[$flop findITerm D] getNet]] u_core_reset_sync.*] >= 0} {
     eco_fail "[$flop getName] still sees the core reset"
   }
 }
-if {[lsearch -glob [eco_cone [[$ack_flop findITerm D] getNet]] u_core_reset_sync.*] < 0} {
-  eco_fail "the acknowledge level no longer sees the core reset"
+set registers [concat [list $ack_flop] [lmap inst [$::eco_block getInsts] {
+  expr {[regexp {^u_reg_port\.read_hold\[\d+\]\$} [string map {\\ ""} [$inst getName]]] ? $inst : [continue]}}]]
+foreach flop $registers {
+  set cone [eco_cone [[$flop findITerm D] getNet]]
+  if {[lsearch -glob $cone u_core_reset_sync.*] < 0 || [lsearch -glob $cone u_reg_port.u_request_sync.stable*] < 0} {
+    eco_fail "[$flop getName] no longer sees both the core reset and the synchronized request"
+  }
 }
-puts "eco: [llength $registers] registers clear of the core reset"
+puts "eco: synchronizer clear of the core reset, [llength $registers] registers see it with the request"
 
 set reset_gates [expr {$::eco_gates - $gates_before}]
 puts "eco: reset fix uses $reset_gates spare gates"

@@ -29,3 +29,18 @@ cianjur_pf_b0,setup_slack_ns,0.078724
 cianjur_pf_b0,synth_cells,36942
 cianjur_pf_b0,timed_endpoints,56445
 cianjur_pf_b0,wire_length_um,305164
+cianjur_pf_b1,bench_fill_to_request_cycles,8
+cianjur_pf_b1,bench_issue_rate_pct,100
+cianjur_pf_b1,cell_area_um2,6826.98
+cianjur_pf_b1,core_area_um2,19701.9
+cianjur_pf_b1,die_area_um2,20969.1
+cianjur_pf_b1,excepted_endpoints,18314
+cianjur_pf_b1,exceptions,19
+cianjur_pf_b1,hold_slack_ns,0.008265
+cianjur_pf_b1,max_delays_ns,11.111
+cianjur_pf_b1,period_ns,1.111
+cianjur_pf_b1,power_mw,44.4536
+cianjur_pf_b1,setup_slack_ns,0.078769
+cianjur_pf_b1,synth_cells,36809
+cianjur_pf_b1,timed_endpoints,56445
+cianjur_pf_b1,wire_length_um,305313
