@@ -4,7 +4,8 @@ Integration notes
 Cianjur-PF sits in the L2 partition of each core, between the core's retire
 stream, the L2's miss and fill paths and the L2 TLB. You integrate it as one
 hard block, ``cianjur_pf``, with the views that ``make handoff`` writes for
-the base revision and ``make b0-handoff`` for B0.
+the base revision, ``make b0-handoff`` for B0 and ``make b1-handoff`` for
+B1.
 
 The figures below come from ``make handoff`` on the base layout of run r12
 (commit 75f83d3), the first on the fixed 183.168 x 114.48 um outline. The
@@ -14,11 +15,13 @@ there for the revision you integrate.
 Views
 -----
 
-Both targets write the same files for their revision, in ``build/handoff``
-and ``build/b0/handoff``, and then check them with ``checks/handoff_views.py``
-against the RTL's ports, the fixed outline and the planned pin edges.
-``make check-handoff-timing`` and ``make b0-check-handoff-timing`` time each
-SDC with the netlist and parasitics and set the slack beside sign-off's.
+The three targets write the same files for their revision, in
+``build/handoff``, ``build/b0/handoff`` and ``build/b1/handoff``, and then
+check them with ``checks/handoff_views.py`` against the RTL's ports, the
+fixed outline and the planned pin edges. ``make check-handoff-timing``,
+``make b0-check-handoff-timing`` and ``make b1-check-handoff-timing`` time
+each SDC with the netlist and parasitics and set the slack beside
+sign-off's.
 
 ================================ =============================== ====================
 File                             View                            Corner
@@ -106,20 +109,23 @@ Clocks and resets
 just above it (y = 58.4 um). Both trees are inside the block. Plan your tree
 to the block's clock port with the block's insertion delay in mind:
 
-=========================================== ============ ============
-Figure (r12, 5% OCV derates)                SS           FF
-=========================================== ============ ============
-``clk``, mean arrival at the registers      247.7 ps     145.6 ps
-``clk``, earliest to latest clock pin,      200 to       114 to
-SRAMs included                              283 ps       169 ps
-``reg_clk``, mean arrival at the registers  69.6 ps      39.7 ps
-=========================================== ============ ============
++--------------------------------------------+----------+----------+
+| Figure (r12, 5% OCV derates)               | SS       | FF       |
++============================================+==========+==========+
+| ``clk``, mean arrival at the registers     | 247.7 ps | 145.6 ps |
++--------------------------------------------+----------+----------+
+| ``clk``, earliest to latest clock pin,     | 200 to   | 114 to   |
+| SRAMs included                             | 283 ps   | 169 ps   |
++--------------------------------------------+----------+----------+
+| ``reg_clk``, mean arrival at the registers | 69.6 ps  | 39.7 ps  |
++--------------------------------------------+----------+----------+
 
 ``clk`` and ``reg_clk`` are asynchronous to each other, and no timing is
 required between them at the boundary. The block synchronizes both resets
 internally, so you may assert ``rst_n`` and ``reg_rst_n`` asynchronously.
 Release them with the clocks running; the block needs two cycles of each
-clock before the reset takes effect inside.
+clock before the reset takes effect inside. B1 also needs ``reg_rst_n``
+asserted at power-up before the core reset is released (see Revision B1).
 
 ``rst_n`` must also reset the L2's prefetch request interface. The block
 returns to 16 credits after every core reset, so the L2 must drop all
@@ -162,24 +168,30 @@ optimistic.
 The ``func`` figures of the base layout (run r12, rebuilt unchanged in the
 releases) are as follows (ps):
 
-======================== ========= =========== ======== ======== ======== ========
-Ports                    Clock     Budget      SS       SS       FF       FF
-                                               ``-max`` ``-min`` ``-max`` ``-min``
-======================== ========= =========== ======== ======== ======== ========
-``ret*``                 ``clk``   445 ps in   717.4    227.6    604.4    135.5
-``fill_*``, ``miss_*``,  ``clk``   555 ps in   827.4    227.6    714.4    135.5
-``pf_credit``,
-``scan_in``, test inputs
-``pf_valid``,            ``clk``   500 ps out  227.6    -227.6   340.6    -135.5
-``pf_vline``,
-``scan_out``
-``reg_*`` inputs         reg_clk   4 ns in     4075.0   62.1     4042.6   35.9
-``reg_ack``,             reg_clk   4 ns out    3925.0   -62.1    3957.4   -35.9
-``reg_rdata``
-``scan_reg_in``, test    reg_clk   555 ps in   630.0    62.1     597.6    35.9
-inputs
-``scan_reg_out``         reg_clk   500 ps out  425.0    -62.1    457.4    -35.9
-======================== ========= =========== ======== ======== ======== ========
++--------------------------+---------+------------+----------+----------+----------+----------+
+| Ports                    | Clock   | Budget     | SS       | SS       | FF       | FF       |
+|                          |         |            | ``-max`` | ``-min`` | ``-max`` | ``-min`` |
++==========================+=========+============+==========+==========+==========+==========+
+| ``ret*``                 | ``clk`` | 445 ps in  | 717.4    | 227.6    | 604.4    | 135.5    |
++--------------------------+---------+------------+----------+----------+----------+----------+
+| ``fill_*``, ``miss_*``,  | ``clk`` | 555 ps in  | 827.4    | 227.6    | 714.4    | 135.5    |
+| ``pf_credit``,           |         |            |          |          |          |          |
+| ``scan_in``, test inputs |         |            |          |          |          |          |
++--------------------------+---------+------------+----------+----------+----------+----------+
+| ``pf_valid``,            | ``clk`` | 500 ps out | 227.6    | -227.6   | 340.6    | -135.5   |
+| ``pf_vline``,            |         |            |          |          |          |          |
+| ``scan_out``             |         |            |          |          |          |          |
++--------------------------+---------+------------+----------+----------+----------+----------+
+| ``reg_*`` inputs         | reg_clk | 4 ns in    | 4075.0   | 62.1     | 4042.6   | 35.9     |
++--------------------------+---------+------------+----------+----------+----------+----------+
+| ``reg_ack``,             | reg_clk | 4 ns out   | 3925.0   | -62.1    | 3957.4   | -35.9    |
+| ``reg_rdata``            |         |            |          |          |          |          |
++--------------------------+---------+------------+----------+----------+----------+----------+
+| ``scan_reg_in``, test    | reg_clk | 555 ps in  | 630.0    | 62.1     | 597.6    | 35.9     |
+| inputs                   |         |            |          |          |          |          |
++--------------------------+---------+------------+----------+----------+----------+----------+
+| ``scan_reg_out``         | reg_clk | 500 ps out | 425.0    | -62.1    | 457.4    | -35.9    |
++--------------------------+---------+------------+----------+----------+----------+----------+
 
 In ``shift`` and ``capture`` both clocks run at 10 ns and every port has
 3 ns. In ``shift`` the ``clk`` ports read 3271.1 ps in and 2728.9 ps out at
@@ -193,8 +205,8 @@ A file used at the other corner is off by about 110 ps on every ``clk``
 port, the difference of the two corners' arrivals. The FF file at SS reads
 input setup that much optimistic and shows hold violations on the retire
 inputs that the block does not have, and the SS file at FF errs the other
-way. ``make check-handoff-timing``
-and ``make b0-check-handoff-timing`` time every mode at both corners, each
+way. ``make check-handoff-timing``, ``make b0-check-handoff-timing`` and
+``make b1-check-handoff-timing`` time every mode at both corners, each
 with its own file and the specification's driver on every input, and fail
 where the worst setup or hold slack differs from sign-off's by more than
 10 ps. The release records give the figures of
@@ -213,17 +225,20 @@ Hold ``test_mode`` at 1 for shift and capture, and at 0 in function.
 ASAP7's scan flops have only an inverted output, so a chain with an odd
 number of flops passes its data inverted.
 
-=============================== =========== ======= =========
-Chain (r12)                     Clock       Flops   Output
-=============================== =========== ======= =========
-``scan_in[0]`` to               ``clk``     951     inverted
-``scan_out[0]``
-``scan_in[1]``, ``[3]``,        ``clk``     952     true
-``[4]``, ``[6]``, ``[7]``
-``scan_in[2]``, ``[5]``         ``clk``     951     inverted
-``scan_reg_in`` to              ``reg_clk`` 59      inverted
-``scan_reg_out``
-=============================== =========== ======= =========
++---------------------------+-------------+-------+----------+
+| Chain (r12)               | Clock       | Flops | Output   |
++===========================+=============+=======+==========+
+| ``scan_in[0]`` to         | ``clk``     | 951   | inverted |
+| ``scan_out[0]``           |             |       |          |
++---------------------------+-------------+-------+----------+
+| ``scan_in[1]``, ``[3]``,  | ``clk``     | 952   | true     |
+| ``[4]``, ``[6]``, ``[7]`` |             |       |          |
++---------------------------+-------------+-------+----------+
+| ``scan_in[2]``, ``[5]``   | ``clk``     | 951   | inverted |
++---------------------------+-------------+-------+----------+
+| ``scan_reg_in`` to        | ``reg_clk`` | 59    | inverted |
+| ``scan_reg_out``          |             |       |          |
++---------------------------+-------------+-------+----------+
 
 The lengths come from the placement's chain report and the polarity from the
 inversions in the final netlist. ``make check-scan-shift`` shifts patterns
@@ -300,3 +315,95 @@ The respin therefore needs the nine masks M1 to M5 and V1 to V4. B0's
 sign-off configuration holds V5 and every layer above it to the base. The
 block draws nothing on V8 and M9. Release 1.0's B0 routed every signal net
 anew and changed the thirteen masks M1 to M7 and V1 to V6.
+
+Revision B1
+-----------
+
+B1 is a metal-only respin of B0's routed layout. It has B0's pins, outline,
+supply straps, clock entry and budgets, and its views are written the same
+way from its own layout. Its registers, the credit drop and the
+queue-overflow flag are those of B0.
+
+At the ports, B1 changes only what the register port does when a core reset
+catches an access, and so corrects the erratum below. A write caught between
+the take and ``reg_ack`` is carried out once, before the reset, and a read
+caught there returns the register's value before the reset. The interface
+specification gives the outcome at every step (Register port, Core reset
+during an access).
+
+B1 adds one rule to your reset sequence. Its core reset no longer clears the
+register port's request synchronizer, which only the port reset flushes, so
+at power-up ``reg_rst_n`` must be asserted early enough before the core
+reset is released. The interface specification gives the rule (Clocks,
+resets and test).
+
+The register port's reset logic differs from B0's, so generate scan
+patterns from the B1 netlist.
+
+In the masks, B1 adds, moves and resizes no cell. Its sign-off configuration
+holds the placement and every layer below M1 to B0, and V5 and every layer
+above it to B0's masks. ``make b1-compare`` counts the shapes added and
+removed on each layer against B0 and against the base, and the nets whose
+wires differ from B0's. On run r19:
+
+====== ========== ========== ========== ========== ==========
+Layer  B1         Added      Removed    Added      Removed
+       shapes     from B0    from B0    from base  from base
+====== ========== ========== ========== ========== ==========
+V0     3,033,924  0          0          0          0
+M1     886,963    10         8          73         56
+V1     1,881,840  10         8          73         56
+M2     668,586    34         21         285        186
+V2     232,425    10         3          96         45
+M3     464,436    30         11         291        94
+V3     89,558     9          3          84         7
+M4     180,206    33         6          298        20
+V4     52,012     12         0          106        4
+M5     86,429     18         0          160        6
+V5     14,313     0          0          0          0
+M6     28,408     0          0          0          0
+V6     9,288      0          0          0          0
+M7     9,049      0          0          0          0
+V7     5,950      0          0          0          0
+M8     180        0          0          0          0
+====== ========== ========== ========== ========== ==========
+
+The respin from B0 therefore needs the nine masks M1 to M5 and V1 to V4,
+the same nine that B0 needed from the base, and a respin straight from the
+base needs those nine too. B1 gives 10 nets of B0 new wires and routes 2 new
+nets, and no clock net changes.
+
+Errata
+------
+
+One erratum affects the base and B0. B1 corrects it.
+
+Register access caught by a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case is a register access that a core reset catches after the ``clk``
+side has taken it and before ``reg_ack`` rises, which is step 2 of the
+interface specification (Register port, Core reset during an access). A
+write can then be carried out a second time after the release, so the
+register holds the written value instead of its reset value. A read can
+return 0, which is neither the value before the reset nor the reset value.
+``reg_ack`` still rises once for the access, no access hangs, and accesses
+caught at the other steps behave as specified.
+
+The cause is in the ``clk`` side of the handshake. The core reset clears its
+request synchronizer and its acknowledge level, so the request, which the
+requester still holds high, is taken again after the release. The reset also
+clears the held read data, which ``reg_rdata`` takes when the acknowledge
+arrives.
+
+To avoid the erratum, software makes no register access from the point at
+which a core reset may start until that reset has been released. Before
+``rst_n`` is asserted it waits for ``reg_ack`` of any access in flight, and
+it issues the next access only after the release. A core reset that
+software does not order can still catch an access, and the workaround
+cannot cover it.
+
+The bench run ``+test=reg_workaround`` makes register accesses and core
+resets in traffic under this rule, in function mode and in test mode.
+``make signoff`` runs it on the base, B0 and B1, and the verification plan
+gives its results (Revision B1 bench).

@@ -95,18 +95,21 @@ The access itself is made in the ``clk`` domain, at one ``clk`` edge called
 the take. On a port that has been idle for three ``reg_clk`` cycles since
 ``reg_ack`` fell, the handshake takes these edges:
 
-=============================================== ==============================
-Edge                                            Action
-=============================================== ==============================
-R, the first rising ``reg_clk`` edge at which   The request is registered
-``reg_req`` is high
-The take, the third rising ``clk`` edge after R The write takes effect, or the
-                                                read value is held
-The third rising ``reg_clk`` edge after the     ``reg_ack`` rises with
-take                                            ``reg_rdata``
-The first rising ``reg_clk`` edge at which      ``reg_ack`` falls
-``reg_req`` is low
-=============================================== ==============================
++-------------------------------------------------+--------------------------------+
+| Edge                                            | Action                         |
++=================================================+================================+
+| R, the first rising ``reg_clk`` edge at which   | The request is registered      |
+| ``reg_req`` is high                             |                                |
++-------------------------------------------------+--------------------------------+
+| The take, the third rising ``clk`` edge after R | The write takes effect, or the |
+|                                                 | read value is held             |
++-------------------------------------------------+--------------------------------+
+| The third rising ``reg_clk`` edge after the     | ``reg_ack`` rises with         |
+| take                                            | ``reg_rdata``                  |
++-------------------------------------------------+--------------------------------+
+| The first rising ``reg_clk`` edge at which      | ``reg_ack`` falls              |
+| ``reg_req`` is low                              |                                |
++-------------------------------------------------+--------------------------------+
 
 A request raised sooner after the previous access can be registered at a
 later ``reg_clk`` edge. These are the edges of the RTL. In silicon each of
@@ -116,41 +119,65 @@ Core reset during an access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core reset that begins while an access is in progress catches it at one
-of three steps of the handshake. The step is set by the first reset edge,
-which in function mode is the first rising ``clk`` edge after ``rst_n``
-falls, and in test mode the first rising ``clk`` edge at which ``rst_n`` is
-low. A reset edge at the take wins, so the access is not taken.
+of three steps of the handshake:
 
-=========================== ============================== ===============================
-Step of the first reset     Read                           Write
-edge
-=========================== ============================== ===============================
-1. At or before the take    Held through the reset and     Held through the reset and
-                            taken after the release.       carried out after the release.
-                            ``reg_rdata`` is the           The register then holds the
-                            register's value after the     written value.
-                            release, which for a
-                            configuration register is its
-                            reset value.
-2. After the take, before   ``reg_rdata`` is the           Carried out before the reset,
-   ``reg_ack`` rises        register's value before the    which returns the register to
-                            reset or its reset value.      its reset value. It is not
-                                                           carried out again after the
-                                                           release.
-3. After ``reg_ack`` rose   ``reg_rdata`` is the           Carried out before the reset,
-                            register's value before the    which returns the register to
-                            reset.                         its reset value.
-=========================== ============================== ===============================
+1. At or before the take.
+2. After the take, before ``reg_ack`` rises.
+3. After ``reg_ack`` rose.
 
-In every step ``reg_ack`` rises once for the access and falls after
-``reg_req``, as in any access. The table holds in function mode and in
-test mode with ``scan_en`` low, and for a reset of one ``clk`` edge as for a
-longer one. Which of the two read values step 2 gives depends on the phase
-of ``reg_clk`` against the reset, which the ports do not show. The
-``reg_clk`` side is not reset by ``rst_n``, so in step 2 ``reg_ack`` can
-rise while ``rst_n`` is still low. A request raised in the first cycle after
-the release is held until the logic leaves reset and is then served with
-the reset values.
+The step is set by the first reset edge, which in function mode is the
+first rising ``clk`` edge after ``rst_n`` falls, and in test mode the first
+rising ``clk`` edge at which ``rst_n`` is low. A reset edge at the take
+wins, so the access is not taken at that edge.
+
+The outcome at each step is given below for each stepping. The B1 columns
+are the specified behaviour. The base and B0 behave alike, and their
+columns describe an erratum of those two steppings (integration notes,
+Errata).
+
+====== ========================================= =========================================
+Step   Read, B1                                  Read, base and B0 (erratum)
+====== ========================================= =========================================
+1      Held through the reset and taken after    As in B1.
+       the release. ``reg_rdata`` is the
+       register's value after the release,
+       which for a configuration register is
+       its reset value.
+2      ``reg_rdata`` is the register's value     ``reg_rdata`` is the register's reset
+       before the reset.                         value or 0.
+3      ``reg_rdata`` is the register's value     As in B1.
+       before the reset.
+====== ========================================= =========================================
+
+====== ========================================= =========================================
+Step   Write, B1                                 Write, base and B0 (erratum)
+====== ========================================= =========================================
+1      Held through the reset and carried out    As in B1.
+       after the release. The register then
+       holds the written value.
+2      Carried out before the reset, which       Carried out before the reset, and can be
+       returns the register to its reset value.  carried out again after the release. The
+       It is not carried out again after the     register then holds the written value
+       release.                                  instead of its reset value.
+3      Carried out before the reset, which       As in B1.
+       returns the register to its reset value.
+====== ========================================= =========================================
+
+On every stepping and in every step ``reg_ack`` rises once for the access
+and falls after ``reg_req``, as in any access. The tables hold in function
+mode and in test mode with ``scan_en`` low, and for a reset of one ``clk``
+edge as for a longer one. The ``reg_clk`` side is not reset by ``rst_n``,
+so in step 2 ``reg_ack`` can rise while ``rst_n`` is still low. A request
+raised in the first cycle after the release is held until the logic leaves
+reset and is then served with the reset values.
+
+In the base and B0 the outcome of step 2 depends on the phase of
+``reg_clk`` against the reset, which the ports do not show. Where the reset
+clears the ``clk`` side's acknowledge before the ``reg_clk`` side has seen
+it, the request is taken again after the release, so a read returns the
+reset value and a write is carried out a second time. Where the reset comes
+later, ``reg_ack`` rises with read data that the reset has cleared, so a
+read returns 0 and a write is lost to the reset as in B1.
 
 Clocks, resets and test (west edge)
 -----------------------------------
@@ -183,6 +210,21 @@ which ``rst_n`` is high, are taken. A request launched at the edge before
 the reset edge is still on ``pf_valid`` in the cycle in which ``rst_n`` is
 low, and the L2, which is reset with the block, drops it with its credit. The specification (Clocks, resets and
 modes) gives what the reset clears and when the init walk ends.
+
+B1 has one more rule at power-up. Its core reset leaves the register port's
+request synchronizer alone, and only ``reg_rst_n`` clears the request
+behind it, so until a port reset has reached the ``clk`` side the
+synchronizer holds whatever it powered up with. Count from the first rising
+``reg_clk`` edge at which ``reg_rst_n`` is low. The core logic must still be
+in reset at the third rising ``clk`` edge after it. In function mode the
+synchronizer holds the logic in reset for two edges after ``rst_n`` rises,
+so ``rst_n`` may rise after the first ``clk`` edge that follows that
+``reg_clk`` edge. In test mode ``rst_n`` must be low at all three edges. The
+order in which the two resets are released does not matter. Otherwise the
+``clk`` side can carry out an access that no requester made, with the
+address and data that the port's holding registers powered up with. The
+base and B0 clear the synchronizer with the core reset and need no such
+rule.
 
 Registers
 ---------
@@ -247,67 +289,97 @@ becomes ``QUEUE_OVFL_FLAG``, set when a line is dropped on a full queue,
 sticky, cleared by a write of 1 to bit 2, and cleared by a core reset. With
 ``LANES`` = 3 and the flag clear, ``STATUS`` reads as in the base.
 
+Revision B1
+-----------
+
+B1 has the ports, registers and reset values of B0. It changes only what a
+register access does when a core reset catches it, as the B1 columns of
+Core reset during an access give, and it adds the power-up rule for
+``reg_rst_n`` in Clocks, resets and test.
+
 Meeting requests
 ----------------
 
-=========================================== ==================================
-Case (same cycle, same resource)            Outcome
-=========================================== ==================================
-Miss allocation and fill of one MSHR,       The fill uses the entry that was
-``miss_valid`` and ``fill_valid`` in one    there before: a miss allocation
-cycle                                       takes effect for fills whose
-                                            ``fill_valid`` comes in a later
-                                            cycle. The pending valid bit ends
-                                            set.
-Two miss allocations of one MSHR in         The later one's key stays.
-consecutive cycles
-Filter insert and lookup of one line        The lookup sees the insert through
-                                            the in-flight bypass: the line is
-                                            a duplicate.
-Two lanes of one fill produce one line      Both enter the queue; the second
-                                            is dropped as a duplicate.
-Training write and fill lookup of one set   The lookup takes the cycle and
-                                            reads the old entry; the write
-                                            follows in the next free cycle.
-Init walk and a fill                        The fill skips its lookup and is
-                                            counted in ``FILLS_SKIPPED``.
-Register write to a counter and an          The write wins: the counter reads
-increment of it                             0 afterwards.
-Write of 1 to ``CREDIT_ERR`` and a new      The flag stays set.
-credit error
-Credit returned in an issue cycle           The count is unchanged.
-Credit returned at a count of 16 with no    Count stays 16; ``CREDIT_ERR``
-issue                                       is set.
-Head meets a count of 0                     The head is held and compared
-                                            again each cycle; later entries
-                                            wait behind it.
-Lane results meet a full queue              Those that fit are written, lane
-                                            0 first; the rest are dropped and
-                                            counted.
-Two training events in one cycle with one   Slot 0's event is taken, slot 1's
-free queue entry                            is dropped and counted.
-Both retire slots write one register        Slot 1's result stays.
-Slot 1 reads the register slot 0 writes     Slot 1 sees slot 0's result.
-Filter way cleared at the end of an age     The insert's line stays valid;
-interval, and an insert into that way at    every other line of the way is
-the same edge                               forgotten for later heads.
-Filter way cleared while the head's line    The head is a duplicate: the
-was issued at one of the two previous       in-flight comparison holds it.
-edges
-Fill offered to the learner while the       The fill is not recorded and is
-oldest record is held                       counted in ``LEARN_SKIPS``.
-Fill of an MSHR without a miss allocation   The fill is ignored and counted
-since its last fill (the L2 used the MSHR   in ``FILLS_SKIPPED``.
-for a prefetch)
-Training event with the producer,           No conflict, since offsets
-consumer and operations of an entry but     differ: the event trains an
-another word offset                         entry of its own.
-Register request during ``rst_n`` low       Held; served after the release,
-                                            with reset values.
-Register access caught by ``rst_n``         By the step of the handshake that
-                                            the first reset edge meets (see
-                                            Core reset during an access).
-``reg_rst_n`` low during an access          ``reg_ack`` goes low; the access
-                                            is carried out if the ``clk``
-                                            side had taken the request.
-=========================================== ==================================
++-------------------------------------------+------------------------------------+
+| Case (same cycle, same resource)          | Outcome                            |
++===========================================+====================================+
+| Miss allocation and fill of one MSHR,     | The fill uses the entry that was   |
+| ``miss_valid`` and ``fill_valid`` in one  | there before: a miss allocation    |
+| cycle                                     | takes effect for fills whose       |
+|                                           | ``fill_valid`` comes in a later    |
+|                                           | cycle. The pending valid bit ends  |
+|                                           | set.                               |
++-------------------------------------------+------------------------------------+
+| Two miss allocations of one MSHR in       | The later one's key stays.         |
+| consecutive cycles                        |                                    |
++-------------------------------------------+------------------------------------+
+| Filter insert and lookup of one line      | The lookup sees the insert through |
+|                                           | the in-flight bypass: the line is  |
+|                                           | a duplicate.                       |
++-------------------------------------------+------------------------------------+
+| Two lanes of one fill produce one line    | Both enter the queue; the second   |
+|                                           | is dropped as a duplicate.         |
++-------------------------------------------+------------------------------------+
+| Training write and fill lookup of one set | The lookup takes the cycle and     |
+|                                           | reads the old entry; the write     |
+|                                           | follows in the next free cycle.    |
++-------------------------------------------+------------------------------------+
+| Init walk and a fill                      | The fill skips its lookup and is   |
+|                                           | counted in ``FILLS_SKIPPED``.      |
++-------------------------------------------+------------------------------------+
+| Register write to a counter and an        | The write wins: the counter reads  |
+| increment of it                           | 0 afterwards.                      |
++-------------------------------------------+------------------------------------+
+| Write of 1 to ``CREDIT_ERR`` and a new    | The flag stays set.                |
+| credit error                              |                                    |
++-------------------------------------------+------------------------------------+
+| Credit returned in an issue cycle         | The count is unchanged.            |
++-------------------------------------------+------------------------------------+
+| Credit returned at a count of 16 with no  | Count stays 16; ``CREDIT_ERR``     |
+| issue                                     | is set.                            |
++-------------------------------------------+------------------------------------+
+| Head meets a count of 0                   | The head is held and compared      |
+|                                           | again each cycle; later entries    |
+|                                           | wait behind it.                    |
++-------------------------------------------+------------------------------------+
+| Lane results meet a full queue            | Those that fit are written, lane   |
+|                                           | 0 first; the rest are dropped and  |
+|                                           | counted.                           |
++-------------------------------------------+------------------------------------+
+| Two training events in one cycle with one | Slot 0's event is taken, slot 1's  |
+| free queue entry                          | is dropped and counted.            |
++-------------------------------------------+------------------------------------+
+| Both retire slots write one register      | Slot 1's result stays.             |
++-------------------------------------------+------------------------------------+
+| Slot 1 reads the register slot 0 writes   | Slot 1 sees slot 0's result.       |
++-------------------------------------------+------------------------------------+
+| Filter way cleared at the end of an age   | The insert's line stays valid;     |
+| interval, and an insert into that way at  | every other line of the way is     |
+| the same edge                             | forgotten for later heads.         |
++-------------------------------------------+------------------------------------+
+| Filter way cleared while the head's line  | The head is a duplicate: the       |
+| was issued at one of the two previous     | in-flight comparison holds it.     |
+| edges                                     |                                    |
++-------------------------------------------+------------------------------------+
+| Fill offered to the learner while the     | The fill is not recorded and is    |
+| oldest record is held                     | counted in ``LEARN_SKIPS``.        |
++-------------------------------------------+------------------------------------+
+| Fill of an MSHR without a miss allocation | The fill is ignored and counted    |
+| since its last fill (the L2 used the MSHR | in ``FILLS_SKIPPED``.              |
+| for a prefetch)                           |                                    |
++-------------------------------------------+------------------------------------+
+| Training event with the producer,         | No conflict, since offsets         |
+| consumer and operations of an entry but   | differ: the event trains an        |
+| another word offset                       | entry of its own.                  |
++-------------------------------------------+------------------------------------+
+| Register request during ``rst_n`` low     | Held; served after the release,    |
+|                                           | with reset values.                 |
++-------------------------------------------+------------------------------------+
+| Register access caught by ``rst_n``       | By the step of the handshake that  |
+|                                           | the first reset edge meets (see    |
+|                                           | Core reset during an access).      |
++-------------------------------------------+------------------------------------+
+| ``reg_rst_n`` low during an access        | ``reg_ack`` goes low; the access   |
+|                                           | is carried out if the ``clk``      |
+|                                           | side had taken the request.        |
++-------------------------------------------+------------------------------------+

@@ -21,12 +21,13 @@ A run prints its progress with the cycle number, ends with ``BENCH PASS`` or
 ``BENCH FAIL (n errors)``, and stops after 20 errors or when its watchdog
 (200 us of simulated time) expires. You can give ``+period_ns=`` for the
 clock period, ``+credit_delay=`` for the cycles the L2 takes to return a
-credit (4 by default), ``+fills=`` for the length of the workload's
-window and ``+max_errors=`` to let a run go on past 20 errors. The
-``+test=ageing`` run takes ``+part=filter``, ``learner``, ``pointers`` or
-``mshr`` to run one of its four parts alone. A ``+case=`` plusarg can list
-several cases separated by commas, such as ``+case=chains,matches``, and each
-is then replayed after its own power-up.
+credit (4 by default), ``+fills=`` for the length of the workload's window
+and ``+max_errors=`` to let a run go on past 20 errors. The ``+test=ageing``
+run takes ``+part=filter``, ``learner``, ``pointers`` or ``mshr`` to run one
+of its four parts alone, and ``+test=reg_power_up`` takes
+``+order=core_first`` or ``+order=port_first``. A ``+case=`` plusarg can
+list several cases separated by commas, such as ``+case=chains,matches``,
+and each is then replayed after its own power-up.
 
 Runs
 ----
@@ -107,7 +108,47 @@ Run                          Covers
                              port is free then, and every register and
                              counter after the walk. Function mode with
                              resets of 30 cycles, then test mode with resets
-                             of one ``clk`` edge. A listed miss (see below).
+                             of one ``clk`` edge. Then the same read and
+                             write cut by a register-port reset alone at
+                             four points: at the edge that registers the
+                             request, one ``reg_clk`` edge after the take,
+                             at the acknowledge edge, and while ``reg_ack``
+                             is high. Test mode with port resets of one
+                             ``reg_clk`` edge, then function mode with port
+                             resets of two. ``reg_ack`` must go low, the
+                             access must be carried out at most once, and
+                             not at all where the ``clk`` side had not
+                             taken it, no
+                             acknowledge may rise without a request, and the
+                             next access after the release must read back
+                             correctly. A listed miss on the base and B0
+                             (see Listed misses), and a bench run of B1.
+``+test=reg_power_up``       Both resets low from time zero with the clocks
+                             running, from a random start, then released in
+                             the order that ``+order=core_first`` or
+                             ``+order=port_first`` gives, the second several
+                             ``reg_clk`` cycles after the first. The
+                             ``core_first`` run powers up in function mode
+                             and then again in test mode, the
+                             ``port_first`` run in test mode and then in
+                             function mode. After each release no
+                             ``reg_ack`` may have risen, every configuration
+                             register must read its reset value, the
+                             counters must read as the reference gives them,
+                             and a write must read back. An access raised
+                             while only the core is in reset must be served
+                             once after the core's release, with the reset
+                             values. Two bench runs of B1.
+``+test=reg_workaround``     Register accesses and core resets in traffic,
+                             in function mode and in test mode, under the
+                             software workaround of the base and B0
+                             (integration notes, Errata). Every access in
+                             flight is acknowledged before the reset is
+                             asserted, and the next access is raised only
+                             after the release. In no bench list. It runs
+                             on the base, B0 and B1 through
+                             ``make check-reg-workaround`` (see Revision B1
+                             bench).
 ``+case=chains``             Every operation kind and three-operation chains
 ``+case=dup_filter``         Repeated lines, two lanes giving one line,
                              filter replacement and eviction
@@ -232,36 +273,49 @@ Outcomes the bench accepts
 Where the specification leaves an outcome open, the bench accepts each
 outcome that it allows and no other.
 
-================================== ==================================== ===========================================
-Case                               Accepted                             Reason
-================================== ==================================== ===========================================
-Miss or fill in the first 4        Taken or ignored (counted in a       The synchronizer's release may take an
-cycles after ``rst_n`` rises in    range, and the fill is not judged)   edge more. In test mode the first input
-function mode                                                           after the release is taken, and the bench
-                                                                        judges it.
-End of the init walk               Fills looked up up to 120 cycles     The walk's 128 cycles are counted from the
-                                   after the release must be skipped,   release, which reaches the logic through
-                                   and ``INIT_DONE`` must not read 1    the reset synchronizer.
-                                   before 128 cycles. The bench puts
-                                   no fill with a pending entry
-                                   between the two.
-Training events during lookups     4 or 5 of six events accepted,       The engine takes an event out of the queue
-every cycle                        the rest dropped                     only when it reads, which depends on when
-                                                                        the lookups begin.
-Training events during the         4 or 5 queued, the rest dropped      As above.
-workload window
-Loads across four epoch ends       6 to 20 of 68 loads not hot          The loads are not timed against the epoch
-under a miss every cycle                                                ends. The exact end is checked by the
-                                                                        epoch sweeps.
-Counter written while it counts    Between the fills after the          The access reaches the ``clk`` domain about
-                                   acknowledge and the fills from 3     two ``reg_clk`` and three ``clk`` cycles
-                                   cycles before the request            after the request.
-Register-port reset just after a   ``EPOCH`` keeps its value or takes   The access is carried out only if the
-write request                      the write                            ``clk`` side had taken the request.
-Read caught by a core reset after  The value before the reset or the    The interface specification leaves it
-the take and before ``reg_ack``    reset value                          open, since the ports do not show when the
-                                                                        acknowledge reaches the ``reg_clk`` side.
-================================== ==================================== ===========================================
++--------------------------------+----------------------------------+--------------------------------------+
+| Case                           | Accepted                         | Reason                               |
++================================+==================================+======================================+
+| Miss or fill in the first 4    | Taken or ignored (counted in a   | The synchronizer's release may take  |
+| cycles after ``rst_n`` rises   | range, and the fill is not       | an edge more. In test mode the first |
+| in function mode               | judged)                          | input after the release is taken,    |
+|                                |                                  | and the bench judges it.             |
++--------------------------------+----------------------------------+--------------------------------------+
+| End of the init walk           | Fills looked up up to 120 cycles | The walk's 128 cycles are counted    |
+|                                | after the release must be        | from the release, which reaches the  |
+|                                | skipped, and ``INIT_DONE`` must  | logic through the reset              |
+|                                | not read 1 before 128 cycles.    | synchronizer.                        |
+|                                | The bench puts no fill with a    |                                      |
+|                                | pending entry between the two.   |                                      |
++--------------------------------+----------------------------------+--------------------------------------+
+| Training events during lookups | 4 or 5 of six events accepted,   | The engine takes an event out of the |
+| every cycle                    | the rest dropped                 | queue only when it reads, which      |
+|                                |                                  | depends on when the lookups begin.   |
++--------------------------------+----------------------------------+--------------------------------------+
+| Training events during the     | 4 or 5 queued, the rest dropped  | As above.                            |
+| workload window                |                                  |                                      |
++--------------------------------+----------------------------------+--------------------------------------+
+| Loads across four epoch ends   | 6 to 20 of 68 loads not hot      | The loads are not timed against the  |
+| under a miss every cycle       |                                  | epoch ends. The exact end is checked |
+|                                |                                  | by the epoch sweeps.                 |
++--------------------------------+----------------------------------+--------------------------------------+
+| Counter written while it       | Between the fills after the      | The access reaches the ``clk``       |
+| counts                         | acknowledge and the fills from 3 | domain about two ``reg_clk`` and     |
+|                                | cycles before the request        | three ``clk`` cycles after the       |
+|                                |                                  | request.                             |
++--------------------------------+----------------------------------+--------------------------------------+
+| Register-port reset just after | ``EPOCH`` keeps its value or     | The access is carried out only if    |
+| a write request                | takes the write                  | the ``clk`` side had taken the       |
+|                                |                                  | request.                             |
++--------------------------------+----------------------------------+--------------------------------------+
+| Read caught by a core reset    | The value before the reset or    | The base and B0 take such a read     |
+| after the take and before      | the reset value                  | again after the release where the    |
+| ``reg_ack``                    |                                  | reset clears the acknowledge before  |
+|                                |                                  | it crosses, and then return the      |
+|                                |                                  | reset value. B1's run adds           |
+|                                |                                  | ``+read_kept``, which accepts only   |
+|                                |                                  | the value before the reset.          |
++--------------------------------+----------------------------------+--------------------------------------+
 
 ``+test=reg_reset`` places its resets against the take, which the ports do
 not show. It raises each caught request on a port that has been idle for
@@ -378,48 +432,68 @@ of the working tree with one fault each, with the bench built by Verilator
 on sign-off's command line at seed 1, and the model tests were run on a copy
 of the model with one fault.
 
-========================================== ========================= ========================================
-Fault                                      Run                       Result
-========================================== ========================= ========================================
-Lane 2's ``out_valid`` without reset       ``+test=test_mode_reset`` Fails: a request three cycles after the
-(mutant 108)                                                         one-edge reset, and ``REQUESTS`` reads 1
-                                                                     for 0. ``+test=resets`` passes.
-Clock gates not forced on in reset         ``+test=test_mode_reset`` Fails after each reset: a stale tracker
-                                                                     record trains, ``TRAIN_EVENTS`` reads 2
-                                                                     for 1. ``+test=resets`` fails too.
-Evicted line forgotten at the write        ``+case=filter_window``   Fails: E is issued at I+2
-(window one edge short)
-Filter insert written one edge late        ``+case=filter_window``   Fails: E2 is dropped at I+3,
-(window one edge long)                                               ``REQUESTS`` 13 for 14, ``DUPLICATES`` 2
-                                                                     for 1
-Expected file from a model whose window    ``+case=filter_window``   Fails at the request after E
-is one edge short
-Expected file from a model whose window    ``+case=filter_window``   Fails at E2, then on ``REQUESTS`` and
-is one edge long                                                     ``DUPLICATES``
-Model's reset keeps the pending valid bits model tests               ``test_core_reset_in_mid_traffic`` fails
-========================================== ========================= ========================================
++--------------------------------------+---------------------------+----------------------------------------+
+| Fault                                | Run                       | Result                                 |
++======================================+===========================+========================================+
+| Lane 2's ``out_valid`` without reset | ``+test=test_mode_reset`` | Fails: a request three cycles after    |
+| (mutant 108)                         |                           | the one-edge reset, and ``REQUESTS``   |
+|                                      |                           | reads 1 for 0. ``+test=resets``        |
+|                                      |                           | passes.                                |
++--------------------------------------+---------------------------+----------------------------------------+
+| Clock gates not forced on in reset   | ``+test=test_mode_reset`` | Fails after each reset: a stale        |
+|                                      |                           | tracker record trains,                 |
+|                                      |                           | ``TRAIN_EVENTS`` reads 2 for 1.        |
+|                                      |                           | ``+test=resets`` fails too.            |
++--------------------------------------+---------------------------+----------------------------------------+
+| Evicted line forgotten at the write  | ``+case=filter_window``   | Fails: E is issued at I+2              |
+| (window one edge short)              |                           |                                        |
++--------------------------------------+---------------------------+----------------------------------------+
+| Filter insert written one edge late  | ``+case=filter_window``   | Fails: E2 is dropped at I+3,           |
+| (window one edge long)               |                           | ``REQUESTS`` 13 for 14, ``DUPLICATES`` |
+|                                      |                           | 2 for 1                                |
++--------------------------------------+---------------------------+----------------------------------------+
+| Expected file from a model whose     | ``+case=filter_window``   | Fails at the request after E           |
+| window is one edge short             |                           |                                        |
++--------------------------------------+---------------------------+----------------------------------------+
+| Expected file from a model whose     | ``+case=filter_window``   | Fails at E2, then on ``REQUESTS`` and  |
+| window is one edge long              |                           | ``DUPLICATES``                         |
++--------------------------------------+---------------------------+----------------------------------------+
+| Model's reset keeps the pending      | model tests               | ``test_core_reset_in_mid_traffic``     |
+| valid bits                           |                           | fails                                  |
++--------------------------------------+---------------------------+----------------------------------------+
 
 The model test ``test_filter_window_case_catches_a_shifted_window`` runs
 the case file against the model with its window one edge shorter and one
 edge longer, and both disagree with the expected file.
 
-``+test=reg_reset`` fails on the frozen RTL (see Listed misses). It was
-also run, built the same way, on a copy of the RTL in which the core reset
-leaves the ``clk`` side's acknowledge and held read data alone, and on
+``+test=reg_reset`` fails on the RTL of the base and B0 (see Listed misses).
+It was also run, built the same way, on a copy of the RTL in which the core
+reset leaves the ``clk`` side's acknowledge and held read data alone, and on
 copies of that one with one fault each:
 
-=============================================== ===================================================
-RTL                                             ``+test=reg_reset``
-=============================================== ===================================================
-Acknowledge and read data kept through the core Passes. Both step-2 points read ``5a5a``, the value
-reset                                           before the reset, and every other run passes.
-The same, with ``reg_ack`` one ``reg_clk`` edge Fails at the eight step-3 points: ``reg_ack`` not
-late                                            at the third ``reg_clk`` edge after the take
-The same, with each acknowledge repeated three  Fails: ``reg_ack`` rises without a request
-``reg_clk`` edges later
-The same, with a write of ``2a`` to             Fails: no acknowledge within 4 us, 0 acknowledges
-``HOT_THRESH`` never acknowledged
-=============================================== ===================================================
++-------------------------------------------------+-----------------------------------------------------+
+| RTL                                             | ``+test=reg_reset``                                 |
++=================================================+=====================================================+
+| Acknowledge and read data kept through the core | Passes. Both step-2 points read ``5a5a``, the value |
+| reset                                           | before the reset, and every other run passes.       |
++-------------------------------------------------+-----------------------------------------------------+
+| The same, with ``reg_ack`` one ``reg_clk`` edge | Fails at the eight step-3 points: ``reg_ack`` not   |
+| late                                            | at the third ``reg_clk`` edge after the take        |
++-------------------------------------------------+-----------------------------------------------------+
+| The same, with each acknowledge repeated three  | Fails: ``reg_ack`` rises without a request          |
+| ``reg_clk`` edges later                         |                                                     |
++-------------------------------------------------+-----------------------------------------------------+
+| The same, with a write of ``2a`` to             | Fails: no acknowledge within 4 us, 0 acknowledges   |
+| ``HOT_THRESH`` never acknowledged               |                                                     |
++-------------------------------------------------+-----------------------------------------------------+
+
+B1's change goes further than the first copy. Its request synchronizer has
+no core reset, its acknowledge level can only fall during a core reset, and
+the core reset clears its held read data only while no request is seen. The
+take is not gated by the core reset.
+A take during the reset writes only registers that the same reset holds,
+and because the acknowledge level cannot rise during the reset, the access
+is taken again once after it.
 
 Faults planted by sign-off
 --------------------------
@@ -499,13 +573,13 @@ working tree of commit ``ee958e3``, with the bench of commit ``1f944a4``).
 Listed misses
 -------------
 
-``+test=reg_reset`` fails on the frozen RTL at four of its 24 points, all
-in step 2 of the handshake, the reset coming after the take and before
-``reg_ack``. It passes the other 20, with one acknowledge for every access,
-no hang and every register and counter as the reference gives them after
-the walk. The lines below come from sign-off's bench check
-(``--only design,bench``) on a copy of the working tree with the run
-added to its list (39 us simulated, 0.53 s)::
+``+test=reg_reset`` fails on the RTL of the base and B0 at four of its 24
+core-reset points, all in step 2 of the handshake, the reset coming after
+the take and before ``reg_ack``. It passes the other 20 core-reset points,
+with one acknowledge for every access, no hang and every register and
+counter as the reference gives them after the walk. The lines below come
+from sign-off's bench check (``--only design,bench``) on a copy of the
+working tree with the run added to its list (39 us simulated, 0.53 s)::
 
     ERROR [7944] function mode, write caught at step 2 (reset edge two edges after the take): HOT_THRESH reads 0000002a after the release, expected 00000004: the write was carried out after the reset
     ERROR [9365] function mode, read caught at step 2 (reset edge while the acknowledge crosses): EPOCH reads 00000000, expected 00005a5a from before the reset or the reset value 00000040
@@ -515,26 +589,35 @@ added to its list (39 us simulated, 0.53 s)::
 
 The core reset clears the ``clk`` side of the handshake: the request
 synchronizer, the acknowledge level and the held read data. A reset within
-the first ``reg_clk`` cycle after the take clears the acknowledge before
-the ``reg_clk`` side has sampled it. The request is still high, so the
-``clk`` side takes it again after the release: a write is carried out a
-second time, after the reset, and a read returns the reset value, which the
-interface specification allows. A later reset, once the acknowledge has
-been sampled, lets ``reg_ack`` rise, but with the read data that the reset
-cleared, so a read returns 0. A write is then lost to the reset, as
-specified. A reset of one edge in test mode ends before ``reg_ack`` rises,
-so at both points the request is taken again, and the write is carried out
-after the reset. The same four points fail on the B0 RTL.
+the first ``reg_clk`` cycle after the take clears the acknowledge before the
+``reg_clk`` side has sampled it. The request is still high, so the ``clk``
+side takes it again after the release: a write is carried out a second time,
+after the reset, and a read returns the reset value, which the bench
+accepts. A later reset, once the acknowledge has been sampled, lets
+``reg_ack`` rise, but with the read data that the reset cleared, so a read
+returns 0. A write is then lost to the reset, as specified. A reset of one
+edge in test mode ends before ``reg_ack`` rises, so at both points the
+request is taken again, and the write is carried out after the reset. The
+same four points fail on the B0 RTL. The run's register-port reset points
+are not among the 24, and their results on each stepping are given under
+Revision B1 bench.
 
 Sign-off counts a mutant as caught when a run fails and needs every run to
 pass without one, so a failing run in the design description's list would
 stop the mutant and gate-level checks as well. The run therefore stays out
-of that list until the RTL is changed, and ``make check-reg-reset`` runs it
-in four states with the cell models, where it fails at the same four
-points. ``make signoff`` runs it through ``make listed-misses`` for both
-revisions, which passes only while the run still ends in ``BENCH FAIL`` and
+of the base and B0 lists, whose RTL is released, and ``make check-reg-reset``
+runs it in four states with the cell models, where it fails at the same four
+points. ``make signoff`` runs it through ``make listed-misses`` for the base
+and B0, which passes only while the run still ends in ``BENCH FAIL`` and
 ``signoff/pending`` holds its row, and fails once the run passes or the row
 is gone (``make listed-misses-bad`` shows the missing row failing).
+
+B1 corrects the register port, so on B1 ``+test=reg_reset`` is an ordinary
+bench run in its design description's list (see Revision B1 bench), and
+sign-off's bench, coverage, mutant and gate-level checks run it like the
+others. The miss stays listed for the base and B0, whose silicon keeps the
+erratum. Software avoids it there with the workaround of the integration
+notes (Errata), which ``+test=reg_workaround`` runs.
 
 Known weaknesses
 ----------------
@@ -565,6 +648,18 @@ reset is not run with both clocks at 10 ns.
 
 The resets of ``+test=reg_reset`` are placed by the handshake edges of the
 RTL. The one synchronizer edge that silicon can add is not modelled.
+
+``+test=reg_power_up`` cannot reliably catch a power-up that breaks B1's
+power-up rule. The stray access that such a power-up causes uses the
+holding registers' power-up address and data. In four states that access
+is X and counts as false, and from a random start it writes a register only
+rarely. Its acknowledge check also depends on the port being released six
+``reg_clk`` cycles before the core: with four, a B1 whose acknowledge level
+follows the request during the reset passed ``+order=port_first``. The
+power-up runs and ``+test=reg_workaround`` drive no traffic after the
+releases, the port-reset points of ``+test=reg_reset`` run without traffic,
+and ``+test=reg_workaround`` writes only ``HOT_THRESH`` and ``EPOCH`` while
+traffic runs.
 
 The bench's reference predicts a head in the window of an evicted line, but
 no ``+test=`` run puts one there. The window is run only in the
@@ -741,3 +836,64 @@ cycle and B0 removes one head a cycle, so it can never overflow, and
 so the case rule for a set bit 2 has been seen only on the edited files. The
 sign-off check builds the bench with another simulator. The B0 bench passed
 that simulator's lint without errors, but it was not built or run there.
+
+Revision B1 bench
+-----------------
+
+B1 is checked by B0's patched bench with no patch of its own, because the
+runs that B1 adds are in the base bench and are carried into B0's copy.
+``make b1-rtl`` copies B0's RTL and bench into the B1 build folder, points
+the bench's includes at that folder, applies B1's RTL patch to the register
+port and writes B1's design description. The reference model and
+``+test=b0`` are as in B0.
+
+B1's list is B0's with the three case runs replayed as one run, and with
+``+test=reg_reset +read_kept`` and the two ``+test=reg_power_up`` runs
+added. ``+read_kept`` holds a read caught at step 2 to the value from
+before the reset, as B1's column of the interface specification gives. That
+makes twelve runs, the most that sign-off takes. The base and B0 lists do
+not change. ``+test=reg_workaround`` is in none of the three lists.
+``make check-reg-workaround`` runs it in four states with the cell models,
+as ``make check-reg-reset`` runs ``+test=reg_reset``, and ``make signoff``
+runs that target for the base, B0 and B1 and fails if it fails on any of
+them.
+
+The case run replays the 13 cases of the base's three case runs, each after
+its own power-up, in the order of the base lists.
+
+B1 results
+~~~~~~~~~~
+
+B1's first change left the held read data without any reset. It passed
+every bench run, but the own four-state check failed on the B1 netlist:
+``scan_out[4]`` and ``scan_out[5]`` stayed X after reset until the first
+register read, because two scan chains end on the read register. The core
+reset now clears the read register while no request is seen, and the check
+passes.
+
+Run r19 ran B1's list in sign-off's ``bench`` check, and every run passed.
+``gatesim`` ran the same list on B1's synthesis netlist and final netlist
+from three random starts and from all ones, and every run passed there too.
+``mutants`` passed with B1's list, and ``faults`` planted the three RTL
+faults of the second design review, B1's copy without the fix, and the
+three register-port faults of ``tests/cases/faults/`` (acknowledge level not
+held in the reset, request not cleared by the port reset, ``reg_ack`` held
+through a port reset), and each failed ``bench``.
+
+The register-port runs on the three steppings, run in four states with the
+cell models through ``make check-reg-reset`` and
+``make check-reg-workaround`` on the copies that run r19 built, B1's
+``reg_reset`` with ``+read_kept``:
+
+======================================== ================ ================ ================
+Run                                      Base             B0               B1
+======================================== ================ ================ ================
+``+test=reg_reset``, core-reset points   Fails at 4 of 24 Fails at 4 of 24 Passes, 24 of 24
+``+test=reg_reset``, port-reset points   Passes, 16       Passes, 16       Passes, 16
+``+test=reg_power_up +order=core_first`` Passes           Passes           Passes
+``+test=reg_power_up +order=port_first`` Passes           Passes           Passes
+``+test=reg_workaround``                 Passes           Passes           Passes
+======================================== ================ ================ ================
+
+With ``+read_kept``, B0 fails at seven points: the four above and three
+step-2 reads that return the reset value.

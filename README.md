@@ -15,44 +15,46 @@ ways in four facing columns, the pending table in the north-west corner and
 the two duplicate-filter ways on the east edge. The routed layouts are in
 `runs/r12_routed.png` and `runs/r13_b0_routed.png`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5bf498e, tagged `v1.1`: the base layout of release
-1.0, unchanged, and a B0 respin that now routes only the nets that its
-change touches. `doc/release.rst` lists what a release contains, names each
-release's commit and says how each view is rebuilt, release 1.0's B0
-included.
+Release 1.2 adds stepping B1, a metal-only respin of the routed B0 that
+corrects the register port's behaviour under a core reset. The base and B0
+are those of release 1.1, unchanged. `doc/release.rst` lists what a release
+contains, names each release's commit and says how each is rebuilt.
 
-The release rebuild, from a fresh clone of 5bf498e with an empty build
-folder and the plain `make signoff`, gave **SIGNOFF PASS** for the base
-(run r17, 30 checks passed, `faults` and `record` among them) and for B0
-(run r18, 31 checks passed, `frozen`, `goals`, `faults` and `record` among
-them), with every own check, view check and hand-off timing check passing,
-in 94 minutes. Every base figure repeated r14's, and B0's repeated r16's.
-The listed miss failed as listed, so release 1.1 is not signed off in full
-(see Open). The record is `runs/r17_r18_release.rst`.
+`make signoff` now builds and signs off all three steppings. The release
+rebuild from a fresh clone with an empty build folder is recorded in
+`runs/r20_r22_release.rst`. The table gives the figures of the runs that
+signed each stepping off, r17 (base), r18 (B0) and r19 (B1).
 
-Changed since release 1.0 (commit 454a75e, tag `v1.0`):
+Changed since release 1.1 (commit 5bf498e, tag `v1.1`):
 
-- B0 is an incremental route: 53 nets rerouted instead of 14,611, no clock
-  net touched, and nine masks (M1 to M5, V1 to V4) instead of thirteen.
-  B0's sign-off holds V5 to M9 to the base and the rerouted nets under 950.
-  The credit comparison's path gained 26 ps (run r16).
-- The hand-off has one SDC for each mode and corner, each moved by its own
-  corner's clock arrivals, and a SPEF extracted as sign-off extracts.
-  `check-handoff-timing` holds every mode and corner of both revisions to
-  within 10 ps of sign-off (1.5 ps at most on the r12 base and on r16).
-- The floorplan and scan check follows the buffers and inverters that
-  repair adds, so every item passes on the final layouts, and the outline
-  and spare checks fail on any failed item.
-- The interface specification gives the outcome of a register access
-  caught by a core reset at each step of the handshake, and
-  `+test=reg_reset` tests it. It fails on the released RTL and is listed
-  (see Open).
+- B1 (`make b1`) connects a spare NAND2 and a spare AO22 and moves six gate
+  inputs of the register port off the core reset on B0's final database,
+  inside an incremental route: 10 nets of B0 rewired and 2 new nets, no
+  clock net, nine masks (M1 to M5, V1 to V4), V5 to M9 held to B0 by its
+  sign-off.
+- On B1 a register access caught by a core reset between the take and
+  `reg_ack` is carried out once, before the reset, and a read returns the
+  value from before it. `+test=reg_reset` (with `+read_kept`) and two
+  power-up runs are ordinary bench runs of B1, so sign-off's `bench`,
+  `gatesim` and `mutants` run them.
+- The interface specification gives the outcomes for each stepping and B1's
+  power-up rule, and the integration notes give the erratum of the base and
+  B0 with its software workaround. `+test=reg_workaround` follows the
+  workaround and passes on all three steppings.
+- B0's route script is shared with B1, and B0's stages are redone when the
+  content of their inputs changes. B0's database came out byte-identical.
 
-Release 1.0 stays as it was: its rebuild (runs r14 and r15) gave SIGNOFF
-PASS with the release bars for both revisions. Its record is
-`runs/r14_r15_release.rst`.
+| Stepping | Spares used | Nets rerouted (from the previous stepping) | Masks from the previous stepping / from the base | Setup at SS | Hold at FF | Power | Wire length | `reg_reset` |
+|---|---|---|---|---|---|---|---|---|
+| Base | none | none | none | +0.079 ns | +0.0081 ns | 44.45 mW | 304,417 um | fails (listed) |
+| B0 | 20 gates, 1 flop | 53 | 9 / 9 (M1 to M5, V1 to V4) | +0.079 ns | +0.0082 ns | 44.45 mW | 305,164 um | fails (listed) |
+| B1 | 2 gates | 12 | 9 / 9 (M1 to M5, V1 to V4) | +0.079 ns | +0.0083 ns | 44.45 mW | 305,313 um | passes |
+
+Releases 1.1 and 1.0 stay as they were: their rebuilds (runs r17 and r18,
+r14 and r15) gave SIGNOFF PASS for the base and B0. Their records are
+`runs/r17_r18_release.rst` and `runs/r14_r15_release.rst`.
 
 ## Targets and results
 
@@ -125,25 +127,64 @@ and `runs/r16_b0_changes.png` shows the changed nets.
 | Credit comparison path | r13's +0.068 ns | +0.094 ns at SS |
 | B0 bench run ends with 16 credits | yes | `+test=b0` passes |
 
+## Revision B1
+
+B1 is a metal-only respin of the routed B0, scripted in `eco/` like B0:
+`make b1` applies `eco/b1_reg_reset.tcl` to B0's final database. The change
+takes the request synchronizer of the register port out of the core reset,
+lets the acknowledge level only fall during the reset, and lets the core
+reset clear the read register only while no request is seen, which needs a
+spare NAND2, a spare AO22 and six moved gate inputs. The gates of the two
+spare clusters next to the register port were taken by B0's flag, so B1
+uses the next free cluster, 35 um from the acknowledge flop. The change
+adds 148 um of wire in all. `make b1-rtl`
+patches a copy of B0's RTL with `eco/b1_reg_reset.patch`, and
+`make b1-signoff` runs the layer comparison against B0 and the base and the
+sign-off of `signoff/cianjur_pf_b1.toml`, whose `[frozen]` table holds
+placement, base layers, clock tree, pins, outline and V5 to M9 to B0.
+
+Run r19 (commit 5b750c2, `signoff run signoff/cianjur_pf_b1.toml
+--record`) gave **SIGNOFF PASS** for B1 (30 checks passed, `frozen`,
+`goals` and `faults` among them), and the own checks of the B1 netlist and
+the workaround run passed after it. The record is
+`runs/r19_b1_signoff.rst`, and `runs/r19_b1_changes.png` shows the changed
+nets.
+
+| B1 target | Limit | Result (r19) |
+|---|---|---|
+| Spare gates | at most 30 | a NAND2 and an AO22, no flop |
+| Cells added, moved or resized | none | 0, 0 and 0 (sign-off `frozen`) |
+| Nets rerouted | under 950 | 12 (10 of B0's, 2 new) |
+| Clock nets rerouted | none | 0 of 524 |
+| Masks | V5 to M9 as B0 | M1 to M5 and V1 to V4 changed |
+| Equivalence to the patched RTL | proved | 7,665 of 7,665 registers |
+| Setup and hold | at or above B0's | +0.0788 ns at SS (B0 +0.0787), +0.0083 ns at FF (B0 +0.0082); hold at SS 0.05 ps under B0's, from coupling on a clock net beside a rerouted wire (see the record) |
+| `+test=reg_reset +read_kept`, power-up runs | pass | pass in `bench` and `gatesim` |
+| Planted faults | each fails | 9 of 9 (`faults`), four of them on the register port |
+
 ## Open
 
-- Release 1.1 is not signed off in full. `+test=reg_reset` fails on the
-  released RTL: a register write caught by a core reset between the take
-  and `reg_ack` is carried out again after the reset, and such a read can
-  return 0. The register port needs the change that the verification plan
-  gives under Listed misses. The run is listed in `signoff/pending` as
-  `check-reg-reset`, and `make signoff` runs it through
-  `make listed-misses`.
+- The base and B0 keep the erratum that B1 corrects: a register write
+  caught by a core reset between the take and `reg_ack` is carried out
+  again after the reset, and such a read can return 0. Their silicon is
+  released, so `+test=reg_reset` stays a listed miss for them
+  (`check-reg-reset` in `signoff/pending`, run by `make listed-misses`), and
+  software avoids it with the workaround in the integration notes
+  (Errata), which `+test=reg_workaround` tests.
+- B1 needs a power-up rule: the register-port reset must reach the `clk`
+  side three `clk` edges before the core logic leaves reset (interface
+  specification, Clocks, resets and test). `+test=reg_power_up` meets the
+  rule but cannot show that breaking it fails (see the verification plan,
+  Known weaknesses).
 - The SRAM views are typical only, so slack, power and drop that involve the
   macros are estimates.
 - The core grid's M9 landing points are assumed at a 21.6 um pitch (see the
   specification's power grid section); the drop must be run again on the
   real bump map.
-- B0 still needs nine masks, M1 to M5 and V1 to V4. The spares' pins are
-  on M1, the changed nets reach them through M1 to M3, and the credit
-  comparison crosses the block on M4 and M5. With the new nets kept to M4,
-  M5 and V4 still changed on nets whose base wires use M5, and the flow's
-  worst slack fell by 4 ps, so M5 stays in the list.
+- B0 and B1 each need nine masks, M1 to M5 and V1 to V4. The spares' pins
+  are on M1 and the changed nets reach them through M1 to M3. Keeping B1's
+  new wires to M4 still changed M5 on nets whose wires use it, and changed
+  more shapes on M2 to M4, so M5 stays in the list.
 - ASAP7 has one set of extraction rules, so one SPEF serves both corners of
   the hand-off. It is extracted as sign-off extracts, not with the layout
   tool's extraction, which reads about 9% more capacitance on long nets.
@@ -158,7 +199,7 @@ and `runs/r16_b0_changes.png` shows the changed nets.
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | fixed outline, grid, scan, spares, clock tree, layout hooks and hand-off scripts |
-| `eco/` | B0 patches of the RTL and bench, and its change scripts on the routed base |
+| `eco/` | B0 and B1 patches of the RTL and bench, and their change scripts on the routed base and B0 |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -168,7 +209,7 @@ The test command is `make ci`, which `.ci/run` calls. `make all` builds the
 design through placement, `make final` through routing and GDS, and
 `make handoff` the hand-off views. `make signoff` rebuilds the level from a
 clean checkout to GDS, runs the whole sign-off, the own checks and the
-hand-off views with their checks, and then does the same for B0.
+hand-off views with their checks, and then does the same for B0 and B1.
 `make image-units` draws the README's picture.
 
 The project needs the installed `signoff` command, which is its sign-off;
