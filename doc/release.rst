@@ -16,7 +16,7 @@ Release Commit    Tag     Content
 1.0     454a75e   v1.0    base, B0 routed anew on every signal layer
 1.1     5bf498e   v1.1    base as in 1.0, B0 routed only on its changed
                           nets, hand-off SDCs for each corner
-1.2     see tag   v1.2    base and B0 as in 1.1, B1 with the register
+1.2     c540c62   v1.2    base and B0 as in 1.1, B1 with the register
                           port's reset fix on the routed B0
 ======= ========= ======= ================================================
 

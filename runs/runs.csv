@@ -18,3 +18,6 @@ r16,d04a74a,B0 routed incrementally on its 53 changed nets on the r12 base; B0 s
 r17,5bf498e,release rebuild of v1.1 from a clean clone; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
 r18,5bf498e,B0 in the release rebuild of v1.1; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
 r19,5b750c2,B1 on the r18 B0: reset fix on 12 nets with 2 spare gates; B1 sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
+r20,c540c62,release rebuild of v1.2 from a clean clone; base whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
+r21,c540c62,B0 in the release rebuild of v1.2; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
+r22,c540c62,B1 in the release rebuild of v1.2; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1

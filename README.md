@@ -17,15 +17,21 @@ the two duplicate-filter ways on the east edge. The routed layouts are in
 
 ## Release 1.2
 
-Release 1.2 adds stepping B1, a metal-only respin of the routed B0 that
-corrects the register port's behaviour under a core reset. The base and B0
-are those of release 1.1, unchanged. `doc/release.rst` lists what a release
-contains, names each release's commit and says how each is rebuilt.
+Release 1.2 is commit c540c62, tagged `v1.2`. It adds stepping B1, a
+metal-only respin of the routed B0 that corrects the register port's
+behaviour under a core reset. The base and B0 are those of release 1.1,
+unchanged. `doc/release.rst` lists what a release contains, names each
+release's commit and says how each is rebuilt.
 
-`make signoff` now builds and signs off all three steppings. The release
-rebuild from a fresh clone with an empty build folder is recorded in
-`runs/r20_r22_release.rst`. The table gives the figures of the runs that
-signed each stepping off, r17 (base), r18 (B0) and r19 (B1).
+The release rebuild, from a fresh clone of c540c62 with an empty build
+folder and the plain `make signoff`, gave **SIGNOFF PASS** for the base
+(run r20, 30 checks passed), B0 (run r21, 31 checks) and B1 (run r22, 31
+checks, `frozen`, `goals`, `faults` and `record` among them), with every
+own check, view check, hand-off timing check and workaround run passing,
+in 129 minutes. Every figure repeated r17's, r18's and r19's. The
+base and B0 keep their listed miss, so the release is not signed off in
+full (see Open). The record is `runs/r20_r22_release.rst`, and the table
+gives its figures (runs r20 to r22).
 
 Changed since release 1.1 (commit 5bf498e, tag `v1.1`):
 
