@@ -134,6 +134,6 @@ Not run
 -------
 
 ``--release`` was not given: it allows nothing open, and ``signoff/pending``
-holds the listed miss of the base and B0. The layout tool reused results of
-earlier runs with the same inputs, so the base layout took about two
-minutes; the sign-off runs took most of the time.
+holds the listed miss of the base and B0. Synthesis and the base layout
+took about two minutes in all (each layout step's log gives seconds), so
+the sign-off runs took most of the time.
