@@ -12,7 +12,7 @@ endef
 
 # Run the stock layout flow on the layout tool
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_DIR)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
 # Write the reference for the equivalence check, without the scan outputs
