@@ -23,9 +23,10 @@ FUNC_SDC  ?= $(SDC_DIR)/func.sdc
 SYNTH_DIR   := $(BUILD)/synth
 FLOW_DIR    := $(BUILD)/flow
 STAMP_DIR   := $(FLOW_DIR)/stamps
-RESULTS     := $(FLOW_DIR)/results/asap7/$(TOP)/base
-REPORTS     := $(FLOW_DIR)/reports/asap7/$(TOP)/base
-LOGS        := $(FLOW_DIR)/logs/asap7/$(TOP)/base
+VARIANT     ?= base
+RESULTS     := $(FLOW_DIR)/results/asap7/$(TOP)/$(VARIANT)
+REPORTS     := $(FLOW_DIR)/reports/asap7/$(TOP)/$(VARIANT)
+LOGS        := $(FLOW_DIR)/logs/asap7/$(TOP)/$(VARIANT)
 EQUIV_DIR   := $(BUILD)/equiv
 
 # Slow corner for synthesis: RVT first, LVT for the datapath, macros last
@@ -98,11 +99,14 @@ unit-count:
 	$(run_synthesis)
 	$(PYTHON) flow/cell_counts.py $(UNIT_DIR)/$(TOP).v --lef $(SYNTH_LEFS) > $(UNIT_DIR)/units.txt
 
-# Layout through the stock flow
+# Layout through the stock flow, with the base's settings unless a stepping of its own names others
+FLOW_CONFIG    ?= flow/config.mk
+VARIANT_INPUTS ?=
 FLOW_VARS = CIANJUR_BUILD=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(FUNC_SDC)) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
-FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/lefdef.py flow/macros.tcl flow/pins.tcl \
-  flow/pdn.tcl flow/scan_swap.tcl flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/post_pdn.tcl flow/supply_check.tcl
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.py flow/lefdef.py flow/macros.tcl flow/macro_procs.tcl flow/pins.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl flow/pre_floorplan.tcl flow/post_floorplan.tcl flow/post_pdn.tcl flow/supply_check.tcl \
+  $(VARIANT_INPUTS)
 PLACE_INPUTS := flow/spares.tcl flow/scan_stitch.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 
 $(STAMP_DIR)/floorplan: $(STAMP_DIR)/synth FORCE
@@ -354,3 +358,4 @@ ci-early: $(FLOW_DIR)/placed.def
 -include checks/checks.mk
 include eco/eco.mk
 include eco/b1.mk
+include c0/c0.mk
