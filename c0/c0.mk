@@ -10,7 +10,7 @@ C0_PERIOD   := 1.000
 C0_MODES    := func shift capture at_speed
 C0_SDC_DIR  := $(C0_DIR)/sdc
 C0_SDCS     := $(foreach mode,$(C0_MODES),$(C0_SDC_DIR)/$(mode).sdc)
-C0_INPUTS   := c0/config.mk c0/macros.tcl
+C0_INPUTS   := c0/config.mk c0/macros.tcl c0/post_global_place.tcl c0/spares_near.tcl
 
 # Patch a copy of B1's RTL and bench, whose includes then name their files alone
 $(STAMP_DIR)/c0-rtl: $(B1_DIR)/design.json FORCE
@@ -46,5 +46,18 @@ c0-synth c0-floorplan c0-place c0-cts c0-route c0-final: c0-%: $(C0_DIR)/design.
 
 c0: c0-final
 
-.PHONY: c0 c0-rtl c0-sdc c0-synth c0-floorplan c0-place c0-cts c0-route c0-final
+# Worst paths by group, placed with estimated wires and routed with the extracted ones, in func and at_speed
+c0-path-groups: c0-final
+	for mode in func at_speed; do \
+	  GROUP_LIBS="$(VIEW_LIBS_slow)" GROUP_SDC="constraints/c0/budgets.sdc constraints/c0/$$mode.sdc" \
+	    GROUP_ODB=$(C0_RESULTS)/3_place.odb GROUP_TREE_BUILT=0 GROUP_SPEF= \
+	    $(run_layout_script) c0/path_groups.tcl > $(C0_DIR)/path_groups_placed_$$mode.log 2>&1 || exit 1; \
+	  GROUP_LIBS="$(VIEW_LIBS_slow)" GROUP_SDC="constraints/c0/budgets.sdc constraints/c0/$$mode.sdc" \
+	    GROUP_ODB=$(C0_RESULTS)/6_final.odb GROUP_TREE_BUILT=1 GROUP_SPEF=$(C0_RESULTS)/6_final.spef \
+	    $(run_layout_script) c0/path_groups.tcl > $(C0_DIR)/path_groups_routed_$$mode.log 2>&1 || exit 1; \
+	done
+	for log in $(C0_DIR)/path_groups_*.log; do \
+	  echo "== $$(basename $$log .log)"; grep "^path group:" $$log; test $$(grep -c "^path group:" $$log) -eq 12 || exit 1; done
+
+.PHONY: c0 c0-rtl c0-sdc c0-synth c0-floorplan c0-place c0-cts c0-route c0-final c0-path-groups
 include c0/signoff.mk

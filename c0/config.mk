@@ -8,3 +8,7 @@ export FLOW_VARIANT = c0
 export MACRO_PLACEMENT_TCL = $(CIANJUR_ROOT)/c0/macros.tcl
 export C0_WEST_STRIP = 24.0
 export C0_EAST_STRIP = 22.0
+
+# Spares on the base's grids, and clusters beside the units that the metal-only changes drew on
+export POST_GLOBAL_PLACE_TCL = $(CIANJUR_ROOT)/c0/post_global_place.tcl
+export C0_SPARE_UNITS = u_reg_port u_pf_issue
