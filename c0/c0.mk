@@ -46,6 +46,11 @@ c0-synth c0-floorplan c0-place c0-cts c0-route c0-final: c0-%: $(C0_DIR)/design.
 
 c0: c0-final
 
+# Picture of C0's placed cells by unit, with the macros named
+c0-image-units: $(C0_DIR)/design.json $(C0_SDCS)
+	$(MAKE) --no-print-directory image-units $(C0_VARS) \
+	  IMAGE_TITLE="cianjur_pf C0 at 1.0 GHz, placed cells by unit, commit $(shell git rev-parse --short HEAD)"
+
 # Worst paths by group, placed with estimated wires and routed with the extracted ones, in func and at_speed
 c0-path-groups: c0-final
 	for mode in func at_speed; do \
@@ -59,5 +64,5 @@ c0-path-groups: c0-final
 	for log in $(C0_DIR)/path_groups_*.log; do \
 	  echo "== $$(basename $$log .log)"; grep "^path group:" $$log; test $$(grep -c "^path group:" $$log) -eq 12 || exit 1; done
 
-.PHONY: c0 c0-rtl c0-sdc c0-synth c0-floorplan c0-place c0-cts c0-route c0-final c0-path-groups
+.PHONY: c0 c0-rtl c0-sdc c0-synth c0-floorplan c0-place c0-cts c0-route c0-final c0-path-groups c0-image-units
 include c0/signoff.mk
