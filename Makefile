@@ -184,6 +184,7 @@ final: $(RESULTS)/6_final.gds
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full/report.json
 HANDOFF_MODES   := func shift capture
+HANDOFF_WRITERS := make handoff and make b0-handoff
 FAST_GROUPS := $(subst _SS_,_FF_,$(SLOW_GROUPS))
 MACRO_LIBS  := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 VIEW_LIBS_slow := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(SLOW_GROUPS)))) $(MACRO_LIBS)
@@ -205,7 +206,7 @@ define write_handoff
 	$(PYTHON) flow/handoff_sdc.py --run "openroad -no_splash -exit" --check-log "$(check_layout_logs)" \
 	  --layout $(1)/6_final.def --spef $(2)/$(TOP).spef \
 	  --slow-libs $(VIEW_LIBS_slow) --fast-libs $(VIEW_LIBS_fast) --sdc-dir $(SDC_DIR) --modes $(HANDOFF_MODES) \
-	  --top $(TOP) --out $(2)
+	  --top $(TOP) --writers "$(HANDOFF_WRITERS)" --out $(2)
 	for corner in slow fast; do \
 	  libs="$(VIEW_LIBS_slow)"; test $$corner = slow || libs="$(VIEW_LIBS_fast)"; \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DIR=$(2) \
@@ -257,7 +258,7 @@ check-handoff-bad:
 	grep "handoff timing: func setup at fast is .* against sign-off's" $(HANDOFF_CASES)/swapped_corner.log
 	@echo "check-handoff-bad: the timing check fails at FF on the SDC moved by the SS arrival, as it must"
 
-# Whole sign-off of the routed layout, the project's own checks and the hand-off views, then the same for B0 and B1
+# Whole sign-off of the routed layout, the project's own checks and the hand-off views, then the same for B0, B1 and C0
 SIGNOFF_ARGS ?=
 
 signoff: final
@@ -269,6 +270,8 @@ signoff: final
 	  $(MAKE) --no-print-directory b0-handoff b0-check-handoff-timing || status=1; \
 	  $(MAKE) --no-print-directory b1-signoff || status=1; \
 	  $(MAKE) --no-print-directory b1-handoff b1-check-handoff-timing || status=1; \
+	  $(MAKE) --no-print-directory c0-signoff || status=1; \
+	  $(MAKE) --no-print-directory c0-handoff c0-check-handoff-timing c0-check-handoff-bad || status=1; \
 	  exit $$status
 
 # Timing groups alone, between layouts

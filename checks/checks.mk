@@ -17,6 +17,16 @@ FINAL_SPEF    ?= $(RESULTS)/6_final.spef
 SCAN_CHAINS   ?= $(REPORTS)/scan_chains.txt
 FLOORPLAN_JSON ?= $(FLOW_DIR)/floorplan.json
 
+# Placed layout, for a stepping that holds its spares to the distances before the clock tree as well
+PLACED_DEF     ?= $(FLOW_DIR)/placed.def
+PLACED_NETLIST ?= $(RESULTS)/3_place.v
+
+# Figures that a stepping with a floorplan or clock of its own sets: the core clock period in ns, the layout
+# settings in reading order and the planned orientations of correlation ways 0 to 7
+CHECK_PERIOD_NS  ?= 1.111
+FLOORPLAN_CONFIG ?= flow/config.mk
+WAY_ORIENTATIONS ?= FN N FN N FN N FN N
+
 # Cell functions from the typical libraries of every threshold
 CELL_GROUPS  := AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz \
                 SEQ_%_TT_nldm_220123.lib SIMPLE_%_TT_nldm_211120.lib.gz
@@ -32,7 +42,8 @@ CLOCK_MACROS := $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
 OWN_CHECKS := check-scan-shift check-four-state check-clock-tree check-slvt check-outline check-spares
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) listed-misses listed-misses-bad check-reg-reset check-reg-workaround check-reg-workaround-bad
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS)) check-spares-placed check-spares-placed-bad \
+  check-pins check-pins-bad listed-misses listed-misses-bad check-reg-reset check-reg-workaround check-reg-workaround-bad
 
 # Bench runs that fail on the released RTL, each with a row of its check's name in signoff/pending
 LISTED_MISSES := check-reg-reset
@@ -97,7 +108,7 @@ FOUR_STATE = $(PYTHON) checks/four_state.py
 
 define four_state_files
 	mkdir -p $(2)
-	printf '%s\n' $(1) $(MACRO_MODELS) $(CELL_MODELS) checks/four_state_tb.sv > $(2)/files.f
+	printf '%s\n' $(1) $(MACRO_MODELS) $(CELL_MODELS) checks/four_state_tb.sv +clk_period_ns=$(CHECK_PERIOD_NS) > $(2)/files.f
 endef
 
 check-four-state: $(CELL_MODELS)
@@ -108,12 +119,14 @@ check-four-state: $(CELL_MODELS)
 	$(FOUR_STATE) --name check-four-state --log RTL=$(CHECKS_DIR)/four_state/rtl.log \
 	  --log netlist=$(CHECKS_DIR)/four_state/netlist.log
 
-# Take the queue's occupancy out of reset in a copy of the RTL
+# Take the queue's occupancy out of reset in a copy of the RTL, which a stepping keeps in a folder of its own
+RTL_DIR = $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
+
 check-four-state-bad: $(CELL_MODELS)
 	rm -rf $(CASES_DIR)/four_state && mkdir -p $(CASES_DIR)/four_state
-	cp -r rtl $(CASES_DIR)/four_state/
+	cp -r $(RTL_DIR) $(CASES_DIR)/four_state/rtl
 	patch -s -p1 -d $(CASES_DIR)/four_state < $(CHECK_CASES)/queue_without_reset.patch
-	$(call four_state_files,$(addprefix $(CASES_DIR)/four_state/,$(RTL_FILES)),$(CASES_DIR)/four_state)
+	$(call four_state_files,$(addprefix $(CASES_DIR)/four_state/rtl/,$(notdir $(RTL_FILES))),$(CASES_DIR)/four_state)
 	$(call run_four_state,$(CASES_DIR)/four_state/files.f,four_state_tb,$(CHECK_SEED),$(CASES_DIR)/four_state/rtl.log)
 	$(call expect_failure,check-four-state,$(CASES_DIR)/four_state.log,\
 	  $(FOUR_STATE) --name check-four-state --log RTL=$(CASES_DIR)/four_state/rtl.log)
@@ -122,7 +135,8 @@ check-four-state-bad: $(CELL_MODELS)
 
 # Clock arrivals at every sink, at each corner, with the extracted parasitics
 CLOCK_TREE = $(PYTHON) checks/clock_tree.py --netlist $(FINAL_NETLIST) --spef $(FINAL_SPEF) --lib-dir $(LIB_DIR) \
-  --groups $(CLOCK_GROUPS) --macros $(CLOCK_MACROS) --script checks/clock_tree.tcl --sta $(STA)
+  --groups $(CLOCK_GROUPS) --macros $(CLOCK_MACROS) --script checks/clock_tree.tcl --sta $(STA) \
+  --period-ns $(CHECK_PERIOD_NS)
 
 check-clock-tree:
 	$(CLOCK_TREE) --out $(CHECKS_DIR)/clock_tree
@@ -148,14 +162,18 @@ check-slvt-bad:
 # Floorplan check on a DEF, kept whatever it finds: DEF, log
 define floorplan_log
 	mkdir -p $(dir $(2))
-	$(PYTHON) flow/check_floorplan.py --def $(1) --lef $(SYNTH_LEFS) --chains $(SCAN_CHAINS) --config flow/config.mk \
-	  --floorplan $(FLOORPLAN_JSON) > $(2) 2>&1 || true
+	$(PYTHON) flow/check_floorplan.py --def $(1) --lef $(SYNTH_LEFS) --chains $(SCAN_CHAINS) --config $(FLOORPLAN_CONFIG) \
+	  --floorplan $(FLOORPLAN_JSON) --way-orientations $(WAY_ORIENTATIONS) > $(2) 2>&1 || true
 endef
+
+# A stepping laid out afresh in the fixed die names its synthesized netlist, which must then fit the outline rule
+OUTLINE_NETLIST ?=
+OUTLINE_RULE = $(if $(OUTLINE_NETLIST),--netlist $(OUTLINE_NETLIST) --lef $(SYNTH_LEFS) --rule-out $(CHECKS_DIR)/outline_rule)
 
 # Outline, utilization and pins of the final layout, failing on any item that the floorplan check fails
 check-outline:
 	$(call floorplan_log,$(FINAL_DEF),$(CHECKS_DIR)/floorplan.log)
-	$(PYTHON) checks/outline.py --def $(FINAL_DEF) --floorplan-log $(CHECKS_DIR)/floorplan.log
+	$(PYTHON) checks/outline.py --def $(FINAL_DEF) --floorplan-log $(CHECKS_DIR)/floorplan.log $(OUTLINE_RULE)
 
 # Move pf_valid to the west edge in a copy
 check-outline-bad:
@@ -171,6 +189,19 @@ check-outline-bad:
 	$(call scan_net_fault,enable_tied,scan enable: .* from .* L$$)
 	$(call scan_net_fault,enable_inverted,scan enable: .* 1 inverted)
 	@echo "check-outline-bad: the outline fails with a scan link cut or inverted and with a scan enable tied low or inverted, as it must"
+	$(if $(OUTLINE_NETLIST),$(outline_rule_fault))
+
+# Grow the synthesized netlist by 400 flops and see the outline rule fail on it
+define outline_rule_fault
+	$(PYTHON) tests/cases/floorplan/grown_netlist.py --netlist $(OUTLINE_NETLIST) --flops 400 \
+	  --out $(CASES_DIR)/grown_netlist.v
+	$(call floorplan_log,$(FINAL_DEF),$(CASES_DIR)/grown_netlist_floorplan.log)
+	$(call expect_failure,check-outline,$(CASES_DIR)/grown_netlist.log,\
+	  $(PYTHON) checks/outline.py --def $(FINAL_DEF) --floorplan-log $(CASES_DIR)/grown_netlist_floorplan.log \
+	  --netlist $(CASES_DIR)/grown_netlist.v --lef $(SYNTH_LEFS) --rule-out $(CASES_DIR)/outline_rule)
+	grep -q "^outline: rule: the outline generator stopped" $(CASES_DIR)/grown_netlist.log
+	@echo "check-outline-bad: the outline rule fails on the synthesized netlist with 400 more flops, as it must"
+endef
 
 # Plant one scan net fault in a copy of the final layout and see the outline fail on it: case, message
 define scan_net_fault
@@ -207,6 +238,42 @@ check-spares-bad:
 	  --floorplan-log $(CASES_DIR)/spares_link_cut_floorplan.log)
 	grep -q "chain links failed" $(CASES_DIR)/spares_link_cut.log
 	@echo "check-spares-bad: the spares fail on a floorplan log with one scan link cut, as they must"
+
+# Spare cells of the placed layout, before the clock tree and repair move cells
+check-spares-placed:
+	$(call floorplan_log,$(PLACED_DEF),$(CHECKS_DIR)/floorplan_placed.log)
+	$(PYTHON) checks/spares.py --netlist $(PLACED_NETLIST) --chains $(SCAN_CHAINS) \
+	  --floorplan-log $(CHECKS_DIR)/floorplan_placed.log --name check-spares-placed
+
+# Take the spare NAND2 that the case names out of a copy of the placed layout
+check-spares-placed-bad:
+	mkdir -p $(CASES_DIR)
+	grep -v -F -f tests/cases/floorplan/missing_spare.txt $(PLACED_DEF) > $(CASES_DIR)/missing_spare.def
+	$(call floorplan_log,$(CASES_DIR)/missing_spare.def,$(CASES_DIR)/missing_spare_floorplan.log)
+	$(call expect_failure,check-spares-placed,$(CASES_DIR)/missing_spare.log,\
+	  $(PYTHON) checks/spares.py --netlist $(PLACED_NETLIST) --chains $(SCAN_CHAINS) \
+	  --floorplan-log $(CASES_DIR)/missing_spare_floorplan.log --name check-spares-placed)
+	grep -q "^spares: spare distances failed" $(CASES_DIR)/missing_spare.log
+	@echo "check-spares-placed-bad: the placed spares fail with one spare NAND2 removed, as they must"
+
+# Pins of the final layout against the base's, for a stepping that must fit the base's slot
+PINS_BASE_DEF ?=
+
+check-pins:
+	$(PYTHON) checks/pins.py --def $(FINAL_DEF) --base $(PINS_BASE_DEF)
+
+# Move pf_valid to the west edge, and put it on M6, in copies of the final layout
+check-pins-bad:
+	mkdir -p $(CASES_DIR)
+	sed -E -f $(CHECK_CASES)/pin_moved_west.sed $(FINAL_DEF) > $(CASES_DIR)/pins_moved_west.def
+	$(call expect_failure,check-pins,$(CASES_DIR)/pins_moved_west.log,\
+	  $(PYTHON) checks/pins.py --def $(CASES_DIR)/pins_moved_west.def --base $(PINS_BASE_DEF))
+	grep -q "^pins: edges: pf_valid on the west edge, the base's on the east" $(CASES_DIR)/pins_moved_west.log
+	sed -E -f $(CHECK_CASES)/pin_layer_changed.sed $(FINAL_DEF) > $(CASES_DIR)/pins_layer_changed.def
+	$(call expect_failure,check-pins,$(CASES_DIR)/pins_layer_changed.log,\
+	  $(PYTHON) checks/pins.py --def $(CASES_DIR)/pins_layer_changed.def --base $(PINS_BASE_DEF))
+	grep -q "^pins: layers: pf_valid on M6, the base's on M4" $(CASES_DIR)/pins_layer_changed.log
+	@echo "check-pins-bad: the pins fail with pf_valid on the west edge and with it on M6, as they must"
 
 # Run the spare check on one moved spare flop case: case, expected message
 define spare_moved

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--case", default="")
+    parser.add_argument("--period-ns", type=float, default=1.111, help="period of clk")
     args = parser.parse_args()
 
     for path in [args.netlist, args.spef, args.script, *args.macros] + ([args.case] if args.case else []):
@@ -65,7 +66,7 @@ def main():
             fail(f"missing Liberty {missing[0]}")
         environment = dict(os.environ, CLOCK_LIBS=" ".join(libraries), CLOCK_NETLIST=args.netlist,
                            CLOCK_SPEF=args.spef, CLOCK_CORNER=corner, CLOCK_OUT=str(out / f"{corner}.tsv"),
-                           CLOCK_CASE=args.case)
+                           CLOCK_CASE=args.case, CLOCK_PERIOD_PS=f"{args.period_ns * 1000:g}")
         (out / f"{corner}.tsv").unlink(missing_ok=True)
         log = open(out / f"{corner}.log", "w")
         jobs[corner] = subprocess.Popen([args.sta, "-no_splash", "-exit", args.script], env=environment,

@@ -6,10 +6,10 @@ foreach path $::env(CLOCK_LIBS) {
 }
 read_verilog $::env(CLOCK_NETLIST)
 link_design cianjur_pf
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports clk]
 set_propagated_clock [all_clocks]
 read_spef $::env(CLOCK_SPEF)
-puts "clock tree: $::env(CLOCK_CORNER) corner read"
+puts "clock tree: $::env(CLOCK_CORNER) corner read, clk at $::env(CLOCK_PERIOD_PS) ps"
 
 # Apply a case, such as a detour on one clock net
 if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {

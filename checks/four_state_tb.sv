@@ -4,7 +4,6 @@
 
 module four_state_tb;
 
-  localparam real CLK_PERIOD = 1.111;
   localparam real REG_CLK_PERIOD = 10.0;
   localparam int TRAFFIC_CYCLES = 1500;
 
@@ -14,7 +13,13 @@ module four_state_tb;
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
 
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // Core clock at 1.111 ns, or at the period that +clk_period_ns gives
+  real clk_period = 1.111;
+
+  initial begin
+    void'($value$plusargs("clk_period_ns=%f", clk_period));
+    forever #(clk_period / 2) clk = ~clk;
+  end
 
   always #(REG_CLK_PERIOD / 2) reg_clk = ~reg_clk;
 

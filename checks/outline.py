@@ -2,12 +2,16 @@
 # Outline, utilization and pin edges of the final layout
 
 import argparse
+import json
 import pathlib
+import subprocess
 import sys
 
+FLOW = pathlib.Path(__file__).resolve().parents[1] / "flow"
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "flow"))
+sys.path.insert(0, str(FLOW))
 from check_floorplan import ASPECT  # noqa: E402
+from floorplan import UTILIZATION  # noqa: E402
 from floorplan_lines import other_failures, read_items  # noqa: E402
 from lefdef import Def  # noqa: E402
 
@@ -18,7 +22,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--floorplan-log", required=True)
+    parser.add_argument("--netlist", default="", help="synthesized netlist to hold to the outline rule")
+    parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--rule-out", default="", help="folder for the outline generator's files")
     args = parser.parse_args()
+    if args.netlist and not (args.lef and args.rule_out):
+        parser.error("--netlist needs --lef and --rule-out")
     failed = []
 
     # Take the floorplan check's own items on this layout
@@ -35,6 +44,21 @@ def main():
 
     # Fail on every other item that failed, and on a log that stopped early
     failed += other_failures(args.floorplan_log, ITEMS, "outline")
+
+    # Run the outline generator on the synthesized netlist, which stops on one that needs more of the fixed core
+    if args.netlist:
+        command = [sys.executable, str(FLOW / "floorplan.py"), "--netlist", args.netlist, "--lef", *args.lef,
+                   "--out", args.rule_out]
+        figures = pathlib.Path(args.rule_out) / "floorplan.json"
+        figures.unlink(missing_ok=True)
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode == 0 and figures.is_file():
+            needed = json.loads(figures.read_text())["utilization_expected"]
+            print(f"outline: rule: {args.netlist} needs {needed:.2%} of the fixed core, at most {UTILIZATION:.0%}")
+        else:
+            lines = (result.stdout + result.stderr).strip().splitlines() or ["no output"]
+            print(f"outline: rule: the outline generator stopped on {args.netlist}: {lines[-1]}")
+            failed.append("rule")
 
     # Measure the core from the rows
     if not pathlib.Path(args.def_path).is_file():

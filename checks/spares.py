@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--floorplan-log", required=True)
+    parser.add_argument("--name", default="check-spares")
     args = parser.parse_args()
     failed = []
 
@@ -38,7 +39,7 @@ def main():
     for path in (args.netlist, args.chains):
         if not pathlib.Path(path).is_file():
             print(f"spares: missing input {path}")
-            print("FAIL check-spares")
+            print(f"FAIL {args.name}")
             sys.exit(1)
     netlist = Netlist(args.netlist)
 
@@ -52,7 +53,7 @@ def main():
         if words and words[0] == "chain":
             if len(words) < 4:
                 print(f"spares: unparsed chain line: {line.strip()}")
-                print("FAIL check-spares")
+                print(f"FAIL {args.name}")
                 sys.exit(1)
             chain = words[1]
             chain_clock[chain] = words[3]
@@ -98,7 +99,7 @@ def main():
 
     for name in failed:
         print(f"spares: {name} failed")
-    print("FAIL check-spares" if failed else "PASS check-spares")
+    print(f"FAIL {args.name}" if failed else f"PASS {args.name}")
     sys.exit(1 if failed else 0)
 
 

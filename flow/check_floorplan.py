@@ -66,17 +66,21 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True, help="layout settings, a later file over an earlier one")
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--way-orientations", nargs=8, default=["FN", "N", "FN", "N"] * 2,
+                        help="planned orientations of correlation ways 0 to 7")
     args = parser.parse_args()
 
-    for path in [args.def_path, args.chains, args.config, args.floorplan]:
+    for path in [args.def_path, args.chains, *args.config, args.floorplan]:
         if not pathlib.Path(path).is_file():
             sys.exit(f"check: missing input {path}")
     print(f"check: reading {args.def_path}")
     sizes = read_lef_sizes(args.lef)
     layout = Def(args.def_path)
-    settings = read_config(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_config(path))
     plan = json.load(open(args.floorplan))
     if layout.die is None or not layout.rows or not layout.components:
         sys.exit("check: the DEF has no die, rows or components")
@@ -145,7 +149,7 @@ def main():
            f"{len(macros)} inside the core, on the track grid, unturned, pins facing rows")
     ways = sorted((n for n in macros if "corr_table" in n),
                   key=lambda n: int(re.search(r"way[^0-9]*([0-9]+)", n).group(1)))
-    expected = ["FN", "N", "FN", "N"] * 2
+    expected = args.way_orientations
     orients = [macros[n]["orient"] for n in ways]
     report("macro orientation", orients == expected,
            f"correlation ways 0-7 {' '.join(orients)}, planned {' '.join(expected)}")

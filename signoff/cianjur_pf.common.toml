@@ -1,17 +1,8 @@
-include = "signoff/cianjur_pf.limits.toml"
+# Cianjur-PF sign-off settings of every stepping
 
-# Modes, functional first
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
+# Kind and kit as the limits give them, so that this file also validates on its own
+kind = "block"
+kit = "asap7"
 
 # Memories
 [[macro]]
@@ -21,20 +12,6 @@ model = ["macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
-
-# Resets in function
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "Each reset is asserted at its pin and released through its own two-flop synchronizer."
-
-# Resets in test
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so each reset is a synchronous input from the tester."
 
 # Register port handshake
 [[crossing]]

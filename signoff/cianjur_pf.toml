@@ -1,4 +1,4 @@
-include = "signoff/cianjur_pf.common.toml"
+include = "signoff/cianjur_pf.900mhz.toml"
 design = "design.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/cianjur_pf.common.toml"
+include = "signoff/cianjur_pf.900mhz.toml"
 design = "build/b0/design.json"
 
 [files]
