@@ -213,3 +213,72 @@ new directed test was first run on that design.
      - ``make check-spares``, and ``make check-spares-bad``, which fails on
        a spare flop behind a clock gate, on ``reg_clk`` and in the
        ``reg_clk`` chain.
+
+Stepping C0 review
+------------------
+
+The plan's section on stepping C0 was reviewed in the same way, against the
+statement of work and that section alone, by working cases against its
+budgets. The same review recomputed the port budgets, the static drop at the
+scaled power (about 2.56% before leakage), the hold plan, the tree targets,
+the spare pitches and the tracker loop, and found no fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 28 30 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 21
+     - Serious
+     - The die is the base's. By the outline rule the frozen base netlist
+       needs (5,532 + 558) x 1.10 + 3,592 + 109 = 10,400 um2, 52.8% of the
+       19,702 um2 core, so the netlist can grow by only about 38 um2 before
+       the outline generator stops. Upsizing, repair, hold cells and wider
+       adders all add area.
+     - C0 keeps the die and the 53% rule, and closes timing with means that
+       pay for their area: SLVT swaps, clock scheduling, smaller cells off
+       the critical paths, repeaters saved by the floorplan and area given
+       back in the RTL.
+     - The outline generator's check on C0's netlist, and the outline own
+       check on the placed C0 (``make c0-own-checks``).
+   * - 22
+     - Serious
+     - The bench's reference expects the first request of a fill at the
+       beat plus 8. A way compare split across the SRAM read edge moves it
+       to plus 9, so the workload run fails with a missing request and then
+       an unexpected one, and software sees the extra cycle.
+     - C0 keeps every pipeline edge of B1 and adds no stage. Its RTL
+       changes may only restructure logic whose registers the ports do not
+       see.
+     - The locked bench on C0's RTL and netlists (sign-off ``bench`` and
+       ``gatesim``), and ``bench_fill_to_request_cycles`` equal to 8.
+   * - 23
+     - Serious
+     - Capture at the tester's 10 ns passes a die with a 40 ps delay defect
+       on a path closed at 1.000 ns, so the grade has no test at its speed.
+     - The mode ``at_speed``: ``test_mode`` 1, ``scan_en`` 0, ``clk`` at
+       1.000 ns, ``reg_clk`` at 10 ns, both resets held inactive and the
+       functional budgets. It is signed off at SS and FF, and the hand-off
+       has its SDC at each corner.
+     - Sign-off's setup and hold in ``at_speed`` at SS and FF, and
+       ``make c0-check-handoff-timing``, which times the hand-off SDCs
+       against sign-off.
+   * - 24
+     - Minor
+     - The failing set was given as the two +79 ps paths. Every path under
+       +111 ps at 900 MHz fails at 1.000 ns, lane 2's second operation
+       (+84 ps in run r10) among them, and the request outputs lose 61 ps.
+     - The specification states both (Stepping C0, Clock budgets).
+     - The worst paths of the first C0 placement by path group, in the
+       record of run r23.
+   * - 25
+     - Minor
+     - The reset and clock-crossing bounds and the test ports' functional
+       budgets were still set from the base's 1.111 ns period.
+     - C0's constraints bound them at 1.000 ns, and its limits give the
+       test ports 500 ps in and 450 ps out.
+     - Sign-off's port-budget check in ``func`` and ``at_speed``.

@@ -4,8 +4,8 @@ Integration notes
 Cianjur-PF sits in the L2 partition of each core, between the core's retire
 stream, the L2's miss and fill paths and the L2 TLB. You integrate it as one
 hard block, ``cianjur_pf``, with the views that ``make handoff`` writes for
-the base revision, ``make b0-handoff`` for B0 and ``make b1-handoff`` for
-B1.
+the base revision, ``make b0-handoff`` for B0, ``make b1-handoff`` for
+B1 and ``make c0-handoff`` for C0, the 1.0 GHz grade.
 
 The figures below come from ``make handoff`` on the base layout of run r12
 (commit 75f83d3), the first on the fixed 183.168 x 114.48 um outline. The
@@ -373,10 +373,87 @@ the same nine that B0 needed from the base, and a respin straight from the
 base needs those nine too. B1 gives 10 nets of B0 new wires and routes 2 new
 nets, and no clock net changes.
 
+Stepping C0
+-----------
+
+C0 is the 1.0 GHz grade of the block, a full-layer revision that carries
+B1's function cycle for cycle (interface specification, Stepping C0). It is
+a drop-in for the base. Its outline, pins, pin order and spans, pin layers,
+M8 supply straps and clock entry are those given above, and ``LANES`` is 3.
+Its macros, cells and wires are placed anew, so every mask is new and the
+layer tables of B0 and B1 do not apply to it.
+
+Views and timing
+~~~~~~~~~~~~~~~~
+
+``make c0-handoff`` writes C0's views into ``build/c0/handoff``. They are
+the files of the table in Views, with the same names because the top module
+is still ``cianjur_pf``, and two more SDCs for the at-speed mode,
+``cianjur_pf_at_speed_slow.sdc`` and ``cianjur_pf_at_speed_fast.sdc``. That
+makes eight SDCs, four modes at two corners. ``make c0-check-handoff-timing``
+times every one of them at its corner against sign-off, as for the other
+steppings.
+
+``clk`` runs at 1.000 ns, and the functional budgets are the base's shares
+of that period: 400 ps into the retire inputs, 500 ps into the fill, miss
+and credit inputs and 450 ps out of the prefetch request. The register
+port keeps its 4 ns each way and the scan modes their 3 ns. The
+specification gives the whole table (Stepping C0, Clock budgets). C0 has a
+clock tree of its own, so the arrivals and the SDC figures in the base's
+tables above do not hold for it. Read them in C0's SDCs, and the insertion
+delays in the record of run r23.
+
+Power at 1.0 GHz
+~~~~~~~~~~~~~~~~
+
+C0 draws more power than the base, because its clock is faster. Its static
+drop is analysed with 1.34 mW on each 128x64 SRAM and 1.12 mW on each
+register file added to the macros' own power, at the same assumed M9
+landing points as the base, against 3% per rail. The record of run r23
+gives C0's power and drop.
+
+Resets
+~~~~~~
+
+C0 has B1's register port, so the erratum below does not apply to it. It
+keeps B1's power-up rule, so at power-up ``reg_rst_n`` must be asserted
+early enough before the core reset is released (interface specification,
+Clocks, resets and test).
+
+At-speed test
+~~~~~~~~~~~~~
+
+C0 has eight ``clk`` chains and one ``reg_clk`` chain, as the base has, but
+its scan stitching is its own. Generate patterns from C0's netlist.
+``make c0-own-checks`` shifts patterns through every chain and prints their
+lengths and polarities.
+
+The grade is sorted by at-speed patterns, which launch and capture with
+``clk`` at the core period. Apply each pattern as follows:
+
+#. Hold ``test_mode`` at 1 and both ``rst_n`` and ``reg_rst_n`` high from
+   the first shift of the load to the last shift of the unload.
+#. Load the chains at the shift rate, with ``scan_en`` at 1 and both clocks
+   at 10 ns.
+#. Bring ``scan_en`` to 0 after the last shift pulse and let it settle for
+   at least one 10 ns tester cycle before the launch pulse.
+#. Give two ``clk`` pulses 1.000 ns apart. The first launches and the second
+   captures. ``reg_clk`` keeps its 10 ns period.
+#. Unload the chains at the shift rate, with ``scan_en`` at 1.
+
+The ``at_speed`` constraints hold ``scan_en`` at 0 and both resets
+inactive, so neither is timed at the core period. A ``scan_en`` edge is
+timed only at the tester's rate, in ``capture``, which is why it needs a
+whole tester cycle before the launch pulse. A pattern that pulses a reset
+between launch and capture is not covered by the at-speed timing. Use
+``cianjur_pf_at_speed_slow.sdc`` and ``cianjur_pf_at_speed_fast.sdc`` to
+time the patterns in your test flow.
+
 Errata
 ------
 
-One erratum affects the base and B0. B1 corrects it.
+One erratum affects the base and B0. B1 corrects it, and C0 carries B1's
+correction.
 
 Register access caught by a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -297,6 +297,36 @@ register access does when a core reset catches it, as the B1 columns of
 Core reset during an access give, and it adds the power-up rule for
 ``reg_rst_n`` in Clocks, resets and test.
 
+Stepping C0
+-----------
+
+C0 is B1 at the ports, cycle for cycle, with ``clk`` at 1.000 ns. It has
+B1's ports, widths and edges, B1's register map, fields and reset values,
+and B1's behaviour under each reset, the B1 columns of Core reset during an
+access included. B1's power-up rule for ``reg_rst_n`` (Clocks, resets and
+test) holds for C0 unchanged.
+
+Every figure in cycles or edges is the same on C0:
+
+- The first request of a fill is at the prefetch port in cycle 8, counted
+  from the beat at the fill port, and the k-th in cycle 7 + k.
+- The block takes one fill and issues one request a cycle, so a sustained
+  stream of fills gives at least 99 requests in 100 cycles.
+- The take is the third rising ``clk`` edge after the request is
+  registered, and ``reg_ack`` rises at the third rising ``reg_clk`` edge
+  after the take.
+- The init walk, epochs, filter age intervals and learner holds count the
+  same number of cycles.
+
+In time, everything counted in ``clk`` cycles comes 10% sooner than at
+1.111 ns. The filter forgets a line after at most 8.2 us at the reset value
+of ``FILTER_AGE``, for example.
+
+The one addition is the test mode ``at_speed``, in which ``test_mode`` is 1
+and ``scan_en`` is 0 while the tester gives two ``clk`` pulses one core
+period apart. The specification (Stepping C0, At-speed capture) defines it,
+and the integration notes say how to apply it.
+
 Meeting requests
 ----------------
 

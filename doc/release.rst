@@ -2,9 +2,10 @@ Releases
 ========
 
 A release is Cianjur-PF as chip integration receives it: the base layout of
-``cianjur_pf`` and its metal-only steppings, each with its views. Release
-1.2 has three steppings: the base, B0 on the routed base, and B1 on the
-routed B0. Everything
+``cianjur_pf``, its metal-only steppings and its full-layer steppings, each
+with its views. Release 1.3 has four steppings: the base, B0 on the routed
+base, B1 on the routed B0, and C0, the 1.0 GHz grade, which carries B1's
+function on new layers in the base's die. Everything
 in a release is built again from its commit and the installed tools, so the
 release holds sources and scripts, and the views are written by ``make``.
 Not every copy of the repository carries its tags, so each release is named
@@ -18,11 +19,14 @@ Release Commit    Tag     Content
                           nets, hand-off SDCs for each corner
 1.2     c540c62   v1.2    base and B0 as in 1.1, B1 with the register
                           port's reset fix on the routed B0
+1.3                       base, B0 and B1 as in 1.2, C0 with B1's RTL
+                          closed at 1.0 GHz
 ======= ========= ======= ================================================
 
 The base layout is the same in every release: its RTL, constraints and
 layout scripts did not change, and each rebuild repeats every sign-off
-figure of 1.0's. B0 is the same in 1.1 and 1.2.
+figure of 1.0's. B0 is the same in 1.1 and 1.2, and the base, B0 and B1 of
+1.3 are those of 1.2.
 
 Contents
 --------
@@ -36,7 +40,9 @@ Contents
 | ``tests/cases/``      | cases that the model generates                |
 +-----------------------+-----------------------------------------------+
 | ``constraints/``      | SDC for the ``func``, ``shift`` and           |
-|                       | ``capture`` modes, as sign-off reads them     |
+|                       | ``capture`` modes, as sign-off reads them,    |
+|                       | and in ``constraints/c0/`` C0's budget file   |
+|                       | and its four modes                            |
 +-----------------------+-----------------------------------------------+
 | ``flow/``             | synthesis settings, floorplan with the fixed  |
 |                       | outline, grid, scan, spares, clock tree,      |
@@ -46,10 +52,15 @@ Contents
 |                       | scripts on the routed base and on the         |
 |                       | routed B0                                     |
 +-----------------------+-----------------------------------------------+
+| ``c0/``               | C0: make rules, design description, layout    |
+|                       | settings, macro placement and RTL patches     |
+|                       | (none at present)                             |
++-----------------------+-----------------------------------------------+
 | ``checks/``           | own checks of what sign-off does not measure  |
 +-----------------------+-----------------------------------------------+
-| ``signoff/``          | sign-off configurations of the three          |
-|                       | steppings and the locked limits               |
+| ``signoff/``          | sign-off configurations of the four           |
+|                       | steppings, the locked limits of the base and  |
+|                       | C0's own locked limits                        |
 +-----------------------+-----------------------------------------------+
 | ``tools/``            | everything that names the synthesis, layout,  |
 |                       | simulation and equivalence tools              |
@@ -63,8 +74,8 @@ Contents
 Views
 -----
 
-Each stepping has the same set of views, written by one target into its own
-folder. The integration notes give the corner of each.
+Each stepping's views are written by one target into its own folder. The
+integration notes give the corner of each.
 
 ============== ===================== ===========================================
 Stepping       Target                Folder
@@ -72,12 +83,15 @@ Stepping       Target                Folder
 Base           ``make handoff``      ``build/handoff``
 B0             ``make b0-handoff``   ``build/b0/handoff``
 B1             ``make b1-handoff``   ``build/b1/handoff``
+C0             ``make c0-handoff``   ``build/c0/handoff``
 ============== ===================== ===========================================
 
 Each folder holds the GDS, the LEF abstract, Liberty at the slow and fast
 corners, the final netlist, the parasitics and one stand-alone SDC for each
-mode and corner. ``make check-handoff-timing``,
-``make b0-check-handoff-timing`` and ``make b1-check-handoff-timing`` time
+mode and corner. The base, B0 and B1 have six SDCs, for ``func``, ``shift``
+and ``capture``. C0 has eight, because it adds ``at_speed``.
+``make check-handoff-timing``, ``make b0-check-handoff-timing``,
+``make b1-check-handoff-timing`` and ``make c0-check-handoff-timing`` time
 each SDC at its corner with the netlist and parasitics beside the sign-off
 figures.
 
@@ -94,37 +108,60 @@ empty ``build`` folder::
 runs synthesis, the layout to GDS, the whole sign-off of the base, the own
 checks, the base's views and their checks, then for B0 and then B1 the
 metal-only change, the layer comparison, the sign-off, the own checks and
-the views. The erratum's workaround run is checked on all three. To run sign-off
+the views. The erratum's workaround run is checked on all three. C0 follows
+with its RTL copy, synthesis and layout to GDS, its sign-off against
+``signoff/cianjur_pf_c0.toml``, its own checks and its views. To run sign-off
 with the release bars, under which nothing may be open::
 
     make signoff SIGNOFF_ARGS=--release
 
 A release with a listed miss (``signoff/pending``) passes sign-off but not
-the release bars, which allow nothing open. Releases 1.1 and 1.2 have one,
-the register access caught by a core reset on the base and B0 (see the
+the release bars, which allow nothing open. Releases 1.1, 1.2 and 1.3 have
+one, the register access caught by a core reset on the base and B0 (see the
 verification plan, Listed misses, and the integration notes, Errata). B1
-corrects it.
+corrects it, and C0 carries B1's correction.
 
 A single view is rebuilt by its stage target (``make final`` for the base's
 GDS, DEF, netlist and SPEF, ``make b0`` for B0's, ``make b1`` for B1's),
 and the views by the hand-off targets above. A stage is redone only when
 the content of its inputs changes.
 
+C0 has targets of its own for each stage. ``make c0-rtl`` copies B1's RTL
+and bench into ``build/c0/rtl`` and ``build/c0/tb`` and applies C0's
+patches. ``make c0-synth``, ``make c0-place`` and ``make c0-final`` (or
+``make c0``) build its layout, ``make c0-signoff`` signs it off with the
+locked ``signoff/cianjur_pf_c0.limits.toml``, and ``make c0-own-checks`` runs
+the own checks on it.
+
 Earlier releases
 ----------------
 
-Each earlier release is rebuilt from its own commit, checked out into a
-folder of its own with an empty ``build`` folder, by ``make signoff``:
+Each earlier release is rebuilt from its own commit. Clone the repository
+into a folder of its own, check out the release's commit, and run
+``make signoff`` with an empty ``build`` folder. Release 1.0 has no listed
+miss, so its rebuild ran under the release bars, with
+``make signoff SIGNOFF_ARGS=--release``.
 
-======= ========= =================================================== ========
-Release Commit    What ``make signoff`` builds and signs off          Runs
-======= ========= =================================================== ========
-1.1     5bf498e   base and B0, with one SDC for each mode and corner  r17, r18
-1.0     454a75e   base and 1.0's B0, with one SDC for each mode       r14, r15
-======= ========= =================================================== ========
+======= ========= ==== ============================================= ==============
+Release Commit    Tag  What ``make signoff`` builds and signs off    Rebuild runs
+======= ========= ==== ============================================= ==============
+1.2     c540c62   v1.2 base, B0 and B1, with one SDC for each mode   r20, r21, r22
+                       and corner
+1.1     5bf498e   v1.1 base and B0, with one SDC for each mode and   r17, r18
+                       corner
+1.0     454a75e   v1.0 base and 1.0's B0, with one SDC for each      r14, r15
+                       mode
+======= ========= ==== ============================================= ==============
+
+For example, release 1.2 is rebuilt with::
+
+    git clone <repository> cianjur-pf-1.2
+    cd cianjur-pf-1.2
+    git checkout c540c62
+    make signoff
 
 Release 1.0's B0 routes every signal net anew and changes thirteen masks
 (M1 to M7 and V1 to V6), where later releases change nine. In its checkout,
 ``make b0`` builds the base and then 1.0's B0 alone, ``make b0-signoff``
 signs it off against 1.0's B0 configuration, and ``make b0-handoff`` writes
-its views. Neither earlier release has B1.
+its views. Neither 1.0 nor 1.1 has B1, and no release before 1.3 has C0.

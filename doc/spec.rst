@@ -10,9 +10,10 @@ request for the consumer's line to the L2 TLB. The method follows the paper
 Accesses", sections III and IV.
 
 The block is one flat level, ``cianjur_pf``, on ASAP7 at 900 MHz (1.111 ns)
-at SS, 0.63 V, 100 C. Ports, registers and every case where two requests meet
-on one resource are given in the interface specification (Cianjur-PF
-interface, in this folder). This document gives the function, the pipeline,
+at SS, 0.63 V, 100 C. Stepping C0 carries the same function at 1.0 GHz in
+the same die (see Stepping C0). Ports, registers and every case where two
+requests meet on one resource are given in the interface specification
+(Cianjur-PF interface, in this folder). This document gives the function, the pipeline,
 the storage formats and the derivation of the main sizes.
 
 Units
@@ -670,3 +671,203 @@ The change is a metal-only script on the routed B0. It connects a spare
 NAND2 and a spare AO22 and moves the reset inputs of six gates of the
 register port, with no cell added, moved or resized and the layers below M1
 as in B0.
+
+Stepping C0
+-----------
+
+C0 is a full-layer revision for a 1.0 GHz speed grade. It carries B1's
+function cycle for cycle and closes it with ``clk`` at 1.000 ns at SS,
+0.63 V, 100 C. It goes into the base's slot in the L2 partition with nothing
+around it changed, so it keeps the base's die (183.168 x 114.48 um), the pins
+and their edges, the eleven macros and ``LANES`` = 3. Every layer is new, so
+the floorplan, macro placement, grid, clock tree and spares are built again.
+The base, B0 and B1 are not changed by it. C0 is signed off as the level
+``cianjur_pf_c0``, whose top module is still ``cianjur_pf``.
+
+C0's RTL is a copy of B1's RTL with C0's own patches applied. There are none
+at present, so C0's RTL equals B1's. A patch may restructure logic only where
+a placed report at 1.0 GHz shows a path that the implementation cannot close,
+and it must keep every pipeline edge of B1 and add no stage, because the
+first request of a fill must stay at the beat plus 8 (Fill-to-request
+pipeline). The tracker's loop of two retirements stays in one cycle.
+
+Targets
+~~~~~~~
+
+================================= ========================= ==========================
+Target                            Base                      C0
+================================= ========================= ==========================
+``clk`` period at SS              1.111 ns (900 MHz)        1.000 ns (1.0 GHz)
+Clock uncertainty                 35 ps setup, 10 ps hold   as the base
+Modes                             ``func``, ``shift``,      the base's and
+                                  ``capture``               ``at_speed``
+Fill to first request             8 cycles, 9 allowed       8 cycles, B1's edges
+Sustained issue rate              at least 99 per 100       as the base
+                                  cycles
+Die                               183.168 x 114.48 um       the base's die
+Utilization by the outline rule   at most 53%               at most 53% of the base's
+                                                            core
+Insertion delay, skew             at most 350 ps, 80 ps     as the base
+SLVT share                        at most 28% of cells      as the base
+Macro power for the static drop   1.2 mW (128x64),          1.34 mW, 1.12 mW
+                                  1.0 mW (64x64)
+Static IR drop                    3% per rail               as the base
+Signal layers                     M1 to M7                  as the base
+Spare distances                   20 um logic, 40 um flops  as the base
+================================= ========================= ==========================
+
+The insertion delay and skew do not change, because the neighbouring
+partitions' trees are built to them. The macro power is the stated power
+scaled with the clock and rounded up. The record of run r23 gives C0's
+figures against these targets, among them its slacks, power, drop, SLVT
+share and cell counts.
+
+Clock budgets
+~~~~~~~~~~~~~
+
+The neighbouring partitions close their side of every port to the same share
+of the cycle at either grade, so each functional port budget of C0 is the
+base's share of the shorter period. The register port and every port in
+the scan modes are timed to other clocks, and the clock uncertainty does
+not scale with the period, so these stay as they are. The constraints of all four modes take these
+figures from one budget file.
+
+========================================= =================== ========= =========
+Budget                                    Share               Base      C0
+========================================= =================== ========= =========
+Retire inputs                             40% of ``clk``      445 ps    400 ps
+Fill, miss allocation and credit inputs   50% of ``clk``      555 ps    500 ps
+Prefetch request outputs                  45% of ``clk``      500 ps    450 ps
+Test and scan inputs in ``func``          50% of ``clk``      555 ps    500 ps
+Test and scan outputs in ``func``         45% of ``clk``      500 ps    450 ps
+Reset and clock-crossing bounds           one ``clk`` cycle   1.111 ns  1.000 ns
+Register port, each way                   40% of ``reg_clk``  4 ns      4 ns
+Every port in ``shift`` and ``capture``   30% of 10 ns        3 ns      3 ns
+========================================= =================== ========= =========
+
+``at_speed`` uses the ``func`` budgets. Inside the block a path between
+registers loses 111 ps, a path from the retire inputs 66 ps, one from the
+north edge or the credit input 56 ps, and one to the request outputs 61 ps.
+
+At 900 MHz the base's worst setup paths had +79 ps (run r12): way 0's SRAM
+read through the tag compare and select into lane 1's ``input_word``, and
+lane 1's third operation from ``second_op2`` through the shift select and
+the 48-bit add into ``out_vline``. Every base path with less than 111 ps of
+slack fails at 1.000 ns as built. These two fail by 32 ps and lane 2's second
+operation (+84 ps in run r10) by 27 ps.
+
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+The grade is sorted on the tester by at-speed capture. In ``capture`` both
+clocks run at 10 ns, which leaves a path closed at 1.000 ns about 9 ns of
+slack, so a capture there cannot find a delay defect. C0 therefore has a
+fourth mode, ``at_speed``, in which the tester launches and captures at the
+core period:
+
+============ ============= =========== ===================================== ===========
+Mode         ``test_mode`` ``scan_en`` Clocks                                Budgets
+============ ============= =========== ===================================== ===========
+``func``     0             0           ``clk`` 1.000 ns, ``reg_clk`` 10 ns   functional
+``shift``    1             1           both 10 ns                            3 ns
+``capture``  1             free        both 10 ns                            3 ns
+``at_speed`` 1             0           ``clk`` 1.000 ns, ``reg_clk`` 10 ns   functional
+============ ============= =========== ===================================== ===========
+
+In ``at_speed`` the tester holds ``test_mode`` at 1 through the whole
+pattern, as in the other test modes, so the reset synchronizers stay
+bypassed. It brings ``scan_en`` to 0 after the last shift pulse and lets it
+settle before the launch pulse, so the launch and capture edges see
+functional data and the functional enables of the clock gates. The two
+``clk`` pulses are 1.000 ns apart, and ``reg_clk`` keeps its 10 ns.
+``rst_n`` and ``reg_rst_n`` are held inactive from the load to the unload.
+In test mode each reset is a synchronous input, but with both held high no
+reset edge falls between launch and capture, so the reset paths are not
+at-speed paths and are timed at the tester's rate in ``capture``. Ports
+take the functional budgets, and paths between the clocks the bound of one
+core cycle.
+
+``at_speed`` is signed off at SS and FF with the other three modes. A die
+with a delay defect on a path closed at 1.000 ns then fails its at-speed
+patterns rather than failing in the system.
+
+Area in the base's die
+~~~~~~~~~~~~~~~~~~~~~~
+
+The die is fixed, so C0's netlist is held to the outline rule that sized it
+(Derivation of sizes): the scan netlist's area grown by 10%, plus macros
+and taps, at most 53% of the 19,702 um2 core, which is 10,442 um2. The
+frozen base netlist needs 10,400 um2 by that rule. That leaves 42 um2, or
+about 38 um2 of scan netlist area (0.6%) above the base's. The outline
+generator stops with an error on a C0 netlist that needs more, as it does
+for the base.
+
+The usual levers for timing (upsizing, repair buffers, hold cells, wider
+adders) all add area, so C0 closes timing with means that pay for their
+own area:
+
+- SLVT cells on the paths that need them, since they have the footprint of
+  the RVT cells they replace
+- clock scheduling (Clock tree of C0)
+- smaller cells off the critical paths
+- repeaters saved by the floorplan, which keeps each way's read short
+- area given back in the RTL where the ports see no change, for example the
+  filter's age timer, which repeats the epoch timer's count of 256-cycle
+  units from the same release
+
+Hold at FF gets harder with SLVT cells and a faster tree. It is repaired
+with delay cells on the short side, within the same area, and never by
+moving a port register's clock off its budget.
+
+Floorplan of C0
+~~~~~~~~~~~~~~~
+
+C0 keeps the base's die, core, rows, pins and supply straps, and places its
+macros anew. The eight correlation ways stand in two columns of four, ways 0
+to 3 in the west column and ways 4 to 7 in the east column, way 0 and way 4
+at the top. The west column (MY) has its pins facing east and the east
+column (R0) its pins facing west, so both face the 91 um between them. That
+space is left to the way compare and select and the replay lanes, which read
+every way, so that no way's read crosses the die.
+
+============================ ========= ================================= ======
+Macros                       x (um)    y (um)                            Orient
+============================ ========= ================================= ======
+Ways 0 to 3, west column     26.136    82.080, 58.320, 34.560, 10.800    MY
+Ways 4 to 7, east column     133.866   82.080, 58.320, 34.560, 10.800    R0
+Pending table                2.160     84.288                            MY
+Filter ways 0 and 1          172.638   58.320, 28.128                    R0
+============================ ========= ================================= ======
+
+The west column stands 24 um inside the core's west edge, which leaves a
+strip for the register port and the retire stage. The east column stands
+22 um west of the filter ways, which leaves a strip for the queue and the
+issue logic. Four ways of 21.6 um with the 2.16 um gap between them make a
+column 92.88 um high, centred on the core's height (10.8 to 103.68 um). The
+positions are snapped to the site grid across and to the M4 track pitch
+upright. The pending table keeps the base's north-west corner under the miss
+and fill pins, and the filter ways the base's east edge beside the prefetch
+request pins.
+
+Clock tree of C0
+~~~~~~~~~~~~~~~~
+
+C0 builds its tree with the base's settings and the base's schedule for the
+macro clocks (Clock tree). Each SRAM's gate is moved up the tree until the
+SRAM is clocked about 25 ps ahead of the registers of its gate's own leaf,
+and never to a level more than 10 ps past that aim. A correlation way
+clocked early launches its read early, which the path into the way compare
+needs at 1.000 ns, and it meets most of the SRAM's 50 ps input hold without
+buffers. The whole tree, all 14 macro clock pins included, must stay within
+350 ps of insertion delay and 80 ps of skew at every corner. The record of
+run r23 gives C0's arrivals.
+
+Power grid of C0
+~~~~~~~~~~~~~~~~
+
+C0's grid is built by the base's script, so its straps and supply pins are
+the base's. Power rises with the clock. Scaled from run r12's 44.5 mW and
+2.30% drop, C0 is estimated at about 49 mW and 2.6% before any leakage of
+added SLVT cells. Sign-off adds 1.34 mW on each 128x64 SRAM and 1.12 mW on each
+register file, and the limit stays 3% per rail. The record of run r23 gives
+the power and drop that sign-off measured.

@@ -897,3 +897,79 @@ Run                                      Base             B0               B1
 
 With ``+read_kept``, B0 fails at seven points: the four above and three
 step-2 reads that return the reset value.
+
+Stepping C0
+-----------
+
+C0 carries B1's function cycle for cycle, so it is checked by B1's bench as
+released, with no patch of its own. The bench is locked while
+C0 is closed. ``make c0-rtl`` copies B1's RTL and bench into
+``build/c0/rtl`` and ``build/c0/tb``, applies C0's own RTL patches from
+``c0/patches/`` and writes C0's design description with the core clock at
+1.000 ns. There are no patches at present, so C0's RTL equals B1's. The
+copy changes one thing in the bench: its includes name their files alone,
+to be found in ``build/c0/tb``, where B1's copy names them through the
+relative path ``../b1/tb/``. That path also matches a folder beside the
+project, which could shadow the bench's files, and a bare name cannot.
+
+C0's list is B1's twelve runs. Sign-off adds the first clock's period to
+every run, so the bench's ``clk`` runs at 1.000 ns. The bench judges cycles,
+and its reference model expects every request in its own cycle, so a stage
+added anywhere between the fill port and the prefetch port would fail the
+workload run with a missing request and then an unexpected one. This
+follows from the model. No RTL with an added stage has been run. Gate-level
+runs take no cell delays, so timing at 1.000 ns is judged only by
+static timing.
+
+Checks
+~~~~~~
+
+C0 is signed off by ``signoff/cianjur_pf_c0.toml``, which includes C0's
+locked limits, ``signoff/cianjur_pf_c0.limits.toml``, in place of the
+base's. The specification gives the targets and their derivation (Stepping
+C0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Checked by
+   * - B1's function, cycle for cycle
+     - Sign-off ``bench`` with B1's twelve runs on C0's RTL, ``gatesim`` on
+       C0's synthesis and final netlists, ``coverage`` and ``mutants``
+   * - Fill to first request of 8 cycles, issue rate of at least 99 per
+       100 cycles
+     - The reference model in every run, and the figures
+       ``bench_fill_to_request_cycles`` and ``bench_issue_rate_pct`` from
+       the workload run. The limits allow 9 cycles, but C0 must read 8, as
+       B1 does.
+   * - Setup and hold
+     - Sign-off timing in ``func``, ``shift``, ``capture`` and
+       ``at_speed`` at SS and FF
+   * - Port budgets at 1.000 ns
+     - Sign-off's port-budget check in ``func`` and ``at_speed``
+   * - Netlist within the base's die at 53%
+     - The outline generator on C0's netlist, which stops above 53%, the
+       outline own check on the placed C0, and the die-area goal
+   * - Insertion delay, skew, SLVT share, spares, scan chains, known
+       outputs after reset
+     - ``make c0-own-checks``: the clock-tree, SLVT, spare, scan-shift and
+       four-state checks on C0's layout
+   * - Static IR drop with 1.34 and 1.12 mW of macro power
+     - Sign-off ``ir`` at the workload run's activity
+   * - Hand-off views and SDCs
+     - ``make c0-handoff``, whose view check holds the views to the RTL's
+       ports, the outline and the pin edges, and
+       ``make c0-check-handoff-timing``, which times each of the eight SDCs
+       at its corner against sign-off
+
+The record of run r23 gives C0's results. None are given here.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+``at_speed`` is checked by static timing alone. The project generates no
+at-speed patterns and simulates none, so the launch and capture sequence of
+the integration notes (Stepping C0, At-speed test) is not run in any bench.
+The weaknesses of the B1 bench (Known weaknesses) hold for C0 unchanged.
