@@ -1,6 +1,9 @@
 # C0 sign-off, own checks and hand-off
 
 C0_SIGNOFF_CONFIG := signoff/$(TOP)_c0.toml
+
+# C0 has nothing open in sign-off, so it is always held to the release bars
+C0_SIGNOFF_ARGS ?= $(sort $(SIGNOFF_ARGS) --release)
 C0_BASE_DEF       := $(RESULTS)/6_final.def
 
 # Own checks at C0's figures: the base's, the spares of the placed layout and the pins against the base
@@ -17,7 +20,7 @@ c0-own-checks-bad: c0 $(C0_BASE_DEF)
 
 # Whole sign-off of C0 against its own configuration, then its own checks
 c0-signoff: c0 $(C0_BASE_DEF)
-	status=0; signoff run $(C0_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/c0 || status=1; \
+	status=0; signoff run $(C0_SIGNOFF_CONFIG) $(C0_SIGNOFF_ARGS) --out $(BUILD)/signoff/c0 || status=1; \
 	  $(MAKE) --no-print-directory c0-own-checks || status=1; exit $$status
 
 # Hand-off views of C0 in four modes, written and checked as the base's are

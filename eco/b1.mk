@@ -80,8 +80,11 @@ b1-image: b1-compare
 # Whole sign-off of B1 against its own configuration
 B1_SIGNOFF_CONFIG := signoff/$(TOP)_b1.toml
 
+# B1 has nothing open in sign-off, so it is always held to the release bars
+B1_SIGNOFF_ARGS ?= $(sort $(SIGNOFF_ARGS) --release)
+
 b1-signoff: b1 b1-synth b1-compare
-	status=0; signoff run $(B1_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/b1 || status=1; \
+	status=0; signoff run $(B1_SIGNOFF_CONFIG) $(B1_SIGNOFF_ARGS) --out $(BUILD)/signoff/b1 || status=1; \
 	  $(MAKE) --no-print-directory b1-own-checks || status=1; \
 	  $(MAKE) --no-print-directory check-reg-workaround $(B1_CHECK_VARS) || status=1; exit $$status
 

@@ -44,3 +44,18 @@ cianjur_pf_b1,setup_slack_ns,0.078769
 cianjur_pf_b1,synth_cells,36809
 cianjur_pf_b1,timed_endpoints,56445
 cianjur_pf_b1,wire_length_um,305313
+cianjur_pf_c0,bench_fill_to_request_cycles,8
+cianjur_pf_c0,bench_issue_rate_pct,100
+cianjur_pf_c0,cell_area_um2,6898.19
+cianjur_pf_c0,core_area_um2,19701.9
+cianjur_pf_c0,die_area_um2,20969.1
+cianjur_pf_c0,excepted_endpoints,19246
+cianjur_pf_c0,exceptions,27
+cianjur_pf_c0,hold_slack_ns,0.007569
+cianjur_pf_c0,max_delays_ns,11
+cianjur_pf_c0,period_ns,1
+cianjur_pf_c0,power_mw,48.6607
+cianjur_pf_c0,setup_slack_ns,0.063158
+cianjur_pf_c0,synth_cells,36955
+cianjur_pf_c0,timed_endpoints,72683
+cianjur_pf_c0,wire_length_um,348978
