@@ -19,7 +19,7 @@ Release Commit    Tag     Content
                           nets, hand-off SDCs for each corner
 1.2     c540c62   v1.2    base and B0 as in 1.1, B1 with the register
                           port's reset fix on the routed B0
-1.3                       base, B0 and B1 as in 1.2, C0 with B1's RTL
+1.3     26e00fe   v1.3    base, B0 and B1 as in 1.2, C0 with B1's RTL
                           closed at 1.0 GHz
 ======= ========= ======= ================================================
 

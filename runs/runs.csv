@@ -21,3 +21,4 @@ r19,5b750c2,B1 on the r18 B0: reset fix on 12 nets with 2 spare gates; B1 sign-o
 r20,c540c62,release rebuild of v1.2 from a clean clone; base whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
 r21,c540c62,B0 in the release rebuild of v1.2; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
 r22,c540c62,B1 in the release rebuild of v1.2; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
+r23,6532038,C0 at 1.0 GHz in the base's die: first layout closed; whole sign-off PASS with --record,0.063,0.000,0.008,0,0,10490,20969.1

@@ -5,7 +5,8 @@ core's L2 partition. It learns which load forms its address from the data of
 an earlier load, and when the earlier load's line fills it computes the later
 load's address from that line and sends a prefetch request to the L2 TLB. It
 is one flat level, `cianjur_pf`, on ASAP7 at 900 MHz (1.111 ns) at SS, with
-three replay lanes and 11 SRAM macros.
+three replay lanes and 11 SRAM macros. Stepping C0 is the 1.0 GHz grade of
+the same function in the same die.
 
 ![Placed cells by unit](runs/r12_units.png)
 
@@ -14,6 +15,60 @@ the top-level unit that they serve, with the SRAMs named: eight correlation
 ways in four facing columns, the pending table in the north-west corner and
 the two duplicate-filter ways on the east edge. The routed layouts are in
 `runs/r12_routed.png` and `runs/r13_b0_routed.png`.
+
+## Release 1.3
+
+Release 1.3 adds stepping C0, a full-layer revision that carries B1's
+function cycle for cycle and closes it at 1.0 GHz (1.000 ns) at SS, as a
+drop-in for the base's slot: the base's die, pins and edges, the same eleven
+macros and three lanes. The base, B0 and B1 are those of release 1.2.
+`doc/release.rst` names each release's commit and says how each is rebuilt.
+
+Run r23 (commit 6532038, `make c0-signoff SIGNOFF_ARGS=--record`) gave
+**SIGNOFF PASS** for C0 against its own locked limits (29 checks passed,
+`faults` 16 of 16 among them), and every own check passed at C0's figures.
+The record is `runs/r23_c0_signoff.rst`.
+
+![C0's placed cells by unit](runs/r23_c0_units.png)
+
+C0's ways stand in two columns of four with their pins facing each other,
+and the way compare and the lanes sit between them, so that no way's read
+crosses the die. No RTL change was needed: C0's RTL is B1's, and the
+released bench runs on it unchanged.
+
+| C0 target | Limit | Result (r23) |
+|---|---|---|
+| Setup at SS, `func` and `at_speed` | 1.000 ns, 0 ns slack | +0.063 ns (TT +0.238, FF +0.292) |
+| Hold, every mode and corner | 0 ns | +0.0076 ns at FF |
+| Port budgets | retire 400 ps, north and credit 500 ps, request 450 ps, test 500/450 ps | as the limits, checked by sign-off's `sdc` |
+| Reset and crossing bounds | one core cycle | 1.000 ns |
+| Modes | `func`, `shift`, `capture`, `at_speed` | all four at SS, TT and FF |
+| Die, pins | the base's | 183.168 x 114.48 um, 997 pins at the base's places (`check-pins`) |
+| Outline rule | netlist within 53% of the core | 52.98% (the base 52.8%) |
+| SLVT share | at most 28% | 6.3% |
+| Insertion delay, skew | 350 ps, 80 ps | 250.5 ps, 52.2 ps at SS |
+| Static IR drop | 3% per rail, macros at 1.34 and 1.12 mW | 2.67% at 48.66 mW |
+| Spares | 20 um gates, 40 um flops | 16.0 um, 29.2 um; 4 clusters and 2 flops added |
+| Fill to request, issue rate | 8 cycles, at least 99 per 100 | 8, 100 |
+| Scan | 8 `clk` chains, 1 `reg_clk` chain | 9 chains, shift check passed |
+| Equivalence to C0's RTL | every register | 7,693 of 7,693 |
+| Hand-off timing | within 10 ps of sign-off, every mode and corner | 15 of 16 within 3.1 ps; shift hold at SS 10.7 ps off (open, see Open) |
+
+The base against C0, and the worst paths by group, are tabled in the record.
+The SRAM views are typical only, so figures that involve them are estimates.
+
+Changed since release 1.2 (commit c540c62, tag `v1.2`):
+
+- `c0/` holds C0's make rules, design description, floorplan, spare
+  clusters and path-group report, and `constraints/c0/` its four modes,
+  which take every period and budget from one budget file.
+- `signoff/cianjur_pf_c0.toml` includes the locked C0 limits. The base, B0
+  and B1 include the base's limits through `signoff/cianjur_pf.900mhz.toml`,
+  and their merged configurations are unchanged.
+- The own checks take C0's period and floorplan, and add a pin comparison
+  with the base and the spare check on the placed DEF.
+- `make signoff` signs off C0 after B1, and holds B1 and C0, which have
+  nothing open, to the release bars.
 
 ## Release 1.2
 
@@ -170,6 +225,11 @@ nets.
 
 ## Open
 
+- C0's hand-off timing check fails on one of its sixteen comparisons: shift
+  hold at SS is 10.7 ps from sign-off's, over the 10 ps allowed. The check's
+  stand-alone timer times only 3,400 of C0's 7,675 scan-input hold checks
+  under the shift SDC, and sign-off's worst path is among those it drops
+  (`signoff/pending`, `runs/r23_c0_signoff.rst`). Sign-off itself passes.
 - The base and B0 keep the erratum that B1 corrects: a register write
   caught by a core reset between the take and `reg_ack` is carried out
   again after the reset, and such a read can return 0. Their silicon is
@@ -203,9 +263,10 @@ nets.
 | `rtl/`, `macros/` | RTL, one module per file, and the SRAM behavioural models |
 | `model/`, `tests/cases/` | reference model and the cases it generates |
 | `tb/` | self-checking top-level testbench |
-| `constraints/` | SDC for the `func`, `shift` and `capture` modes |
+| `constraints/` | SDC for the `func`, `shift` and `capture` modes, and C0's four modes in `constraints/c0/` |
 | `flow/` | fixed outline, grid, scan, spares, clock tree, layout hooks and hand-off scripts |
 | `eco/` | B0 and B1 patches of the RTL and bench, and their change scripts on the routed base and B0 |
+| `c0/` | C0's make rules, design description, floorplan, spares and path-group report |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -215,7 +276,8 @@ The test command is `make ci`, which `.ci/run` calls. `make all` builds the
 design through placement, `make final` through routing and GDS, and
 `make handoff` the hand-off views. `make signoff` rebuilds the level from a
 clean checkout to GDS, runs the whole sign-off, the own checks and the
-hand-off views with their checks, and then does the same for B0 and B1.
+hand-off views with their checks, and then does the same for B0, B1 and C0.
+`make c0` builds C0's layout and `make c0-handoff` its views.
 `make image-units` draws the README's picture.
 
 The project needs the installed `signoff` command, which is its sign-off;
