@@ -219,9 +219,17 @@ a scan-input path, from ``u_retire_stage.lookup_fold[9]`` to the SI pin of
 ``u_offset_learner.g_record[7].stored_fold[39]`` (+10.0 ps). The check's
 stand-alone timer reports no hold path to that pin, nor to 4,275 of the
 7,675 SI pins, under the same shift SDC, so its worst hold comes from the
-3,400 that it does time. The SDC and the netlist carry the path (the SI pin
-is on the flop's scan net and ``scan_en`` is 1 by case analysis); why the
-timer drops those checks was not found. The miss is listed in
+3,400 that it does time. The SDC and the netlist carry the path. The timer
+(OpenSTA 3.1.0; OpenROAD's timer, run the same way on the netlist, gave the
+same 0.0207 ns) disables the CLK to GCLK arc of every one of the 90 clock
+gates as constant once case analysis holds their SE pins at 1::
+
+   u_offset_learner.g_record[7].u_gate.u_icg CLK GCLK constant SE=1
+
+so the flops behind the gates have no clock in its shift session, while
+sign-off's session clocks them through the gates. The base, B0 and B1 pass
+the same comparison only because their worst shift hold is not behind a
+gate. The miss is listed in
 ``signoff/pending`` and stays open until the check times every scan input
 that sign-off times. ``make c0-check-handoff-bad`` then showed the view
 and timing checks failing on their three planted inputs, as they must.

@@ -226,10 +226,13 @@ nets.
 ## Open
 
 - C0's hand-off timing check fails on one of its sixteen comparisons: shift
-  hold at SS is 10.7 ps from sign-off's, over the 10 ps allowed. The check's
-  stand-alone timer times only 3,400 of C0's 7,675 scan-input hold checks
-  under the shift SDC, and sign-off's worst path is among those it drops
-  (`signoff/pending`, `runs/r23_c0_signoff.rst`). Sign-off itself passes.
+  hold at SS is 10.7 ps from sign-off's, over the 10 ps allowed. Under the
+  shift SDC the check's stand-alone timer disables the clock path through
+  all 90 clock gates (their SE pins are held at 1), so it times only 3,400
+  of C0's 7,675 scan-input hold checks, and sign-off's worst path is among
+  those it drops (`signoff/pending`, `runs/r23_c0_signoff.rst`). An
+  integrator's timer of that kind would drop them too. Sign-off itself
+  passes.
 - The base and B0 keep the erratum that B1 corrects: a register write
   caught by a core reset between the take and `reg_ack` is carried out
   again after the reset, and such a read can return 0. Their silicon is
