@@ -145,6 +145,9 @@ miss, so its rebuild ran under the release bars, with
 ======= ========= ==== ============================================= ==============
 Release Commit    Tag  What ``make signoff`` builds and signs off    Rebuild runs
 ======= ========= ==== ============================================= ==============
+1.3     26e00fe   v1.3 base, B0, B1 and C0, with one SDC for each    r24 to r27
+                       mode and corner, B1 and C0 under the release
+                       bars
 1.2     c540c62   v1.2 base, B0 and B1, with one SDC for each mode   r20, r21, r22
                        and corner
 1.1     5bf498e   v1.1 base and B0, with one SDC for each mode and   r17, r18

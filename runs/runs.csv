@@ -22,3 +22,7 @@ r20,c540c62,release rebuild of v1.2 from a clean clone; base whole sign-off PASS
 r21,c540c62,B0 in the release rebuild of v1.2; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
 r22,c540c62,B1 in the release rebuild of v1.2; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
 r23,6532038,C0 at 1.0 GHz in the base's die: first layout closed; whole sign-off PASS with --record,0.063,0.000,0.008,0,0,10490,20969.1
+r24,26e00fe,release rebuild of v1.3 from a clean clone; base whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
+r25,26e00fe,B0 in the release rebuild of v1.3; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
+r26,26e00fe,B1 in the release rebuild of v1.3; whole sign-off PASS under the release bars,0.079,0.000,0.008,0,0,10418,20969.1
+r27,26e00fe,C0 in the release rebuild of v1.3; whole sign-off PASS under the release bars,0.063,0.000,0.008,0,0,10490,20969.1

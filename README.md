@@ -31,6 +31,15 @@ The record is `runs/r23_c0_signoff.rst`.
 
 ![C0's placed cells by unit](runs/r23_c0_units.png)
 
+The release rebuild, from a fresh clone of 26e00fe with an empty build
+folder and the plain `make signoff`, gave **SIGNOFF PASS** for the base
+(run r24, 30 checks), B0 (r25, 31), B1 (r26, 31, under the release bars)
+and C0 (r27, 30, under the release bars), and every own check, view check
+and workaround run passed. Every recorded figure repeated r20 to r23, and
+the base's, B0's, B1's and C0's databases came out byte-identical. C0's
+hand-off timing check failed on shift hold at SS, as in r23, so the
+command ended with an error after 192 minutes (see Open). The record is `runs/r24_r27_release.rst`.
+
 C0's ways stand in two columns of four with their pins facing each other,
 and the way compare and the lanes sit between them, so that no way's read
 crosses the die. No RTL change was needed: C0's RTL is B1's, and the
