@@ -362,3 +362,4 @@ ci-early: $(FLOW_DIR)/placed.def
 include eco/eco.mk
 include eco/b1.mk
 include c0/c0.mk
+include c1/measure.mk
