@@ -362,4 +362,5 @@ ci-early: $(FLOW_DIR)/placed.def
 include eco/eco.mk
 include eco/b1.mk
 include c0/c0.mk
+include c1/c1.mk
 include c1/measure.mk
