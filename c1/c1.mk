@@ -74,3 +74,5 @@ c1-gating-placed: c1-place
 	grep "^path group:\|^gating check" $(C1_DIR)/path_groups_placed_func.log
 
 .PHONY: c1-path-groups c1-gating-placed
+include c1/side_by_side.mk
+include c1/signoff.mk

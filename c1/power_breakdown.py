@@ -510,6 +510,19 @@ def main():
             bank = banks[name]
             handle.write(f"{name}\t{' '.join(sorted(bank['roots']))}\t{bank['flops']}\t{bank['power']:.6e}\t"
                          f"{bank['toggles'] / bank['flops']:.5f}\n")
+    every_bank = collections.defaultdict(lambda: {"flops": 0, "gated": 0, "power": 0.0})
+    for name, row in flop_rows.items():
+        if unit_of(name) in (None, "spares"):
+            continue
+        bank = every_bank[bank_of(name)]
+        bank["flops"] += 1
+        bank["gated"] += 1 if row["gate"] else 0
+        bank["power"] += row["power"]
+    with open(out / "all_banks.tsv", "w") as handle:
+        handle.write("bank\tflops\tgated\tpower_w\n")
+        for name in sorted(every_bank):
+            bank = every_bank[name]
+            handle.write(f"{name}\t{bank['flops']}\t{bank['gated']}\t{bank['power']:.6e}\n")
     with open(out / "units.tsv", "w") as handle:
         handle.write("unit\tcells\tregister_w\tgate_w\ttree_w\tlogic_w\tmacro_w\tleakage_w\ttotal_w\n")
         for unit in sorted(by_unit, key=unit_order):

@@ -34,6 +34,28 @@ def read_banks(path):
     return banks
 
 
+def read_all_banks(path):
+    banks = {}
+    lines = need(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["bank", "flops", "gated", "power_w"]:
+        raise Failure(f"{path}: unexpected header")
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split("\t")
+        if len(words) != 4:
+            raise Failure(f"{path}:{number}: unparsed line")
+        banks[words[0]] = float(words[3]) * 1e3
+    return banks
+
+
+def measured(lever, before, after):
+    """Register power that a lever's banks lost from one run to the other."""
+    for name in lever["banks"]:
+        for banks in (before, after):
+            if name not in banks:
+                raise Failure(f"{lever['lever']}: no bank {name} in a measured run")
+    return sum(before[name] - after[name] for name in lever["banks"])
+
+
 def read_duty(path):
     duty = {}
     for line in need(path).read_text().splitlines():
@@ -89,24 +111,35 @@ def main():
     parser.add_argument("--duty", required=True, help="duty.txt of the enable count")
     parser.add_argument("--levers", required=True)
     parser.add_argument("--target-mw", type=float, required=True)
+    parser.add_argument("--measured", nargs=2, metavar=("C0_BANKS", "C1_BANKS"),
+                        help="all_banks.tsv of C0's and C1's power breakdown, to set the measured saving beside each lever")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    before, after = [read_all_banks(path) for path in args.measured] if args.measured else (None, None)
 
     banks = read_banks(args.banks)
     duty = read_duty(args.duty)
     rows = []
-    total = 0.0
+    total = found = 0.0
     for lever in read_levers(args.levers):
         flops, power, saving = expected(lever, banks, duty)
         total += saving
         rows.append([lever["lever"], lever["patch"], str(flops), f"{power:.3f}", str(lever["gates"]), lever["duty"],
                      f"{saving:.3f}"])
+        if before:
+            lost = measured(lever, before, after)
+            found += lost
+            rows[-1].append(f"{lost:.3f}")
     rows.append(["total", "", str(sum(int(row[2]) for row in rows)), f"{sum(float(row[3]) for row in rows):.3f}",
-                 str(sum(int(row[4]) for row in rows)), "", f"{total:.3f}"])
+                 str(sum(int(row[4]) for row in rows)), "", f"{total:.3f}"] + ([f"{found:.3f}"] if before else []))
     text = [f"Expected saving of each lever against C0's measured banks, in mW. A lever saves its banks' clocked power "
             f"and {LEAF_UW} uW of leaf clock a flop, for the share of cycles its gates stay closed, less "
             f"{GATE_UW} uW a new gate; {FLOOR_UW} uW a flop stays.", ""]
-    text.append(table(["Lever", "Patch", "Flops", "C0 mW", "Gates", "Duty", "Saving mW"], rows[:-1] + [None, rows[-1]]))
+    headers = ["Lever", "Patch", "Flops", "C0 mW", "Gates", "Duty", "Saving mW"] + (["Registers saved mW"] if before else [])
+    text.append(table(headers, rows[:-1] + [None, rows[-1]]))
+    if before:
+        text += ["", "The measured column is the register power that each lever's banks lost between the two runs; the "
+                 "leaf clock and the new gates show in the clock tree's groups instead."]
     margin = total - args.target_mw
     text += ["", f"Target {args.target_mw:.2f} mW, expected {total:.2f} mW, margin {margin:+.2f} mW."]
     pathlib.Path(args.out).write_text("\n".join(text) + "\n")
