@@ -282,3 +282,100 @@ the spare pitches and the tracker loop, and found no fault in them.
      - C0's constraints bound them at 1.000 ns, and its limits give the
        test ports 500 ps in and 450 ps out.
      - Sign-off's port-budget check in ``func`` and ``at_speed``.
+
+Stepping C1 review
+------------------
+
+The plan's section on stepping C1 was reviewed in the same way, against the
+statement of work and the whole plan, by working cases against its budgets.
+The same review recomputed the logic's share of about 11.5 mW, the ceiling
+of about 7.7 mW of flop clock power, the gating-check time of a registered
+valid (about 745 ps), the area of gates against enable multiplexers, hold on
+gate enables at FF and the static drop at C1's lower power, and found no
+fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 28 30 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 26
+     - Serious
+     - A cut of 5% needs 48.66 - 46.2 = 2.46 mW. The macros' 35.68 mW is
+       about 13 accesses a cycle at 2.69 pJ each, which is the work itself.
+       About 4,800 flops were taken as gated already, the other 2,900 are
+       worth about 2.9 mW of clock-pin power, about 700 of them load on most
+       cycles and new gates cost about 0.3 mW, so gating gives at most about
+       1.9 mW.
+     - The target is 47.2 mW, 3% (1.46 mW) below C0. C0's power by group,
+       unit and bank and each bank's enable duty were measured before the
+       first patch, and the banks were chosen from a table of the saving
+       expected of each lever.
+     - Sign-off's ``power_mw`` goal in run r28, and the breakdown and the
+       savings by lever in the run record C0's power at the workload, and
+       C1's levers (``make c1-measure``).
+   * - 27
+     - Serious
+     - A gate enable with less than about 160 ps of slack at placement with
+       ideal clocks. Once the tree is built the gate's clock pin leads its
+       flops by its own delay (about 50 ps for an ICGx1 driving eight flops
+       at SS), scheduled skew adds up to 80 ps and OCV about 30 ps, so the
+       check fails later, and the gate must come out of a proved patch.
+     - A margin of 160 ps on the gating checks at the first placement, the
+       banks chosen from that report, and the checks timed again with
+       propagated clocks on the routed database, none with an exception.
+       The sampler's LRU ages missed the margin and stay ungated.
+     - The gating checks of the first placement (``make
+       c1-gating-placed``), the routed ones (``make c1-path-groups``), and
+       sign-off's setup in every mode in run r28.
+   * - 28
+     - Minor
+     - The macros' Liberty gives them 1.42 of the 1.47 mW of leakage, so
+       moving SLVT cells back to RVT saves about 0.05 mW at most, and a
+       breakdown that takes macro power and leakage from different reports
+       can count 1.42 mW twice.
+     - The lever is dropped. Every group is taken from sign-off's one power
+       report, with leakage counted once.
+     - The breakdown by group in the run record C0's power at the workload,
+       and C1's levers, whose script fails when the groups do not add up to
+       the report's figures (``make c1-power-breakdown-bad``).
+   * - 29
+     - Minor
+     - The lane input bank's enable is the way compare's match, C0's
+       critical path. Registered, it makes the bank load one edge later and
+       the first request of a fill appear at the beat plus 9, which the
+       locked bench rejects. ``pf_vline`` at issue is the same case.
+     - A late enable is taken from the previous stage's registered valid,
+       so the bank still loads at the same edge. The lane input stage opens
+       on ``fs_s1_lookup``. Port registers with late enables stay ungated.
+     - Sign-off ``bench`` on C1's RTL and ``gatesim`` on its netlists in run
+       r28, and ``bench_fill_to_request_cycles`` equal to 8 in run r28.
+   * - 30
+     - Minor
+     - The SRAM outputs change only on an access, so the way compare's
+       inputs already rest between lookups. Isolating them costs 512 AND
+       gates, about 15 to 20 ps on the way read and about 45 um2, more
+       than C0's 38 um2 of headroom in the die.
+     - No isolation on the way compare. Operands are held only where the
+       breakdown shows that it pays, in the lane stages.
+     - The savings by lever in the run record C0's power at the workload,
+       and C1's levers, and the outline generator's check on C1's netlist.
+   * - 31
+     - Minor
+     - A change that leaves a register or a macro's held read other than
+       C0's falls outside a register-matched proof against C0's RTL, which
+       takes a macro's outputs as free inputs. A mutant that gives such a
+       gate C0's enable back changes no port and survives a locked bench
+       that cannot gain tests.
+     - Such a change names what differs and carries an assertion of its
+       narrowed enable, and it is shown by the locked bench and a random
+       run of C0's and C1's RTL side by side with equal ports. Patch 07 is
+       the one such change, and no macro access is skipped.
+     - ``make c1-side-by-side``, also sign-off's extra bench in run r28,
+       the assertion of patch 07 under sign-off ``bench`` in run r28,
+       sign-off ``mutants`` in run r28, and ``make c1-equiv`` for every
+       other register.

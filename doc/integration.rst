@@ -5,7 +5,8 @@ Cianjur-PF sits in the L2 partition of each core, between the core's retire
 stream, the L2's miss and fill paths and the L2 TLB. You integrate it as one
 hard block, ``cianjur_pf``, with the views that ``make handoff`` writes for
 the base revision, ``make b0-handoff`` for B0, ``make b1-handoff`` for
-B1 and ``make c0-handoff`` for C0, the 1.0 GHz grade.
+B1, ``make c0-handoff`` for C0, the 1.0 GHz grade, and ``make c1-handoff``
+for C1, the same grade at less power.
 
 The figures below come from ``make handoff`` on the base layout of run r12
 (commit 75f83d3), the first on the fixed 183.168 x 114.48 um outline. The
@@ -449,11 +450,42 @@ between launch and capture is not covered by the at-speed timing. Use
 ``cianjur_pf_at_speed_slow.sdc`` and ``cianjur_pf_at_speed_fast.sdc`` to
 time the patterns in your test flow.
 
+Stepping C1
+-----------
+
+C1 is a drop-in for C0. It is the 1.0 GHz grade at less power, a full-layer
+revision that carries C0's function cycle for cycle (interface
+specification, Stepping C1), so you integrate it as you integrate C0. Its
+outline, pins, pin order and spans, pin layers, M8 supply straps, clock
+entry, budgets and four modes are C0's, and ``LANES`` is 3. Every mask is
+new.
+
+``make c1-handoff`` writes C1's views into ``build/c1/handoff``. They are
+the files of C0's hand-off with the same names, eight SDCs among them for
+the four modes at two corners, written from C0's constraints.
+``make c1-check-handoff-timing`` times each SDC at its corner against
+sign-off, as for C0. C1's tree is its own, so read its arrivals and port
+figures in C1's SDCs, not in C0's.
+
+C1 draws less power than C0 at 1.0 GHz, because it stops the clocks of
+registers while their contents are not needed. Its limit is 47.2 mW at the
+workload at TT in ``func``, and the record of run r28 gives the power that
+sign-off measured. Its static drop is analysed as C0's, with 1.34 mW on each
+128x64 SRAM and 1.12 mW on each register file, at the same assumed M9
+landing points, against 3% per rail.
+
+C1 keeps B1's register port and its power-up rule (interface
+specification, Clocks, resets and test). It has eight ``clk`` chains and
+one ``reg_clk`` chain, and more clock gates than C0, which ``scan_en``
+opens in shift as it opens C0's. Its stitching is its own, so generate
+patterns, the at-speed ones included, from C1's netlist, and apply them as
+for C0 (Stepping C0, At-speed test).
+
 Errata
 ------
 
-One erratum affects the base and B0. B1 corrects it, and C0 carries B1's
-correction.
+One erratum affects the base and B0. B1 corrects it, and C0 and C1 carry
+B1's correction.
 
 Register access caught by a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -327,6 +327,17 @@ and ``scan_en`` is 0 while the tester gives two ``clk`` pulses one core
 period apart. The specification (Stepping C0, At-speed capture) defines it,
 and the integration notes say how to apply it.
 
+Stepping C1
+-----------
+
+C1 is C0 at the ports, and so B1, cycle for cycle, with ``clk`` at
+1.000 ns. Its ports, widths and edges, register map, fields and reset
+values, behaviour under each reset and power-up rule are C0's, every figure
+in cycles or edges under Stepping C0 holds for it, and it has C0's four
+modes, ``at_speed`` included. Its changes stop the clocks of registers
+inside the block in cycles in which their contents are not needed, and no
+port or register shows them.
+
 Meeting requests
 ----------------
 

@@ -11,7 +11,8 @@ Accesses", sections III and IV.
 
 The block is one flat level, ``cianjur_pf``, on ASAP7 at 900 MHz (1.111 ns)
 at SS, 0.63 V, 100 C. Stepping C0 carries the same function at 1.0 GHz in
-the same die (see Stepping C0). Ports, registers and every case where two
+the same die (see Stepping C0), and stepping C1 does the same work as C0 for
+less power (see Stepping C1). Ports, registers and every case where two
 requests meet on one resource are given in the interface specification
 (Cianjur-PF interface, in this folder). This document gives the function, the pipeline,
 the storage formats and the derivation of the main sizes.
@@ -871,3 +872,235 @@ the base's. Power rises with the clock. Scaled from run r12's 44.5 mW and
 added SLVT cells. Sign-off adds 1.34 mW on each 128x64 SRAM and 1.12 mW on each
 register file, and the limit stays 3% per rail. The record of run r23 gives
 the power and drop that sign-off measured.
+
+Stepping C1
+-----------
+
+C1 is a full-layer revision of the 1.0 GHz grade that does C0's work for
+less power. It carries C0's function cycle for cycle, which is B1's, with
+C0's clocks, four modes and port budgets, in the base's die with the same
+pins, edges and eleven macros and ``LANES`` = 3. It is a drop-in for C0. The
+base, B0, B1 and C0 are not changed by it. C1 is signed off as the level
+``cianjur_pf_c1``, whose top module is still ``cianjur_pf``.
+
+C1's RTL is a copy of C0's RTL with C1's seven patches applied in order.
+Patch 01 changes the clock-gate wrapper (see Clock gating), and each of the
+others moves register banks that C0 loads through an enable multiplexer, or
+in every cycle, behind gates of that wrapper. Patches 02 to 06 keep the
+next-state function of every register, and patch 07 narrows the load of the
+lane operands (see Clock gating). Each patch names its banks, what opens
+their gates and the saving it is expected to give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 8 42
+
+   * - Patch
+     - Banks
+     - Flops
+     - Gates
+     - Gate opened by
+   * - 02
+     - Request queue entries, 42 flops each
+     - 672
+     - 16
+     - The entry's write
+   * - 03
+     - Register port configuration registers
+     - 43
+     - 1
+     - A register write
+   * - 03
+     - Register port read register
+     - 32
+     - 1
+     - A register access
+   * - 03
+     - Register port counters, 32 flops each
+     - 352
+     - 11
+     - The counter's registered event, or a write that clears it
+   * - 04
+     - Sampler miss and prefetch-hit counts, 12 flops an entry
+     - 384
+     - 32
+     - An epoch end, a miss that matches the entry or whose victim it is,
+       and a prefetch hit of either retire slot on it
+   * - 05
+     - Training read result
+     - 80
+     - 1
+     - ``train_check``
+   * - 05
+     - Training write way and word
+     - 72
+     - 1
+     - ``train_decide``
+   * - 06
+     - Filter valid and victim bits, eight sets a gate
+     - 192
+     - 8
+     - An interval end, or an insert into one of the eight sets (the
+       registered ``pf_valid``)
+   * - 07
+     - Each lane's input operands, step 1, step 2 and line address, a gate
+       for each stage
+     - 834
+     - 12
+     - The registered valid of the stage before, and for the input stage
+       the lookup's registered valid ``fs_s1_lookup``
+
+That puts 2,661 more flops behind 83 new gates.
+
+Targets
+~~~~~~~
+
+C1 must draw at most 47.2 mW at the workload, 3% (1.46 mW) below C0's
+48.66 mW in run r23. It is measured as C0's power was, by sign-off's power
+check on the bench's workload run (``+test=workload``) in mode ``func`` at
+the TT corner, with the whole run as the window and the activity from
+sign-off's own run of the final netlist. Every other limit is C0's.
+
+================================= ========================= ==========================
+Target                            C0                        C1
+================================= ========================= ==========================
+Power at the workload, TT,        none                      at most 47.2 mW
+``func``
+``clk`` period at SS              1.000 ns                  as C0
+Modes                             ``func``, ``shift``,      as C0
+                                  ``capture``, ``at_speed``
+Port budgets                      as in Clock budgets       as C0
+Fill to first request             8 cycles, B1's edges      as C0
+Sustained issue rate              at least 99 per 100       as C0
+                                  cycles
+Die                               the base's die            as C0
+Utilization by the outline rule   at most 53% of the base's as C0
+                                  core
+Insertion delay, skew             at most 350 ps, 80 ps     as C0
+SLVT share                        at most 28% of cells      as C0
+Macro power for the static drop   1.34 mW, 1.12 mW          as C0
+Static IR drop                    3% per rail               as C0
+Signal layers                     M1 to M7                  as C0
+Spare distances                   20 um logic, 40 um flops  as C0
+Gating checks at first placement  none                      160 ps of slack, ideal
+                                                            clocks
+================================= ========================= ==========================
+
+The record of run r28 gives C1's figures against these targets.
+
+Most of C0's power cannot move. In run r23 the macros draw 35.68 mW, of
+which 14.08 mW is the fixed macro power that sign-off adds, and the rest
+follows accesses that each read or write a word the function uses. The
+clock tree and its gates draw 2.53 mW, the registers 5.86 mW and the
+combinational logic 4.60 mW. Only 4,002 of C0's 7,679 registers sit behind
+a gate, and the other 3,677 draw 4.60 mW, so the saving has to come from
+their clocks. The run record C0's power at the workload, and C1's levers
+gives the breakdown by group, unit and bank, each ungated bank's enable
+duty at the workload and the saving expected of each patch. The patches are
+expected to save 2.87 mW, about twice the 1.46 mW needed, so the target
+holds if that estimate is off by half. These figures rest on typical-only
+SRAM views and are estimates.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every new gate follows these rules, which keep every pipeline edge of C0,
+so the first request of a fill stays at the beat plus 8 (Fill-to-request
+pipeline):
+
+- A gate has at least eight flops behind it. A new ICGx1 draws about
+  1.2 fJ a cycle and a flop's clock pin about 1 fJ, so a smaller bank saves
+  little.
+- Enables come from registered signals.
+- No enable is registered into a later edge. A bank whose own enable comes
+  late takes the registered valid of the stage before it, so it still loads
+  at the same edge. A lane's own valid is the way compare's match, C0's
+  critical path, so the lane's input stage opens on ``fs_s1_lookup``.
+- Port registers with late enables stay ungated. The retire stage's fields
+  load from the retire ports and are as in C0.
+- No gating check has a timing exception.
+
+Once the tree is built, a gate's clock pin leads its flops by the gate's own
+delay (about 50 ps for an ICGx1 that drives eight flops at SS), by up to
+80 ps of scheduled skew and by about 30 ps of OCV. The gating checks were
+therefore held to 160 ps of slack at the first placement with ideal clocks,
+and the banks were chosen from that report (``make c1-gating-placed``, lines
+``gating checks:``). They are timed again with propagated clocks on the
+routed database (``make c1-path-groups``) in ``func`` and ``at_speed``.
+
+The sampler's LRU ages and valid bits stay ungated, because their enable
+needs the touched entry's age, which missed the margin at the first
+placement (139 to 157 ps). For the same reason a miss opens the count gate
+of its victim entry rather than waiting for the allocation, whose enable
+needs the whole match.
+
+A gate is forced open while its domain is in reset, so that the flops behind
+it take their reset values (Clocks, resets and modes). Patch 01 gives the
+clock-gate wrapper the parameter ``OPEN_IN_RESET``, 1 by default. A gate of a
+bank without a reset is built with 0 and opens only on its enable, so the
+bank holds through a reset as C0's enabled register does, and its enable
+multiplexer is removed. The queue entries, the training registers and the
+lane operands are such banks.
+
+Patch 07 is the only change after which a register can hold a value other
+than C0's. A closed lane stage keeps its operands where C0 loads values that
+no valid qualifies, so those registers differ from C0's in cycles in which
+the stage's valid is low. No port shows the difference. The patch adds the
+assertion ``in_valid |-> in_lookup`` to the replay lane, which checks that a
+match reaches a lane only while its input stage is open.
+
+The macro accesses are not narrowed, because every SRAM and register-file
+access already reads or writes a word that the function uses. The way
+compare is not isolated, because the SRAM outputs change only on an access.
+Standard-cell leakage is about 0.05 mW, so no SLVT cell goes back to RVT
+for power.
+
+Floorplan and clock tree of C1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C1 keeps C0's floorplan (Floorplan of C0), with its macro places and its
+strips of 24 um on the west and 22 um on the east, and C0's grid and
+landing points. Its tree is built with C0's settings and schedule (Clock
+tree of C0) for the places of the new gates. Only global placement differs.
+It packs the cells at a density of 0.78. The base and C0 place at 0.62,
+which leaves gaps between the units that long nets cross.
+
+The density was chosen from routed trials of C1, which the record of run
+r28 lists with their commit:
+
+======= ===================
+Density Routed wire (um)
+======= ===================
+0.62    323,753
+0.70    314,765
+0.78    312,782
+0.85    309,843
+======= ===================
+
+At 0.85 the routed worst setup slack fell to +33 ps and the worst gating
+check to +91 ps, against +57 ps and +120 ps at 0.78, for 1% less wire, so
+0.78 was kept. A west strip narrowed from 24 to 12 um gave 329,163 um, more
+than any trial with C0's strips, so the strips stay as in C0. C0's routed
+wire was 348,978 um in run r23. The slacks rest on typical-only SRAM views
+and are estimates.
+
+The gates add leaves and move flops behind gates that sit higher in the
+tree, so insertion delay and skew are held to 350 ps and 80 ps at every
+sink, the 14 macro clock pins included. A gate for each bank replaces an
+enable multiplexer (an AO22) for each bit, so the banks shrink. The netlist
+is held to the base's outline rule at 53% as C0's is (Area in the base's
+die). The static drop is analysed with C0's macro power figures.
+
+Verification of the changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released bench is locked and runs on C1 unchanged. It judges only the
+ports, and a gate that misses a load which no run looks at could pass it,
+so three more checks cover the patches. A random run of C0's and C1's RTL
+side by side compares every output port in every cycle. A proof holds C1's
+netlist to C0's RTL register by register, with each clock gate read as the
+enable of its flops. It covers every register except the lane operands of
+patch 07, which that patch's assertion and the side-by-side run cover.
+Sign-off also plants a fault in a C1 gate enable, each queue entry's gate
+opened by the next entry's write, and the bench must catch it. The
+verification plan (Stepping C1) gives the runs and checks.

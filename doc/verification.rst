@@ -973,3 +973,126 @@ What is not checked
 at-speed patterns and simulates none, so the launch and capture sequence of
 the integration notes (Stepping C0, At-speed test) is not run in any bench.
 The weaknesses of the B1 bench (Known weaknesses) hold for C0 unchanged.
+
+Stepping C1
+-----------
+
+C1 carries C0's function cycle for cycle, so it is checked by the released
+bench, locked and unchanged, as C0 is. ``make c1-rtl`` copies C0's RTL and
+bench into ``build/c1/rtl`` and ``build/c1/tb``, applies C1's seven patches
+from ``c1/patches/`` in order and writes C1's design description, which is
+C0's pointed at C1's copy and C1's layout settings. C1's list is C0's twelve
+runs, at 1.000 ns.
+
+C1 changes only when registers inside the block are clocked, and the bench
+judges only the ports. A gate that misses a load therefore passes the bench
+until a run looks at what that load would have changed, and a mutant that
+gives a gate C0's wider enable changes no port. Three more checks cover the patches: a run of C0's and C1's RTL
+side by side, a proof against C0's RTL, and the assertion of patch 07.
+
+Side-by-side run
+~~~~~~~~~~~~~~~~
+
+``make c1-side-by-side`` builds C1's RTL and a copy of C0's RTL, with every
+module and the package renamed, into one simulation, drives both with the
+same random inputs, and compares every output port in every cycle of its
+clock: ``pf_valid``, ``pf_vline``, ``reg_ack``, ``reg_rdata``,
+``scan_out`` and ``scan_reg_out``. The traffic trains producers and
+consumers and chases pointers through misses and fills, returns credits,
+reads and writes registers, and asserts core and port resets at random, in
+function mode. The run stops with ``BENCH FAIL`` at the first port that
+differs, and also fails when it issues fewer than one request in 1,000
+cycles. It runs 200,000 cycles at seed 1 unless you give ``C1_SIDE_SEED``
+and ``C1_SIDE_CYCLES``. The simulator builds it with assertions on, as
+sign-off's bench check does, and sign-off runs it as an extra bench of C1's
+configuration.
+
+``make c1-side-by-side-bad`` narrows the gate of the fill beat to fills that
+look up, in a copy of C1's RTL, and passes only when the run stops at the
+first request that differs.
+
+Proof against C0's RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make c1-equiv`` proves C1's netlist equal to C0's RTL register by
+register, with each clock gate read as the enable of the flops behind it. A
+gated register then has the next-state function of C0's register and its
+enable multiplexer. The proof covers every register except the lane
+operands that patch 07 names (each lane's input operands, step 1, step 2
+and line address), which hold their value in cycles in which C0 loads
+values that no valid qualifies. Those registers are covered by the assertion
+of patch 07 and the side-by-side run. ``make c1-equiv-bad`` shows the proof
+failing on a bad input. Sign-off's own
+``equiv`` proves C1's netlists against C1's RTL, as for C0.
+
+Patch 07 adds ``in_valid |-> in_lookup`` to the replay lane, so that a match
+reaches a lane only while its input stage is open. Sign-off's bench check
+fails a run on a failed assertion, so every bench run on C1's RTL checks it,
+and so does the side-by-side run. Gate-level runs and mutants do not see it.
+
+Checks
+~~~~~~
+
+C1 is signed off by ``signoff/cianjur_pf_c1.toml``, which includes C1's
+locked limits, ``signoff/cianjur_pf_c1.limits.toml``. They are C0's with one
+more goal, ``power_mw`` at most 47.2. The specification gives the targets
+and the gating rules (Stepping C1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Checked by
+   * - C0's function, cycle for cycle
+     - Sign-off ``bench`` with C0's twelve runs on C1's RTL, ``gatesim`` on
+       C1's synthesis and final netlists, ``coverage`` and ``mutants``, and
+       the side-by-side run
+   * - Gated registers keep C0's next state
+     - ``make c1-equiv`` for every register but the lane operands of patch
+       07, and for those the assertion and the side-by-side run
+   * - Fill to first request of 8 cycles, issue rate of at least 99 per
+       100 cycles
+     - As for C0, from the workload run
+   * - Power at the workload of at most 47.2 mW
+     - Sign-off's ``power_mw`` goal, from its power check on
+       ``+test=workload`` in ``func`` at TT over the whole run
+   * - Gating checks with 160 ps at the first placement, none with an
+       exception
+     - ``make c1-gating-placed`` on the placed database with ideal clocks,
+       ``make c1-path-groups`` on the routed database with propagated
+       clocks in ``func`` and ``at_speed``, and sign-off timing in every
+       mode at SS and FF
+   * - Setup, hold and port budgets at 1.000 ns
+     - Sign-off timing and its port-budget check, as for C0
+   * - Netlist within the base's die at 53%
+     - The outline generator on C1's netlist, the outline own check on the
+       placed C1, and the die-area goal
+   * - Insertion delay, skew, SLVT share, spares, pins, scan chains, known
+       outputs after reset
+     - ``make c1-own-checks``: C0's own checks on C1's layout at C1's
+       figures, then the side-by-side run and the proof
+   * - Static IR drop with 1.34 and 1.12 mW of macro power
+     - Sign-off ``ir`` at the workload run's activity
+   * - Hand-off views and SDCs
+     - ``make c1-handoff`` and ``make c1-check-handoff-timing``, as for C0
+
+C1's configuration plants C0's sixteen faults, built through
+``make c1-rtl`` and on C1's layout, and one in a C1 gate enable,
+``tests/cases/faults/c1_queue_gate_neighbour.patch``, which opens each queue
+entry's gate on the next entry's write and must fail sign-off's ``bench``.
+``make c1-own-checks-bad`` runs the own checks' failing cases on C1's
+layout, and the failing cases of the side-by-side run and the proof.
+
+The record of run r28 gives C1's results. None are given here.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+The lane operands of patch 07 are outside the proof, so they are checked
+by simulation alone, in the bench runs and in one side-by-side run of one
+seed. The side-by-side run stays in function mode, so C1 in test mode is
+checked only by the bench runs that use it. Gate-level
+runs take no cell delays, so the gating checks are judged by static timing
+alone. The power figures rest on typical-only SRAM views and are estimates.
+What is not checked for C0 (Stepping C0) holds for C1 unchanged.
