@@ -45,25 +45,25 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["shift", "capture", "at_speed"]
 reason = "test_mode bypasses the reset synchronizers. In shift and capture each reset is then a synchronous input from the tester, and in at-speed capture the tester holds both inactive from load to unload."
 
-# Second-review fixes taken out of the RTL, then the B0, B1, C0 and C1 copies made from it
-[[fault]]
-patch = "tests/cases/faults/filter_age.patch"
-build = "make --no-print-directory c1-rtl"
-fails = "bench"
-
+# Second-review fix taken out of the RTL, then the B0, B1, C0 and C1 copies made from it
 [[fault]]
 patch = "tests/cases/faults/learner_hold.patch"
 build = "make --no-print-directory c1-rtl"
 fails = "bench"
 
+# The base's and B1's faults carried into C1's gated RTL, as C1 patches after its own, since C1's gates rewrite their lines
 [[fault]]
-patch = "tests/cases/faults/pointer_array.patch"
+patch = "tests/cases/faults/c1_filter_age.patch"
 build = "make --no-print-directory c1-rtl"
 fails = "bench"
 
-# B1's copy, and so C0's and C1's, made without the register port's reset fix
 [[fault]]
-patch = "tests/cases/faults/b1_without_fix.patch"
+patch = "tests/cases/faults/c1_pointer_array.patch"
+build = "make --no-print-directory c1-rtl"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/c1_b1_without_fix.patch"
 build = "make --no-print-directory c1-rtl"
 fails = "bench"
 
