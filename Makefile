@@ -224,13 +224,14 @@ endef
 handoff: $(RESULTS)/6_final.gds $(HANDOFF_INPUTS)
 	$(call write_handoff,$(RESULTS),$(HANDOFF_DIR),rtl/$(TOP).sv)
 
-# Worst slack of each hand-off SDC at the slow and fast corners, beside sign-off's
+# Worst slack of each hand-off SDC at the slow and fast corners and the checks that it times, beside sign-off's
 check-handoff-timing:
 	$(call HANDOFF_TIMING,$(HANDOFF_DIR),$(HANDOFF_DIR),$(HANDOFF_DIR)/logs/timing) --spef $(HANDOFF_DIR)/$(TOP).spef \
 	  --signoff $(HANDOFF_SIGNOFF)
 
-# Show both checks failing: a pin moved to the west edge in a copy of the LEF, a source of a missing file, and the
-# fast corner timed with the SDC that was moved by the slow corner's arrival
+# Show both checks failing: a pin moved to the west edge in a copy of the LEF, a source of a missing file, the
+# fast corner timed with the SDC that was moved by the slow corner's arrival, and a shift SDC that leaves the clock
+# gates' SE pins held at 1
 HANDOFF_CASES = $(HANDOFF_DIR)/cases
 
 check-handoff-bad:
@@ -257,8 +258,18 @@ check-handoff-bad:
 	cat $(HANDOFF_CASES)/swapped_corner.log
 	grep "handoff timing: func setup at fast is .* against sign-off's" $(HANDOFF_CASES)/swapped_corner.log
 	@echo "check-handoff-bad: the timing check fails at FF on the SDC moved by the SS arrival, as it must"
+	mkdir -p $(HANDOFF_CASES)/gates_held
+	grep "^set_logic_dc .*lib_pin_name == SE" $(HANDOFF_DIR)/$(TOP)_shift_slow.sdc
+	sed -E -f $(CHECK_CASES)/sdc_gates_held.sed $(HANDOFF_DIR)/$(TOP)_shift_slow.sdc \
+	  > $(HANDOFF_CASES)/gates_held/$(TOP)_shift_slow.sdc
+	$(call HANDOFF_TIMING,$(HANDOFF_DIR),$(HANDOFF_CASES)/gates_held,$(HANDOFF_CASES)/gates_held) --modes shift \
+	  --corners slow --spef $(HANDOFF_DIR)/$(TOP).spef --signoff $(HANDOFF_SIGNOFF) > $(HANDOFF_CASES)/gates_held.log; \
+	  test $$? -eq 1
+	cat $(HANDOFF_CASES)/gates_held.log
+	grep "handoff timing: shift hold checks at slow: .* timed against sign-off's" $(HANDOFF_CASES)/gates_held.log
+	@echo "check-handoff-bad: the timing check fails on a shift SDC that leaves the clock gates held, as it must"
 
-# Whole sign-off of the routed layout, the project's own checks and the hand-off views, then the same for B0, B1 and C0
+# Whole sign-off of the routed layout, the project's own checks and the hand-off views, then the same for B0, B1, C0 and C1
 SIGNOFF_ARGS ?=
 
 signoff: final
@@ -272,6 +283,8 @@ signoff: final
 	  $(MAKE) --no-print-directory b1-handoff b1-check-handoff-timing || status=1; \
 	  $(MAKE) --no-print-directory c0-signoff || status=1; \
 	  $(MAKE) --no-print-directory c0-handoff c0-check-handoff-timing c0-check-handoff-bad || status=1; \
+	  $(MAKE) --no-print-directory c1-signoff || status=1; \
+	  $(MAKE) --no-print-directory c1-handoff c1-check-handoff-timing c1-check-handoff-bad || status=1; \
 	  exit $$status
 
 # Timing groups alone, between layouts

@@ -2,6 +2,7 @@
 # Hand-off constraints timed against sign-off
 
 import argparse
+import collections
 import json
 import os
 import pathlib
@@ -19,6 +20,9 @@ MODES = ("func", "shift", "capture")
 # extracts afresh (up to 7 ps on the release layouts).
 TOLERANCE_NS = 0.010
 
+# Sides of a check and the timer's name for each
+SIDES = {"setup": "max", "hold": "min"}
+
 
 def fail(name, message):
     print(f"handoff timing: {message}")
@@ -31,8 +35,11 @@ def session(args, mode, corner, out, spef):
     sdc = pathlib.Path(args.sdc_dir) / f"{args.top}_{mode}_{corner}.sdc"
     libs = getattr(args, f"{corner}_libs")
     log = out / f"{mode}_{corner}.log"
+    checks = out / f"{mode}_{corner}_checks.tsv"
+    checks.unlink(missing_ok=True)
     environment = dict(os.environ, HANDOFF_LIBS=" ".join(libs), HANDOFF_NETLIST=args.netlist,
-                       HANDOFF_TOP=args.top, HANDOFF_CORNER=corner, HANDOFF_SDC=str(sdc), HANDOFF_SPEF=spef)
+                       HANDOFF_TOP=args.top, HANDOFF_CORNER=corner, HANDOFF_SDC=str(sdc), HANDOFF_SPEF=spef,
+                       HANDOFF_CHECKS=str(checks))
     with open(log, "w") as stream:
         try:
             status = subprocess.run([args.sta, "-no_splash", "-exit", args.script], env=environment,
@@ -59,7 +66,34 @@ def problems(status, text, timed):
         found.append(f"the session ended with status {status}")
     if timed and not any(line.startswith("handoff timing: slack setup") for line in lines) and not found:
         found.append("no slack was printed")
+    for side in SIDES:
+        if timed and not re.search(rf"^handoff timing: {side} checks \d+$", text, re.M) and not found:
+            found.append(f"no count of {side} checks was printed")
     return found
+
+
+def read_checks(path, record):
+    """The checks with a timed path as {side: Counter((role, pin))}, from this check's own list or, with record,
+    from sign-off's record of its timing session; None and the reason when the file is missing or a line is
+    unparsed. A pin that ends paths of two clocks or port groups counts once for each."""
+    if not path.is_file():
+        return None, f"{path} is missing"
+    found = {side: collections.Counter() for side in SIDES}
+    sides = {value: key for key, value in SIDES.items()}
+
+    # Sign-off's record gives side, role, port flag, slack, pin and startpoint after the word slack
+    fields, width = ((1, 2, 5), 7) if record else ((0, 1, 2), 3)
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split("\t")
+        if record and words[0] != "slack":
+            continue
+        if len(words) != width or words[fields[0]] not in sides:
+            return None, f"{path} line {number} unparsed: {line[:120]!r}"
+        found[sides[words[fields[0]]]][(words[fields[1]], words[fields[2]])] += 1
+    for side, checks in found.items():
+        if not checks:
+            return None, f"{path} holds no timed {side} check"
+    return found, ""
 
 
 def unchecked(text):
@@ -68,13 +102,22 @@ def unchecked(text):
     if "handoff timing: constraints read" not in lines or "handoff timing: setup checked" not in lines:
         return []
     found = lines[lines.index("handoff timing: constraints read") + 1:lines.index("handoff timing: setup checked")]
-    return [line for line in found if line.startswith("Warning")]
+
+    # Give a warning that the timer repeats for each pin once, with its count
+    first, count = {}, collections.Counter()
+    for line in found:
+        if line.startswith("Warning"):
+            number = re.match(r"Warning (\d+):", line)
+            key = number.group(1) if number else line
+            first.setdefault(key, line)
+            count[key] += 1
+    return [line if count[key] == 1 else f"{line} ({count[key]} times)" for key, line in first.items()]
 
 
 def read_all(args, name, out, spef):
     """Read each mode's SDC of each corner with that corner's libraries, and time it if given the parasitics;
-    returns {(mode, corner): (setup, hold)}."""
-    slacks, failed = {}, []
+    returns {(mode, corner): (setup, hold)}, the timed checks of each and what failed."""
+    slacks, timed, failed = {}, {}, []
     for mode in args.modes:
         for corner in args.corners:
             sdc = pathlib.Path(args.sdc_dir) / f"{args.top}_{mode}_{corner}.sdc"
@@ -93,10 +136,18 @@ def read_all(args, name, out, spef):
             match = re.search(r"^handoff timing: slack setup (\S+) hold (\S+)$", text, re.M)
             if match:
                 slacks[(mode, corner)] = (float(match.group(1)), float(match.group(2)))
+                counts = {side: int(value) for side, value in
+                          re.findall(r"^handoff timing: (setup|hold) checks (\d+)$", text, re.M)}
+                checks, reason = read_checks(out / f"{mode}_{corner}_checks.tsv", False)
+                if checks is None or any(checks[side].total() != counts.get(side) for side in SIDES):
+                    print(f"handoff timing: {mode} {corner}: {reason or 'the check list does not match its counts'}")
+                    failed.append(f"{mode} {corner} failed")
+                    continue
+                timed[(mode, corner)] = checks
                 print(f"handoff timing: {mode} {corner} timed in {time.time() - start:.0f} s")
             else:
                 print(f"handoff timing: {mode} {corner} read in {time.time() - start:.0f} s")
-    return slacks, failed
+    return slacks, timed, failed
 
 
 def main():
@@ -125,14 +176,14 @@ def main():
     # Read only, for the view check
     print(f"handoff timing: {args.netlist} with the constraints in {args.sdc_dir}")
     if not args.spef:
-        _, failed = read_all(args, args.name, out, "")
+        _, _, failed = read_all(args, args.name, out, "")
         for item in failed:
             print(f"handoff timing: {item}")
         print(f"FAIL {args.name}" if failed else f"PASS {args.name}")
         sys.exit(1 if failed else 0)
 
-    # Time each mode at each corner, then set the figures beside sign-off's
-    slacks, failed = read_all(args, args.name, out, args.spef)
+    # Time each mode at each corner, then set the figures and the timed checks beside sign-off's
+    slacks, timed, failed = read_all(args, args.name, out, args.spef)
     figures = None
     report = pathlib.Path(args.signoff) if args.signoff else None
     if report and report.is_file():
@@ -143,8 +194,20 @@ def main():
         print(f"handoff timing: the sign-off figures are missing, no report at {report or '(none given)'}")
         failed.append("the sign-off figures are missing")
 
+    # Read the checks that sign-off timed in the same mode and corner, from its record beside the report
+    theirs_timed = {}
+    for mode in args.modes:
+        for corner in args.corners:
+            record = report.parent / "timing" / mode / CORNERS[corner] / "sta.tsv" if report else None
+            checks, reason = read_checks(record, True) if record else (None, "no sign-off report")
+            if checks is None:
+                failed.append(f"sign-off's timed checks of {mode} at {CORNERS[corner]} can't be read: {reason}")
+            else:
+                theirs_timed[(mode, corner)] = checks
+
     print(f"{'mode':8s} {'corner':6s} {'setup ns':>9s} {'sign-off':>9s} {'off ps':>7s} "
-          f"{'hold ns':>9s} {'sign-off':>9s} {'off ps':>7s}")
+          f"{'hold ns':>9s} {'sign-off':>9s} {'off ps':>7s} {'setups':>7s} {'sign-off':>8s} "
+          f"{'holds':>7s} {'sign-off':>8s}")
     for mode in args.modes:
         for corner in args.corners:
             own = slacks.get((mode, corner))
@@ -159,9 +222,25 @@ def main():
                     failed.append(f"{key} missing from the sign-off report")
                 elif own and theirs is not None and abs(own[index] - theirs) > TOLERANCE_NS:
                     failed.append(f"{mode} {side} at {corner} is {own[index]:.4f} ns against sign-off's {theirs:.4f}")
+
+            # Count the checks with a timed path, which must be exactly sign-off's
+            ours, theirs = timed.get((mode, corner)), theirs_timed.get((mode, corner))
+            for side in SIDES:
+                cells.append(f"{ours[side].total():7d}" if ours else f"{'failed':>7s}")
+                cells.append(f"{theirs[side].total():8d}" if theirs else f"{'missing':>8s}")
+                if ours and theirs and ours[side] != theirs[side]:
+                    dropped, added = theirs[side] - ours[side], ours[side] - theirs[side]
+                    failed.append(f"{mode} {side} checks at {corner}: {ours[side].total()} timed against sign-off's "
+                                  f"{theirs[side].total()}, {dropped.total()} of sign-off's untimed and "
+                                  f"{added.total()} that sign-off does not time")
+                    dropped, added = sorted(dropped), sorted(added)
+                    for role, pin in dropped[:3]:
+                        failed.append(f"{mode} {corner} times no {role} check at {pin}")
+                    for role, pin in added[:3]:
+                        failed.append(f"{mode} {corner} times a {role} check at {pin} that sign-off does not")
             print(f"{mode:8s} {corner:6s} " + " ".join(cells))
     print(f"handoff timing: setup and hold of each mode and corner are judged within {TOLERANCE_NS * 1000:.0f} ps "
-          f"of sign-off")
+          f"of sign-off, and the checks with a timed path must be sign-off's")
 
     for item in failed:
         print(f"handoff timing: {item}")

@@ -35,3 +35,15 @@ puts [format "handoff timing: slack setup %.6f hold %.6f" \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 report_checks -path_delay max -digits 1 -format end -group_path_count 5
 report_checks -path_delay min -digits 1 -format end -group_path_count 5
+
+# Write every check that has a timed path, one line each, and count them by side
+set out [open $::env(HANDOFF_CHECKS) w]
+foreach {side word} {max setup min hold} {
+  set count 0
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000] {
+    puts $out "$side\t[$end check_role]\t[get_full_name [$end pin]]"
+    incr count
+  }
+  puts "handoff timing: $word checks $count"
+}
+close $out

@@ -18,9 +18,31 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
 
+# Release the clock gates' test and enable pins that the mode holds at 1, as the hand-off SDC does. The timer
+# otherwise clocks no register behind those gates, and the mean arrival and its register would differ from sign-off's.
+set out [open $::env(HANDOFF_ARRIVAL) w]
+set gate_pins [dict create SE 0 ENA 0]
+set held {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"]] {
+  set name [get_property $pin lib_pin_name]
+  if {![dict exists $gate_pins $name]} {
+    continue
+  }
+  dict incr gate_pins $name
+  if {[sta::pin_sim_logic_value $pin] eq "1"} {
+    puts $out "held $name [get_full_name $pin]"
+    lappend held $pin
+  }
+}
+dict for {name count} $gate_pins {
+  puts $out "gate_pins $name $count"
+}
+if {[llength $held]} {
+  set_logic_dc $held
+}
+
 # Write each clock's mean arrival at its registers, the register that sign-off counts from, and the spread of all
 # its clock pins, macros included
-set out [open $::env(HANDOFF_ARRIVAL) w]
 foreach clock {clk reg_clk} {
   set mean [mean_clock_arrival $clock]
   set reference [lindex [at_mean_arrival $clock] 3]
@@ -37,5 +59,6 @@ foreach clock {clk reg_clk} {
     [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] \
     [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
 }
+
 close $out
 puts "handoff arrival: $::env(HANDOFF_ARRIVAL)"
