@@ -15,6 +15,9 @@ parser.add_argument("--lib", nargs="+", required=True)
 parser.add_argument("--remove", nargs="+", default=["scan_out", "scan_reg_out"])
 parser.add_argument("--wall", type=int, default=1800)
 parser.add_argument("--threads", type=int, default=8)
+parser.add_argument("--reset", nargs="+", default=[], metavar="PORT=VALUE")
+parser.add_argument("--reset-cycles", type=int, default=4)
+parser.add_argument("--gates-as-enables", action="store_true")
 args = parser.parse_args()
 
 folder = pathlib.Path(args.folder)
@@ -39,6 +42,17 @@ if (inputs / "stages").exists():
     shutil.rmtree(inputs / "stages")
 shutil.copytree(args.stages, inputs / "stages")
 
+# Compare from a common reset where one is named, else each power-up of the netlist against one of the reference
+if args.reset:
+    resets = ", ".join(item.replace("=", ": ") for item in args.reset)
+    mode = f"mode: reset\nreset: {{{resets}}}\nreset_cycles: {args.reset_cycles}\n"
+    # Tick each clock through the reset, since with two clocks named the checker counts no tick otherwise
+    mode += "settle_on: each_clock\n"
+else:
+    mode = "mode: replace\n"
+if args.gates_as_enables:
+    mode += "clock_gates: as_enables\n"
+
 # Write the job
 libs = ", ".join(f"'{lib}'" for lib in args.lib)
 (folder / "job.yaml").write_text(
@@ -48,7 +62,7 @@ libs = ", ".join(f"'{lib}'" for lib in args.lib)
     f"verilog_design1_top: '{args.top}'\n"
     f"verilog_design2_top: '{args.top}'\n"
     f"liberty_files: [{libs}]\n"
-    "mode: replace\n"
+    f"{mode}"
     "golden_x: free\n"
     "coarse_cells: true\n"
     "clock: ['clk', 'reg_clk']\n"
