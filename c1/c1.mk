@@ -75,4 +75,5 @@ c1-gating-placed: c1-place
 
 .PHONY: c1-path-groups c1-gating-placed
 include c1/side_by_side.mk
+include c1/equiv.mk
 include c1/signoff.mk

@@ -17,7 +17,7 @@ C1_POWER_CASES := tests/cases/power
 .PHONY: c1-power-breakdown c1-power-breakdown-bad c1-enable-duty c1-measure
 
 # Power by group, unit and register bank, from sign-off's own report of C0
-$(C1_MEASURE)/breakdown.txt $(C1_MEASURE)/banks.tsv: c1/power_breakdown.py $(C1_C0_RUN)/report.json $(C1_C0_LIMITS)
+$(C1_MEASURE)/breakdown.txt $(C1_MEASURE)/banks.tsv $(C1_MEASURE)/all_banks.tsv: c1/power_breakdown.py $(C1_C0_RUN)/report.json $(C1_C0_LIMITS)
 	mkdir -p $(C1_MEASURE)
 	$(PYTHON) c1/power_breakdown.py --run $(C1_C0_RUN) --limits $(C1_C0_LIMITS) --out $(C1_MEASURE) \
 	  > $(C1_MEASURE)/breakdown.log 2>&1 || { tail -5 $(C1_MEASURE)/breakdown.log; exit 1; }
@@ -77,3 +77,20 @@ $(C1_MEASURE)/savings.txt: c1/savings.py c1/levers.tsv $(C1_MEASURE)/banks.tsv $
 c1-savings: $(C1_MEASURE)/savings.txt
 
 .PHONY: c1-savings
+
+# C1's power by group, unit and bank from its own sign-off report, and each lever's expected saving beside the
+# register power that its banks lost
+C1_RUN          ?= $(BUILD)/signoff/c1
+C1_MEASURED     := $(BUILD)/c1/measure_c1
+C1_LIMITS       := signoff/cianjur_pf_c1.limits.toml
+
+c1-power-record: $(C1_MEASURE)/banks.tsv $(C1_MEASURE)/all_banks.tsv $(C1_MEASURE)/duty.txt
+	mkdir -p $(C1_MEASURED)
+	$(PYTHON) c1/power_breakdown.py --run $(C1_RUN) --limits $(C1_LIMITS) --out $(C1_MEASURED) \
+	  > $(C1_MEASURED)/breakdown.log 2>&1 || { tail -5 $(C1_MEASURED)/breakdown.log; exit 1; }
+	grep "^power_breakdown: every total" $(C1_MEASURED)/breakdown.log
+	$(PYTHON) c1/savings.py --banks $(C1_MEASURE)/banks.tsv --duty $(C1_MEASURE)/duty.txt --levers c1/levers.tsv \
+	  --target-mw $(C1_TARGET_SAVING_MW) --measured $(C1_MEASURE)/all_banks.tsv $(C1_MEASURED)/all_banks.tsv \
+	  --out $(C1_MEASURED)/savings.txt
+
+.PHONY: c1-power-record
