@@ -210,13 +210,24 @@ way. ``make check-handoff-timing``, ``make b0-check-handoff-timing`` and
 ``make b1-check-handoff-timing`` time every mode at both corners, each
 with its own file and the specification's driver on every input, and fail
 where the worst setup or hold slack differs from sign-off's by more than
-10 ps. The release records give the figures of
+10 ps, or where the checks timed differ from sign-off's. The release records give the figures of
 each revision.
 
-With the kit's clock-gate Liberty, OpenSTA passes no clock through a gate
-whose test enable is held at 1, so in ``shift`` it leaves the registers
-behind the clock gates untimed (5,042 endpoints on r12).
-Sign-off times them.
+The ``shift`` SDCs hold ``scan_en`` at 1 and then set the SE pin of every
+clock gate to don't-care with ``set_logic_dc``. Keep that line. The kit's
+clock gate has one falling CLK to GCLK arc, conditional on
+``(ENA) + (!ENA * SE)``, which is always true with SE at 1, and OpenSTA 3.1
+and OpenROAD then disable the gate's unconditional rising arc. Without the
+line the registers behind the gates have no clock in ``shift``, and about
+half of the hold checks go untimed (7,222 of C0's 16,229). With it your timer
+times exactly the checks that sign-off times, and the hand-off timing checks
+compare both the worst slacks and the timed setup and hold checks with
+sign-off's. Expect one warning that the propagated 1 differs from the
+constraint's X for each of the 90 gates, and the 90 SE pins reported as
+unconstrained endpoints, because no path reaches them from the constant
+``scan_en``. If your timer refuses the line, read a copy of the kit's SEQ
+libraries with that condition removed from the clock gates' falling arc,
+which is what sign-off does.
 
 Test
 ----

@@ -1097,10 +1097,14 @@ Verification of the changes
 The released bench is locked and runs on C1 unchanged. It judges only the
 ports, and a gate that misses a load which no run looks at could pass it,
 so three more checks cover the patches. A random run of C0's and C1's RTL
-side by side compares every output port in every cycle. A proof holds C1's
-netlist to C0's RTL register by register, with each clock gate read as the
-enable of its flops. It covers every register except the lane operands of
-patch 07, which that patch's assertion and the side-by-side run cover.
+side by side compares every output port in every cycle. Two proofs hold
+C1 to C0's RTL at the outputs and at every macro input pin in every cycle,
+with each clock gate read as the enable of its flops: C1's netlist against
+C0 with patch 07's lane gates, and C1 with those gates held open against C0
+itself. Only the narrowed lane enables stay outside the proofs, and that
+patch's assertion and the side-by-side run cover them. The equivalence
+checker cannot pair registers one to one across the gates that C1 adds, so
+neither proof is register by register.
 Sign-off also plants a fault in a C1 gate enable, each queue entry's gate
 opened by the next entry's write, and the bench must catch it. The
 verification plan (Stepping C1) gives the runs and checks.

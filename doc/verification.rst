@@ -1014,16 +1014,27 @@ first request that differs.
 Proof against C0's RTL
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make c1-equiv`` proves C1's netlist equal to C0's RTL register by
-register, with each clock gate read as the enable of the flops behind it. A
-gated register then has the next-state function of C0's register and its
-enable multiplexer. The proof covers every register except the lane
-operands that patch 07 names (each lane's input operands, step 1, step 2
-and line address), which hold their value in cycles in which C0 loads
-values that no valid qualifies. Those registers are covered by the assertion
-of patch 07 and the side-by-side run. ``make c1-equiv-bad`` shows the proof
-failing on a bad input. Sign-off's own
-``equiv`` proves C1's netlists against C1's RTL, as for C0.
+``make c1-equiv`` runs two proofs, each with every kit clock gate read as
+the enable of the flops behind it and ``scan_en`` at 0. The first proves
+C1's synthesized netlist equal to C0's RTL with patches 01 and 07 applied,
+so it covers patches 02 to 06 and the synthesis. The second proves a copy
+of C1's RTL whose four lane gate enables are tied to 1 equal to C0's RTL,
+and the target checks that the copy differs from C1's RTL in those four
+lines alone. Both compare the 76 outputs and the 1,024 macro input pins in
+every cycle, with the registers free: for every power-up of C1 some
+power-up of C0 gives the same values. Only the narrowed lane enables stay
+outside them.
+
+Neither proof pairs registers one to one. The equivalence checker treats
+each clock gate that C1 adds as a register without a partner, even in a
+case of one enabled register against one gate, so a paired job stops
+undecided on C1, and a proof of the whole netlist from a common reset, with
+the lane operands free, was left undecided at its 20-minute limit. A gated
+register's next state is therefore shown at the outputs and macro pins, not
+register by register. ``make c1-equiv-bad`` opens queue entry 1's gate on
+entry 0's write in a copy of C1 and passes only when the proof fails with
+queue entries among the points that differ. Sign-off's own ``equiv`` and
+``rtl`` prove C1's netlists against C1's RTL, as for C0.
 
 Patch 07 adds ``in_valid |-> in_lookup`` to the replay lane, so that a match
 reaches a lane only while its input stage is open. Sign-off's bench check
@@ -1048,9 +1059,10 @@ and the gating rules (Stepping C1).
      - Sign-off ``bench`` with C0's twelve runs on C1's RTL, ``gatesim`` on
        C1's synthesis and final netlists, ``coverage`` and ``mutants``, and
        the side-by-side run
-   * - Gated registers keep C0's next state
-     - ``make c1-equiv`` for every register but the lane operands of patch
-       07, and for those the assertion and the side-by-side run
+   * - Gated registers keep C0's function
+     - ``make c1-equiv`` at the outputs and macro pins, with registers free,
+       for every change but the lane enables of patch 07, and for those the
+       assertion and the side-by-side run
    * - Fill to first request of 8 cycles, issue rate of at least 99 per
        100 cycles
      - As for C0, from the workload run
