@@ -10,7 +10,7 @@ C1_PERIOD   := $(C0_PERIOD)
 C1_MODES    := $(C0_MODES)
 C1_SDC_DIR  := $(C1_DIR)/sdc
 C1_SDCS     := $(foreach mode,$(C1_MODES),$(C1_SDC_DIR)/$(mode).sdc)
-C1_INPUTS   := c1/config.mk c0/config.mk c0/macros.tcl c0/post_global_place.tcl c0/spares_near.tcl
+C1_INPUTS   := c1/config.mk c0/config.mk c0/macros.tcl c0/post_global_place.tcl c0/spares_near.tcl c1/post_detail_place.tcl
 
 # Patch a copy of C0's RTL and bench
 $(STAMP_DIR)/c1-rtl: $(C0_DIR)/design.json FORCE
