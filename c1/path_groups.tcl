@@ -39,3 +39,25 @@ puts [format "gating checks: %d enables, %d below the %.0f ps margin, worst %.1f
 foreach row [lrange $rows 0 24] {
   puts [format "gating check: %8.1f ps  %s <- %s" {*}$row]
 }
+
+# Report the worst enable among the gates that C1's patches add
+set added {*u_pf_queue.g_entry*u_gate* *u_reg_port.u_config_gate* *u_reg_port.u_read_gate* *u_reg_port.g_counter*
+  *u_pc_sampler.g_count* *u_corr_table.u_check_gate* *u_corr_table.u_decide_gate* *u_dup_filter.g_sets*
+  *u_replay_lane.u_input_gate* *u_replay_lane.u_first_gate* *u_replay_lane.u_second_gate* *u_replay_lane.u_out_gate*}
+set count 0
+set worst_added {}
+foreach row $rows {
+  foreach pattern $added {
+    if {[string match $pattern [lindex $row 1]]} {
+      incr count
+      if {$worst_added eq {}} {
+        set worst_added $row
+      }
+      break
+    }
+  }
+}
+if {$count != 83} {
+  error "gating checks: $count enables of C1's added gates found, 83 expected"
+}
+puts [format "gating checks of the added gates: %d, worst %.1f ps  %s <- %s" $count {*}$worst_added]

@@ -195,10 +195,12 @@ releases) are as follows (ps):
 +--------------------------+---------+------------+----------+----------+----------+----------+
 
 In ``shift`` and ``capture`` both clocks run at 10 ns and every port has
-3 ns. In ``shift`` the ``clk`` ports read 3271.1 ps in and 2728.9 ps out at
-SS and 3160.9 ps in and 2839.1 ps out at FF, and the ``reg_clk`` ports
+3 ns. In ``shift`` the ``clk`` ports read 3272.4 ps in and 2727.6 ps out at
+SS and 3159.4 ps in and 2840.6 ps out at FF, and the ``reg_clk`` ports
 3075.0 ps in and 2925.0 ps out at SS and 3042.6 ps in and 2957.4 ps out at
-FF. ``capture`` counts from the same registers as ``func``, so its ``clk``
+FF. Until release 1.4 the ``shift`` figures counted from registers that are
+not behind a clock gate, and so from other reference registers than
+sign-off's, which put them up to 2.6 ps off. ``capture`` counts from the same registers as ``func``, so its ``clk``
 figures differ from these by 1.5 ps at most. The minimum delays are as in
 ``func``.
 
