@@ -5,7 +5,9 @@ A release is Cianjur-PF as chip integration receives it: the base layout of
 ``cianjur_pf``, its metal-only steppings and its full-layer steppings, each
 with its views. Release 1.3 has four steppings: the base, B0 on the routed
 base, B1 on the routed B0, and C0, the 1.0 GHz grade, which carries B1's
-function on new layers in the base's die. Everything
+function on new layers in the base's die. Release 1.4 adds C1, which does
+C0's work at 1.0 GHz for less power, and new shift SDCs for every stepping.
+Everything
 in a release is built again from its commit and the installed tools, so the
 release holds sources and scripts, and the views are written by ``make``.
 Not every copy of the repository carries its tags, so each release is named
@@ -21,7 +23,13 @@ Release Commit    Tag     Content
                           port's reset fix on the routed B0
 1.3     26e00fe   v1.3    base, B0 and B1 as in 1.2, C0 with B1's RTL
                           closed at 1.0 GHz
+1.4     none yet  none    base, B0, B1 and C0 as in 1.3 with new shift
+                          SDCs, C1 with C0's RTL clock-gated for power
 ======= ========= ======= ================================================
+
+Release 1.4 gets its commit and tag once ``make signoff`` has rebuilt and
+signed off all five steppings from a clean clone. Until then C1's figures
+come from run r28.
 
 The base layout is the same in every release: its RTL, constraints and
 layout scripts did not change, and each rebuild repeats every sign-off
@@ -56,11 +64,15 @@ Contents
 |                       | settings, macro placement and RTL patches     |
 |                       | (none at present)                             |
 +-----------------------+-----------------------------------------------+
+| ``c1/``               | C1: make rules, RTL patches, layout settings, |
+|                       | power measurement and savings model,          |
+|                       | side-by-side bench, proofs against C0         |
++-----------------------+-----------------------------------------------+
 | ``checks/``           | own checks of what sign-off does not measure  |
 +-----------------------+-----------------------------------------------+
-| ``signoff/``          | sign-off configurations of the four           |
+| ``signoff/``          | sign-off configurations of the five           |
 |                       | steppings, the locked limits of the base and  |
-|                       | C0's own locked limits                        |
+|                       | C0's and C1's own locked limits               |
 +-----------------------+-----------------------------------------------+
 | ``tools/``            | everything that names the synthesis, layout,  |
 |                       | simulation and equivalence tools              |
@@ -84,16 +96,19 @@ Base           ``make handoff``      ``build/handoff``
 B0             ``make b0-handoff``   ``build/b0/handoff``
 B1             ``make b1-handoff``   ``build/b1/handoff``
 C0             ``make c0-handoff``   ``build/c0/handoff``
+C1             ``make c1-handoff``   ``build/c1/handoff``
 ============== ===================== ===========================================
 
 Each folder holds the GDS, the LEF abstract, Liberty at the slow and fast
 corners, the final netlist, the parasitics and one stand-alone SDC for each
 mode and corner. The base, B0 and B1 have six SDCs, for ``func``, ``shift``
-and ``capture``. C0 has eight, because it adds ``at_speed``.
-``make check-handoff-timing``, ``make b0-check-handoff-timing``,
-``make b1-check-handoff-timing`` and ``make c0-check-handoff-timing`` time
-each SDC at its corner with the netlist and parasitics beside the sign-off
-figures.
+and ``capture``. C0 and C1 have eight, because they add ``at_speed``.
+``make check-handoff-timing`` and the ``b0-``, ``b1-``, ``c0-`` and ``c1-``
+targets of the same name time each SDC at its corner with the netlist and
+parasitics, and compare the worst slacks and the checks timed with
+sign-off's. From release 1.4 each ``shift`` SDC sets the clock gates' SE
+pins to don't-care, so that a stand-alone timer clocks the registers behind
+the gates (integration notes, Timing budgets).
 
 Rebuilding
 ----------
@@ -110,7 +125,9 @@ checks, the base's views and their checks, then for B0 and then B1 the
 metal-only change, the layer comparison, the sign-off, the own checks and
 the views. The erratum's workaround run is checked on all three. C0 follows
 with its RTL copy, synthesis and layout to GDS, its sign-off against
-``signoff/cianjur_pf_c0.toml``, its own checks and its views. To run sign-off
+``signoff/cianjur_pf_c0.toml``, its own checks and its views, and C1 follows
+in the same way against ``signoff/cianjur_pf_c1.toml``, its own checks
+adding the side-by-side run and the proofs against C0's RTL. To run sign-off
 with the release bars, under which nothing may be open::
 
     make signoff SIGNOFF_ARGS=--release
@@ -131,7 +148,9 @@ and bench into ``build/c0/rtl`` and ``build/c0/tb`` and applies C0's
 patches. ``make c0-synth``, ``make c0-place`` and ``make c0-final`` (or
 ``make c0``) build its layout, ``make c0-signoff`` signs it off with the
 locked ``signoff/cianjur_pf_c0.limits.toml``, and ``make c0-own-checks`` runs
-the own checks on it.
+the own checks on it. C1's targets are named alike (``make c1-rtl``,
+``make c1``, ``make c1-signoff``, ``make c1-own-checks``, ``make c1-handoff``),
+and ``make c1-measure`` writes the measurement of C0 that chose its levers.
 
 Earlier releases
 ----------------

@@ -59,3 +59,18 @@ cianjur_pf_c0,setup_slack_ns,0.063158
 cianjur_pf_c0,synth_cells,36955
 cianjur_pf_c0,timed_endpoints,72683
 cianjur_pf_c0,wire_length_um,348978
+cianjur_pf_c1,bench_fill_to_request_cycles,8
+cianjur_pf_c1,bench_issue_rate_pct,100
+cianjur_pf_c1,cell_area_um2,6837.23
+cianjur_pf_c1,core_area_um2,19701.9
+cianjur_pf_c1,die_area_um2,20969.1
+cianjur_pf_c1,excepted_endpoints,19508
+cianjur_pf_c1,exceptions,27
+cianjur_pf_c1,hold_slack_ns,0.006266
+cianjur_pf_c1,max_delays_ns,11
+cianjur_pf_c1,period_ns,1
+cianjur_pf_c1,power_mw,45.0222
+cianjur_pf_c1,setup_slack_ns,0.037921
+cianjur_pf_c1,synth_cells,36211
+cianjur_pf_c1,timed_endpoints,73098
+cianjur_pf_c1,wire_length_um,315515

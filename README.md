@@ -6,7 +6,8 @@ an earlier load, and when the earlier load's line fills it computes the later
 load's address from that line and sends a prefetch request to the L2 TLB. It
 is one flat level, `cianjur_pf`, on ASAP7 at 900 MHz (1.111 ns) at SS, with
 three replay lanes and 11 SRAM macros. Stepping C0 is the 1.0 GHz grade of
-the same function in the same die.
+the same function in the same die, and stepping C1 does C0's work at 1.0 GHz
+for 7.5% less power.
 
 ![Placed cells by unit](runs/r12_units.png)
 
@@ -15,6 +16,90 @@ the top-level unit that they serve, with the SRAMs named: eight correlation
 ways in four facing columns, the pending table in the north-west corner and
 the two duplicate-filter ways on the east edge. The routed layouts are in
 `runs/r12_routed.png` and `runs/r13_b0_routed.png`.
+
+## Release 1.4 (stepping C1)
+
+Release 1.4 adds stepping C1, a full-layer revision of the 1.0 GHz grade
+that carries C0's function cycle for cycle, which is B1's, at C0's clocks,
+modes, budgets, die, pins, macros and three lanes, for less power. It also
+fixes the shift SDCs that every stepping hands off. The base, B0, B1 and C0
+are unchanged: their databases are those of release 1.3, and only their
+hand-off shift SDCs and the hand-off timing check change. The release
+rebuild of all five steppings from a clean clone has not been run yet (see
+Open), so 1.4 has no tag.
+
+Run r28 (commit 6fe0c3b, `signoff run signoff/cianjur_pf_c1.toml
+--record`) gave **SIGNOFF PASS** for C1 against its own locked limits (29
+checks passed, `faults` 17 of 17 among them), and every own check of C1
+passed after it and failed on its planted input. The record is
+`runs/r28_c1_signoff.rst`, and the measurement of C0 that chose the levers,
+committed before the first patch, is `runs/c1_power_plan.rst`.
+
+![C1's placed cells by unit](runs/r28_c1_units.png)
+
+C1's RTL is C0's with seven patches in `c1/patches`, which put 2,661 more
+flops behind 83 new clock gates: each queue entry, the register port's
+configuration, read register and counters, the sampler's counts, the
+training engine's read result and write, the filter's valid bits by eight
+sets, and each stage of the three replay lanes. Every enable comes from a
+registered signal, so every bank loads at C0's edge and the first request
+of a fill stays at the beat plus 8. C1 keeps C0's floorplan and clock
+schedule and places at a density of 0.78 instead of 0.62.
+
+| C1 target | Limit | Result (r28) |
+|---|---|---|
+| Power at the workload, TT, `func` | at most 47.2 mW (C0 48.66 mW in r23) | 45.02 mW, 3.64 mW (7.5%) below C0 |
+| Power by group | | registers 5.86 to 3.12 mW, clock tree and gates 2.53 to 1.71 mW, logic 4.60 to 4.51 mW, macros 35.68 mW both |
+| Registers behind a clock gate | | 6,663 of 7,679 (C0 4,002) |
+| Setup at SS, `func` and `at_speed` | 1.000 ns, 0 ns slack | +0.038 ns (TT +0.221, FF +0.290) |
+| Hold, every mode and corner | 0 ns | +0.0063 ns at FF |
+| Gating checks at the first placement | 160 ps, ideal clocks | +206.5 ps worst, +327.7 ps for the 83 added gates |
+| Gating checks, routed | 0 ps, no exception | +77.6 ps worst, +114.0 ps for the added gates |
+| Die, pins | the base's | 183.168 x 114.48 um, 997 pins at the base's places (`check-pins`) |
+| Outline rule | netlist within 53% of the core | 52.38% (C0 52.98%) |
+| SLVT share | at most 28% | 3.1% |
+| Insertion, skew at every sink | 350 ps, 80 ps | 251.0 ps, 51.8 ps at SS (own clock-tree check) |
+| Static IR drop, macros 1.34 and 1.12 mW | 3% per rail | 2.61% |
+| Spares | 20 um gates, 40 um flops | 15.8 um, 29.7 um, placed and final |
+| Wire length | | 315,515 um (C0 348,978 um) |
+| Fill to request, issue rate | 8 cycles, at least 99 per 100 | 8, 100 |
+| Scan | 8 `clk` chains, 1 `reg_clk` chain | 9 chains, shift check passed |
+| C0's function | cycle for cycle | the released bench, 200,915 cycles side by side with C0's RTL, and two proofs against C0's RTL at the outputs and macro pins |
+
+The proofs leave registers free, because the equivalence checker cannot
+pair a register with C0's across a clock gate that C0 lacks, and the lane
+stage gates of patch 07, which hold operands that C0 loads unused, stay
+outside them, covered by the patch's assertion and the side-by-side run.
+The SRAM views are typical only, so figures that involve them are
+estimates.
+
+Hand-off shift SDCs: sign-off reads the kit's clock gate with one
+condition taken off its falling CLK to GCLK arc, and a stand-alone OpenSTA
+or OpenROAD reading the stock Liberty disabled the gates' clock arc once
+`scan_en` held SE at 1, so with 1.3's shift SDCs it timed only about half
+the hold checks. Each shift SDC now sets the gates' SE pins to don't-care
+after the case analysis, and the hand-off timing check compares the timed
+setup and hold checks with sign-off's as well as the worst slacks. On the
+base, B0, B1 and C0 every mode and corner now times sign-off's checks
+exactly, within 0.05 ps, and 1.3's shift SDCs fail the check.
+
+| Stepping | Hand-off SDCs against sign-off | Timed checks |
+|---|---|---|
+| Base, B0, B1 | 6 of 6 within 0.05 ps | all equal to sign-off's |
+| C0 | 8 of 8 within 0.05 ps (shift hold at SS was 10.7 ps off in 1.3) | all equal |
+| C1 | see below | |
+
+Changed since release 1.3 (commit 26e00fe, tag `v1.3`):
+
+- `c1/` holds C1's make rules, patches, layout settings, measurement,
+  savings model, side-by-side bench, proofs and sign-off rules.
+- `signoff/cianjur_pf_c1.toml` includes the locked C1 limits, with the
+  base's and B1's RTL faults (three of them rewritten as C1 patches) and a
+  planted fault in a C1 gate enable.
+- `flow/handoff_sdc.py` and `flow/handoff_arrival.tcl` write the shift SDCs
+  with the gates' SE pins as don't-care and take sign-off's reference
+  registers, and `checks/handoff_timing.*` compare the timed checks.
+- `make signoff` signs off and hands off C1 after C0.
 
 ## Release 1.3
 
@@ -234,14 +319,19 @@ nets.
 
 ## Open
 
-- C0's hand-off timing check fails on one of its sixteen comparisons: shift
-  hold at SS is 10.7 ps from sign-off's, over the 10 ps allowed. Under the
-  shift SDC the check's stand-alone timer disables the clock path through
-  all 90 clock gates (their SE pins are held at 1), so it times only 3,400
-  of C0's 7,675 scan-input hold checks, and sign-off's worst path is among
-  those it drops (`signoff/pending`, `runs/r23_c0_signoff.rst`). An
-  integrator's timer of that kind would drop them too. Sign-off itself
-  passes.
+- Release 1.4 has not been rebuilt from a clean clone. `make signoff` now
+  runs all five steppings (about four hours); until it has run, C1's figures
+  rest on run r28 in the development build, and the base's, B0's, B1's and
+  C0's new hand-off SDCs on `make handoff` and its stepping targets run on
+  the 1.3 databases.
+- C1 is proved equal to C0's RTL at the outputs and macro pins with
+  registers free, not register by register: the equivalence checker takes
+  each gate that C1 adds as a register without a partner, and a proof of the
+  whole netlist from reset was undecided at 20 minutes. Patch 07's narrowed
+  lane enables rest on its assertion and the side-by-side run.
+- The shift SDCs rely on `set_logic_dc` on pins, which OpenSTA and
+  OpenROAD take; a timer that refuses it must read the kit's SEQ Liberty
+  with the clock gates' arc condition removed (integration notes).
 - The base and B0 keep the erratum that B1 corrects: a register write
   caught by a core reset between the take and `reg_ack` is carried out
   again after the reset, and such a read can return 0. Their silicon is
@@ -279,6 +369,7 @@ nets.
 | `flow/` | fixed outline, grid, scan, spares, clock tree, layout hooks and hand-off scripts |
 | `eco/` | B0 and B1 patches of the RTL and bench, and their change scripts on the routed base and B0 |
 | `c0/` | C0's make rules, design description, floorplan, spares and path-group report |
+| `c1/` | C1's make rules, patches, layout settings, power measurement, side-by-side bench and proofs |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -288,8 +379,9 @@ The test command is `make ci`, which `.ci/run` calls. `make all` builds the
 design through placement, `make final` through routing and GDS, and
 `make handoff` the hand-off views. `make signoff` rebuilds the level from a
 clean checkout to GDS, runs the whole sign-off, the own checks and the
-hand-off views with their checks, and then does the same for B0, B1 and C0.
-`make c0` builds C0's layout and `make c0-handoff` its views.
+hand-off views with their checks, and then does the same for B0, B1, C0 and
+C1. `make c0` builds C0's layout and `make c0-handoff` its views, and
+`make c1`, `make c1-signoff` and `make c1-handoff` do the same for C1.
 `make image-units` draws the README's picture.
 
 The project needs the installed `signoff` command, which is its sign-off;
