@@ -1,7 +1,9 @@
 # C1 sign-off, own checks and hand-off
 
 C1_SIGNOFF_CONFIG := signoff/$(TOP)_c1.toml
-C1_SIGNOFF_ARGS   ?= $(SIGNOFF_ARGS)
+
+# C1 has nothing open in sign-off, so it is held to the release bars, under which sign-off leaves the extra bench out
+C1_SIGNOFF_ARGS   ?= $(sort $(SIGNOFF_ARGS) --release)
 C1_BASE_DEF       := $(RESULTS)/6_final.def
 
 # Own checks at C1's figures: C0's, then the side-by-side run and the proof against C0's RTL, which read C1's
