@@ -268,5 +268,28 @@ Not run
 -------
 
 The release rebuild of 1.4 from a clean clone (``make signoff`` over the
-five steppings) has not been run. C1's hand-off views are written by
-``make c1-handoff``; their timing check is in the README.
+five steppings) has not been run.
+
+Hand-off
+--------
+
+``make c1-handoff`` wrote C1's GDS, LEF, both Libertys, netlist, SPEF and
+eight SDCs, and the view check passed. ``make c1-check-handoff-timing``
+timed each SDC at its corner against r28's sign-off:
+
+::
+
+  mode     corner  setup ns  sign-off  off ps   hold ns  sign-off  off ps  setups sign-off   holds sign-off
+  func     slow      0.0379    0.0379     0.0    0.0269    0.0270    -0.0   16789    16789   16308    16308
+  func     fast      0.2899    0.2899    -0.0    0.0063    0.0063    -0.0   16789    16789   16308    16308
+  shift    slow      6.0433    6.0433    -0.0    0.0269    0.0270    -0.0   16787    16787   16312    16312
+  shift    fast      6.5029    6.5029    -0.0    0.0063    0.0063    -0.0   16787    16787   16312    16312
+  capture  slow      6.0433    6.0433    -0.0    0.0269    0.0270    -0.0   32483    32483   24160    24160
+  capture  fast      6.5029    6.5029    -0.0    0.0063    0.0063    -0.0   32483    32483   24160    24160
+  at_speed slow      0.0379    0.0379     0.0    0.0269    0.0270    -0.0   16782    16782   16307    16307
+  at_speed fast      0.2899    0.2899    -0.0    0.0063    0.0063    -0.0   16782    16782   16307    16307
+  PASS check-handoff-timing
+
+``make c1-check-handoff-bad`` failed all four planted cases as it must.
+With the gates' SE line taken out of the shift SDC, the stand-alone timer
+timed only 1,996 of C1's 16,312 hold checks.

@@ -65,6 +65,7 @@ schedule and places at a density of 0.78 instead of 0.62.
 | Fill to request, issue rate | 8 cycles, at least 99 per 100 | 8, 100 |
 | Scan | 8 `clk` chains, 1 `reg_clk` chain | 9 chains, shift check passed |
 | C0's function | cycle for cycle | the released bench, 200,915 cycles side by side with C0's RTL, and two proofs against C0's RTL at the outputs and macro pins |
+| Hand-off timing | within 10 ps of sign-off, the same checks timed | 8 of 8 SDCs within 0.05 ps, every timed check equal (`make c1-check-handoff-timing`) |
 
 The proofs leave registers free, because the equivalence checker cannot
 pair a register with C0's across a clock gate that C0 lacks, and the lane
@@ -87,7 +88,7 @@ exactly, within 0.05 ps, and 1.3's shift SDCs fail the check.
 |---|---|---|
 | Base, B0, B1 | 6 of 6 within 0.05 ps | all equal to sign-off's |
 | C0 | 8 of 8 within 0.05 ps (shift hold at SS was 10.7 ps off in 1.3) | all equal |
-| C1 | see below | |
+| C1 | 8 of 8 within 0.05 ps | all equal to sign-off's (r28) |
 
 Changed since release 1.3 (commit 26e00fe, tag `v1.3`):
 
