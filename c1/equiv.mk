@@ -40,11 +40,11 @@ $(C1_LANES_OPEN)/design.json: $(C1_DIR)/design.json $(C1_OPEN_PATCH)
 c1-equiv: c1-synth $(C1_LANES_GATED)/design.json $(C1_LANES_OPEN)/design.json
 	$(call run_c1_equiv_reference,$(C1_LANES_GATED)/design.json,$(C1_EQUIV_DIR)/netlist)
 	$(call run_c1_equiv,$(C1_DIR)/synth,$(C1_EQUIV_DIR)/netlist)
-	$(call c1_equiv_passed,$(C1_EQUIV_DIR)/netlist)
+	@$(call c1_equiv_passed,$(C1_EQUIV_DIR)/netlist) || { echo "FAIL c1-equiv: C1's netlist is not proved equal to C0 with C1's lane gates"; exit 1; }
 	$(call c1_copy_synthesis,$(C1_LANES_OPEN))
 	$(call run_c1_equiv_reference,$(C0_DIR)/design.json,$(C1_EQUIV_DIR)/lanes_open_proof)
 	$(call run_c1_equiv,$(C1_LANES_OPEN)/synth,$(C1_EQUIV_DIR)/lanes_open_proof)
-	$(call c1_equiv_passed,$(C1_EQUIV_DIR)/lanes_open_proof)
+	@$(call c1_equiv_passed,$(C1_EQUIV_DIR)/lanes_open_proof) || { echo "FAIL c1-equiv: C1 with the lanes held open is not proved equal to C0"; exit 1; }
 	@echo "c1-equiv: C1's netlist equals C0 with C1's lane gates, and C1 with the lanes held open equals C0"
 
 # Compare C1's whole netlist with C0's RTL from a common reset, the lanes' operands free. The run is limited to

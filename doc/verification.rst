@@ -1090,10 +1090,14 @@ and the gating rules (Stepping C1).
      - ``make c1-handoff`` and ``make c1-check-handoff-timing``, as for C0
 
 C1's configuration plants C0's sixteen faults, built through
-``make c1-rtl`` and on C1's layout, and one in a C1 gate enable,
-``tests/cases/faults/c1_queue_gate_neighbour.patch``, which opens each queue
-entry's gate on the next entry's write and must fail sign-off's ``bench``.
-``make c1-own-checks-bad`` runs the own checks' failing cases on C1's
+``make c1-rtl`` and on C1's layout (three of the RTL faults as C1 patches,
+because C1's gates rewrite the lines that the base's patches change), and
+one in a C1 gate enable, ``tests/cases/faults/c1_queue_gate_neighbour.patch``,
+which opens each queue entry's gate on the next entry's write and must fail
+sign-off's ``bench``. Two more plant a bad input for C1's own checks: the
+fill beat's gate narrowed in C1's RTL must stop the side-by-side run, and
+queue entry 1's gate opened by entry 0's write must fail the proof against
+C0. ``make c1-own-checks-bad`` runs the own checks' failing cases on C1's
 layout, and the failing cases of the side-by-side run and the proof.
 
 The record of run r28 gives C1's results. None are given here.

@@ -214,3 +214,18 @@ build = "sed -i -E -f tests/cases/checks/pin_layer_changed.sed build/c1/flow/res
 command = "python3 checks/pins.py --def build/c1/flow/results/asap7/cianjur_pf/c1/6_final.def --base build/flow/results/asap7/cianjur_pf/base/6_final.def"
 says = "pins: layers: pf_valid on M6"
 needs = ["build/c1/flow/results/asap7/cianjur_pf/c1/6_final.def", "build/flow/results/asap7/cianjur_pf/base/6_final.def"]
+
+# C1's RTL with the fill beat's gate narrowed to fills that look up, run beside C0's RTL
+[[fault]]
+name = "side_by_side_beat_gate_narrowed"
+build = "patch -s -p1 -d build/c1 < tests/cases/side_by_side/beat_gate_narrowed.patch"
+command = "make --no-print-directory c1-side-by-side"
+says = "FAIL c1-side-by-side: BENCH FAIL"
+needs = ["build/c1/side/c0_cianjur_pf.sv"]
+
+# C1's RTL with queue entry 1's gate opened by entry 0's write, proved against C0's RTL
+[[fault]]
+name = "equiv_queue_entry_gate"
+build = "patch -s -p1 -d build/c1 < tests/cases/c1_equiv/queue_entry_gate.patch"
+command = "make --no-print-directory c1-equiv"
+says = "FAIL c1-equiv: C1's netlist is not proved equal to C0 with C1's lane gates"
