@@ -249,6 +249,11 @@ Verification of the changes
   the side-by-side run. ``make c1-equiv-bad`` fails as it must.
 - C0's own checks at C1's figures all passed, and each failed on its
   planted input (``make c1-own-checks-bad``).
+- After r28, commit d131c1b added a planted input for each of C1's two
+  own checks to sign-off's faults (the fill beat's gate narrowed for the
+  side-by-side run, queue entry 1's gate opened by entry 0's write for the
+  proof). ``signoff run signoff/cianjur_pf_c1.toml --only faults`` on r28's
+  layout caught 19 of 19 in 993 s.
 
 Along the way
 -------------

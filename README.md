@@ -31,7 +31,9 @@ Open), so 1.4 has no tag.
 Run r28 (commit 6fe0c3b, `signoff run signoff/cianjur_pf_c1.toml
 --record`) gave **SIGNOFF PASS** for C1 against its own locked limits (29
 checks passed, `faults` 17 of 17 among them), and every own check of C1
-passed after it and failed on its planted input. The record is
+passed after it and failed on its planted input. Two more faults, a planted
+input for the side-by-side run and for the proof against C0, were added
+after r28, and sign-off's `faults` caught 19 of 19 on r28's layout. The record is
 `runs/r28_c1_signoff.rst`, and the measurement of C0 that chose the levers,
 committed before the first patch, is `runs/c1_power_plan.rst`.
 
