@@ -33,7 +33,15 @@ Run r28 (commit 6fe0c3b, `signoff run signoff/cianjur_pf_c1.toml
 checks passed, `faults` 17 of 17 among them), and every own check of C1
 passed after it and failed on its planted input. Two more faults, a planted
 input for the side-by-side run and for the proof against C0, were added
-after r28, and sign-off's `faults` caught 19 of 19 on r28's layout. The record is
+after r28, and sign-off's `faults` caught 19 of 19 on r28's layout.
+
+Run r29 rebuilt C1 alone from a fresh clone of d131c1b with an empty build
+folder (`make c1-signoff c1-handoff c1-check-handoff-timing
+c1-check-handoff-bad`): C1's netlist, DEF, database and SPEF came out
+byte-identical to r28's, sign-off under the release bars gave **SIGNOFF
+PASS** (30 checks, `record` 17 of 17, `faults` 19 of 19), and the own
+checks, proofs and hand-off checks passed. The record is
+`runs/r29_c1_rebuild.rst`. The record is
 `runs/r28_c1_signoff.rst`, and the measurement of C0 that chose the levers,
 committed before the first patch, is `runs/c1_power_plan.rst`.
 
@@ -322,11 +330,11 @@ nets.
 
 ## Open
 
-- Release 1.4 has not been rebuilt from a clean clone. `make signoff` now
-  runs all five steppings (about four hours); until it has run, C1's figures
-  rest on run r28 in the development build, and the base's, B0's, B1's and
-  C0's new hand-off SDCs on `make handoff` and its stepping targets run on
-  the 1.3 databases.
+- Release 1.4 has not been rebuilt from a clean clone as a whole. `make
+  signoff` now runs all five steppings (about four hours). C1 alone was
+  rebuilt and signed off from a clean clone (r29), and the base's, B0's,
+  B1's and C0's new hand-off SDCs come from `make handoff` and its stepping
+  targets on the 1.3 databases.
 - C1 is proved equal to C0's RTL at the outputs and macro pins with
   registers free, not register by register: the equivalence checker takes
   each gate that C1 adds as a register without a partner, and a proof of the
