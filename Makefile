@@ -358,7 +358,7 @@ FORCE:
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_CHECKS      := lock,design,bench,coverage,mutants
 
-ci: model-test ci-signoff ci-place check-floorplan-bad equiv ci-early
+ci: model-test ci-signoff ci-place check-floorplan-bad equiv ci-early c1-equiv-registers
 	@echo "CI: every step passed"
 
 model-test:

@@ -65,3 +65,86 @@ c1-equiv-bad: $(C1_DIR)/design.json $(C1_LANES_GATED)/design.json
 	@echo "c1-equiv-bad: the proof fails on the queue entry gate opened by its neighbour's write, as it must"
 
 .PHONY: c1-equiv c1-equiv-reset c1-equiv-bad
+
+# Register-paired proofs of C1's RTL against C0's, with Yosys and ABC. The equivalence checker above treats each
+# clock gate that C1 adds as a register without a partner, so it can't pair registers across them. Here both designs
+# are elaborated flat, with memories mapped to registers, asynchronous loads read synchronously and assertions left
+# out. Every kit clock gate is read as the enable of the registers and macro clock pins behind it, each macro is cut
+# at its pins, scan_en is held at 0 and x constants are read as 0. Registers are paired by name, bit by bit, and each
+# one is cut: its output becomes an input and its next state an output. ABC's combinational check then proves that
+# every paired bit has the same next state, and every output, macro input pin and macro clock enable the same value,
+# whenever both designs' paired bits and inputs agree. Every register of C1 must have a partner on the same root
+# clock. C0 writes the queue entries and the counters as arrays that elaboration maps from memories, under the name
+# of their first word with every word's bits in order; C1 writes them as packed arrays, so those two are renamed,
+# and the five unused words of C0's 16-word counter map stay without a partner, free in the proof. A result other
+# than equivalence, an undecided check included, fails.
+C1_REG_PROOF_DIR    := $(C1_EQUIV_DIR)/registers
+C1_REG_PROOF_LIBS   := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/fakeram7_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+C1_REG_PROOF_VIEW   := --top $(TOP) --macro fakeram7_128x64:clk --macro fakeregfile_64x64:rclk,wclk --tie scan_en=0 \
+  --rename-gold 'u_pf_queue.entry[0]=u_pf_queue.entry' --rename-gold 'u_reg_port.counter[0]=u_reg_port.counter'
+C1_REG_PROOF_SECONDS ?= 1200
+
+# Elaborate a design's RTL: description, JSON
+define c1_elaborate
+	mkdir -p $(dir $(2))
+	yosys -q -l $(2:.json=.log) -p "$(foreach lib,$(C1_REG_PROOF_LIBS),read_liberty -lib $(lib);) \
+	  read_slang --ignore-assertions -G LANES=$(LANES) --top $(TOP) \
+	  $$(for dir in $$($(PYTHON) flow/design_files.py $(1) inc); do echo -I $$dir; done) \
+	  $$($(PYTHON) flow/design_files.py $(1) files); \
+	  hierarchy -top $(TOP); proc; flatten; memory; async2sync; opt_clean; write_json $(2)" > /dev/null \
+	  || { tail -20 $(2:.json=.log); exit 1; }
+endef
+
+# Write both cut views and check them: first JSON, second JSON, proof folder. The status file holds 0 only for a
+# proof of equivalence.
+define c1_register_proof
+	rm -rf $(3) && mkdir -p $(3)
+	$(PYTHON) c1/proof_view.py --gold $(1) --gate $(2) $(C1_REG_PROOF_VIEW) --out $(3) > $(3)/view.log 2>&1; \
+	  status=$$?; cat $(3)/view.log; test $$status = 0 || { echo 1 > $(3)/status; exit 0; }; \
+	  cd $(3) && for view in gold gate; do \
+	    yosys -q -l aig_$$view.log -p "read_json $$view.json; hierarchy -top $$view; proc; setundef -zero; opt_clean; \
+	      techmap; opt -fast; aigmap; opt_clean; stat; write_aiger -symbols $$view.aig" > /dev/null 2>&1 \
+	      || { echo "register proof: no AIG of $$view"; echo 1 > status; exit 0; }; \
+	  done; \
+	  timeout $$(($(C1_REG_PROOF_SECONDS) + 60)) yosys-abc -c "cec -T $(C1_REG_PROOF_SECONDS) gold.aig gate.aig" \
+	    > cec.log 2>&1; \
+	  if grep -q "^Networks are equivalent" cec.log; then echo 0 > status; else echo 1 > status; fi; \
+	  echo "register proof: $(3): $$(grep -m1 '^Networks are' cec.log || echo 'no result')"; \
+	  grep -m1 "^Verification failed" cec.log | cut -c 1-300 || true
+endef
+
+# Pass on a proof of equivalence: proof folder
+c1_register_proof_passed = test "$$(cat $(1)/status)" = 0
+
+# C1's RTL against C0's with C1's lane gates, which covers patches 02 to 06, and C1's RTL with the lane gates held
+# open against C0's own, which shows that the lane gates are C1's only other change. Each run elaborates the copies
+# again, so that a planted change in a copy counts.
+c1-equiv-registers: $(C0_DIR)/design.json $(C1_DIR)/design.json $(C1_LANES_GATED)/design.json $(C1_LANES_OPEN)/design.json
+	rm -rf $(C1_REG_PROOF_DIR)
+	$(call c1_elaborate,$(C0_DIR)/design.json,$(C1_REG_PROOF_DIR)/c0.json)
+	$(call c1_elaborate,$(C1_DIR)/design.json,$(C1_REG_PROOF_DIR)/c1.json)
+	$(call c1_elaborate,$(C1_LANES_GATED)/design.json,$(C1_REG_PROOF_DIR)/lanes_gated.json)
+	$(call c1_elaborate,$(C1_LANES_OPEN)/design.json,$(C1_REG_PROOF_DIR)/lanes_open.json)
+	$(call c1_register_proof,$(C1_REG_PROOF_DIR)/lanes_gated.json,$(C1_REG_PROOF_DIR)/c1.json,$(C1_REG_PROOF_DIR)/patches)
+	$(call c1_register_proof,$(C1_REG_PROOF_DIR)/c0.json,$(C1_REG_PROOF_DIR)/lanes_open.json,$(C1_REG_PROOF_DIR)/lanes)
+	@$(call c1_register_proof_passed,$(C1_REG_PROOF_DIR)/patches) \
+	  || { echo "FAIL c1-equiv-registers: C1's RTL is not proved equal to C0's with C1's lane gates"; exit 1; }
+	@$(call c1_register_proof_passed,$(C1_REG_PROOF_DIR)/lanes) \
+	  || { echo "FAIL c1-equiv-registers: C1's RTL with the lane gates held open is not proved equal to C0's"; exit 1; }
+	@echo "c1-equiv-registers: every register of C1 has the next state of its partner in C0 with C1's lane gates, and in C0 with the lane gates held open"
+
+# The same proof on the copy of C1 whose queue entry 1 opens on entry 0's write must fail on one of entry 1's bits
+c1-equiv-registers-bad: $(C1_DIR)/design.json $(C1_LANES_GATED)/design.json
+	$(call c1_elaborate,$(C1_LANES_GATED)/design.json,$(C1_REG_PROOF_DIR)/lanes_gated.json)
+	$(call c1_patched_copy,$(C1_DIR),$(C1_QUEUE_FAULT),$(C1_FAULT_PATCH))
+	$(call c1_elaborate,$(C1_QUEUE_FAULT)/design.json,$(C1_REG_PROOF_DIR)/queue_fault.json)
+	$(call c1_register_proof,$(C1_REG_PROOF_DIR)/lanes_gated.json,$(C1_REG_PROOF_DIR)/queue_fault.json,$(C1_REG_PROOF_DIR)/queue_fault_proof)
+	test "$$(cat $(C1_REG_PROOF_DIR)/queue_fault_proof/status)" = 1
+	grep -q "^Networks are NOT EQUIVALENT" $(C1_REG_PROOF_DIR)/queue_fault_proof/cec.log
+	grep -E "^Verification failed .*d:u_pf_queue\.entry\[(4[2-9]|[5-7][0-9]|8[0-3])\]" $(C1_REG_PROOF_DIR)/queue_fault_proof/cec.log \
+	  | cut -c 1-200 | grep .
+	@echo "c1-equiv-registers-bad: the register proof fails on a bit of queue entry 1, as it must"
+
+.PHONY: c1-equiv-registers c1-equiv-registers-bad

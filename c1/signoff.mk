@@ -6,7 +6,7 @@ C1_SIGNOFF_CONFIG := signoff/$(TOP)_c1.toml
 C1_SIGNOFF_ARGS   ?= $(sort $(SIGNOFF_ARGS) --release)
 C1_BASE_DEF       := $(RESULTS)/6_final.def
 
-# Own checks at C1's figures: C0's, then the side-by-side run and the proof against C0's RTL, which read C1's
+# Own checks at C1's figures: C0's, then the side-by-side run and the proofs against C0's RTL, which read C1's
 # copy and C0's without the layout
 C1_OWN_CHECKS := $(OWN_CHECKS) check-spares-placed check-pins
 C1_CHECK_VARS  = $(C1_VARS) OWN_CHECKS="$(C1_OWN_CHECKS)" CHECK_PERIOD_NS=$(C1_PERIOD) \
@@ -16,11 +16,12 @@ C1_CHECK_VARS  = $(C1_VARS) OWN_CHECKS="$(C1_OWN_CHECKS)" CHECK_PERIOD_NS=$(C1_P
 c1-own-checks: c1 $(C1_BASE_DEF)
 	status=0; $(MAKE) --no-print-directory own-checks $(C1_CHECK_VARS) || status=1; \
 	  $(MAKE) --no-print-directory c1-side-by-side || status=1; \
-	  $(MAKE) --no-print-directory c1-equiv || status=1; exit $$status
+	  $(MAKE) --no-print-directory c1-equiv || status=1; \
+	  $(MAKE) --no-print-directory c1-equiv-registers || status=1; exit $$status
 
 c1-own-checks-bad: c1 $(C1_BASE_DEF)
 	$(MAKE) --no-print-directory own-checks-bad $(C1_CHECK_VARS)
-	$(MAKE) --no-print-directory c1-side-by-side-bad c1-equiv-bad
+	$(MAKE) --no-print-directory c1-side-by-side-bad c1-equiv-bad c1-equiv-registers-bad
 
 # Whole sign-off of C1 against its own configuration, then its own checks
 c1-signoff: c1 $(C1_BASE_DEF) $(C1_SIDE_COPY)

@@ -229,3 +229,10 @@ name = "equiv_queue_entry_gate"
 build = "patch -s -p1 -d build/c1 < tests/cases/c1_equiv/queue_entry_gate.patch"
 command = "make --no-print-directory c1-equiv"
 says = "FAIL c1-equiv: C1's netlist is not proved equal to C0 with C1's lane gates"
+
+# The same RTL, proved against C0's RTL register by register
+[[fault]]
+name = "equiv_registers_queue_entry_gate"
+build = "patch -s -p1 -d build/c1 < tests/cases/c1_equiv/queue_entry_gate.patch"
+command = "make --no-print-directory c1-equiv-registers"
+says = "FAIL c1-equiv-registers: C1's RTL is not proved equal to C0's with C1's lane gates"
