@@ -377,5 +377,7 @@ fault in them.
        the one such change, and no macro access is skipped.
      - ``make c1-side-by-side``, also sign-off's extra bench in run r28,
        the assertion of patch 07 under sign-off ``bench`` in run r28,
-       sign-off ``mutants`` in run r28, and ``make c1-equiv`` at the outputs
-       and macro pins for every other change.
+       sign-off ``mutants`` in run r28, ``make c1-equiv`` at the outputs
+       and macro pins for every other change, and ``make
+       c1-equiv-registers`` register by register (added after release 1.4's
+       rebuild).

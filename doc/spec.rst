@@ -1104,7 +1104,9 @@ C0 with patch 07's lane gates, and C1 with those gates held open against C0
 itself. Only the narrowed lane enables stay outside the proofs, and that
 patch's assertion and the side-by-side run cover them. The equivalence
 checker cannot pair registers one to one across the gates that C1 adds, so
-neither proof is register by register.
+neither of those proofs is register by register; a third proof, with open
+tools, pairs every register of C1's RTL with C0's and proves each one's
+next state, with the same split at the lane gates.
 Sign-off also plants a fault in a C1 gate enable, each queue entry's gate
 opened by the next entry's write, and the bench must catch it. The
 verification plan (Stepping C1) gives the runs and checks.

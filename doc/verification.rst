@@ -1025,16 +1025,51 @@ every cycle, with the registers free: for every power-up of C1 some
 power-up of C0 gives the same values. Only the narrowed lane enables stay
 outside them.
 
-Neither proof pairs registers one to one. The equivalence checker treats
-each clock gate that C1 adds as a register without a partner, even in a
-case of one enabled register against one gate, so a paired job stops
-undecided on C1, and a proof of the whole netlist from a common reset, with
-the lane operands free, was left undecided at its 20-minute limit. A gated
-register's next state is therefore shown at the outputs and macro pins, not
-register by register. ``make c1-equiv-bad`` opens queue entry 1's gate on
-entry 0's write in a copy of C1 and passes only when the proof fails with
-queue entries among the points that differ. Sign-off's own ``equiv`` and
-``rtl`` prove C1's netlists against C1's RTL, as for C0.
+Neither of these proofs pairs registers one to one. The equivalence
+checker treats each clock gate that C1 adds as a register without a
+partner, even in a case of one enabled register against one gate, so a
+paired job stops undecided on C1, and a proof of the whole netlist from a
+common reset, with the lane operands free, was left undecided at its
+20-minute limit. ``make c1-equiv-bad`` opens queue entry 1's gate on entry
+0's write in a copy of C1 and passes only when the proof fails with queue
+entries among the points that differ. Sign-off's own ``equiv`` and ``rtl``
+prove C1's netlists against C1's RTL, register by register, as for C0.
+
+Where the equivalence checker could not serve, open tools stand in for the
+register-paired proof. ``make c1-equiv-registers`` elaborates C0's and C1's
+RTL flat with Yosys (memories mapped to registers, asynchronous loads read
+synchronously, assertions left out), and ``c1/proof_view.py`` writes a view
+of each in which every kit clock gate is the enable of the registers and
+macro clock pins behind it (open on ``ENA`` or ``SE``), each macro is cut at
+its pins with each clock pin's enable as an output, and ``scan_en`` is held
+at 0. It pairs the registers by name, bit by bit, fails unless every
+register of C1 has a partner on the same root clock and edge, and cuts
+them: a register's output becomes an input of the view and its next state
+an output. ABC's ``cec`` then proves the two views equal, so that whenever
+both designs' paired registers and inputs agree, every paired register has
+the same next state and every output, macro input pin and macro clock
+enable the same value. From a state in which the pairs agree, the designs
+therefore agree in every later cycle, register by register. It runs two
+such proofs, in about four minutes:
+
+- C1's RTL against C0's RTL with patches 01 and 07, which covers patches
+  02 to 06;
+- the copy of C1 with the lane gates held open against C0's own RTL, which
+  shows that the lane enables are C1's only other change.
+
+All 7,665 register bits of C1 are paired. C0 writes the queue entries and
+the counters as arrays that elaboration maps from memories, under the name
+of their first word with every word's bits in order, and C1 as packed
+arrays, so those two are renamed for the pairing; the five unused words of
+C0's 16-word counter map (160 bits) have no partner and stay free inputs.
+The x constants that elaboration writes for unassigned branches are read as
+0 in both designs, so the proof holds for that choice of them. Any result
+other than equivalence, an undecided check included, fails.
+``make c1-equiv-registers-bad`` runs the proof on the copy with queue entry
+1's gate opened by entry 0's write, and passes only when it fails on a bit
+of entry 1 (``d:u_pf_queue.entry[42]``). Sign-off's C1 configuration plants
+the same patch against this proof. The proof was added after release 1.4's
+rebuild; CI and ``make c1-own-checks`` run it.
 
 Patch 07 adds ``in_valid |-> in_lookup`` to the replay lane, so that a match
 reaches a lane only while its input stage is open. Sign-off's bench check
@@ -1060,9 +1095,10 @@ and the gating rules (Stepping C1).
        C1's synthesis and final netlists, ``coverage`` and ``mutants``, and
        the side-by-side run
    * - Gated registers keep C0's function
-     - ``make c1-equiv`` at the outputs and macro pins, with registers free,
-       for every change but the lane enables of patch 07, and for those the
-       assertion and the side-by-side run
+     - ``make c1-equiv-registers``, register by register against C0's RTL,
+       for every change but the lane enables of patch 07, and
+       ``make c1-equiv`` at the outputs and macro pins of C1's netlist; for
+       the lane enables the assertion and the side-by-side run
    * - Fill to first request of 8 cycles, issue rate of at least 99 per
        100 cycles
      - As for C0, from the workload run
@@ -1083,7 +1119,7 @@ and the gating rules (Stepping C1).
    * - Insertion delay, skew, SLVT share, spares, pins, scan chains, known
        outputs after reset
      - ``make c1-own-checks``: C0's own checks on C1's layout at C1's
-       figures, then the side-by-side run and the proof
+       figures, then the side-by-side run and the proofs
    * - Static IR drop with 1.34 and 1.12 mW of macro power
      - Sign-off ``ir`` at the workload run's activity
    * - Hand-off views and SDCs
@@ -1097,8 +1133,9 @@ which opens each queue entry's gate on the next entry's write and must fail
 sign-off's ``bench``. Two more plant a bad input for C1's own checks: the
 fill beat's gate narrowed in C1's RTL must stop the side-by-side run, and
 queue entry 1's gate opened by entry 0's write must fail the proof against
-C0. ``make c1-own-checks-bad`` runs the own checks' failing cases on C1's
-layout, and the failing cases of the side-by-side run and the proof.
+C0, and, added after run r29, the register-paired proof. ``make
+c1-own-checks-bad`` runs the own checks' failing cases on C1's layout, and
+the failing cases of the side-by-side run and both proofs.
 
 The record of run r28 gives C1's results. None are given here.
 

@@ -74,13 +74,17 @@ schedule and places at a density of 0.78 instead of 0.62.
 | Wire length | | 315,515 um (C0 348,978 um) |
 | Fill to request, issue rate | 8 cycles, at least 99 per 100 | 8, 100 |
 | Scan | 8 `clk` chains, 1 `reg_clk` chain | 9 chains, shift check passed |
-| C0's function | cycle for cycle | the released bench, 200,915 cycles side by side with C0's RTL, and two proofs against C0's RTL at the outputs and macro pins |
+| C0's function | cycle for cycle | the released bench, 200,915 cycles side by side with C0's RTL, two proofs against C0's RTL at the outputs and macro pins, and, added after the rebuild, a proof of every register of C1's RTL against C0's (`make c1-equiv-registers`) |
 | Hand-off timing | within 10 ps of sign-off, the same checks timed | 8 of 8 SDCs within 0.05 ps, every timed check equal (`make c1-check-handoff-timing`) |
 
-The proofs leave registers free, because the equivalence checker cannot
-pair a register with C0's across a clock gate that C0 lacks, and the lane
-stage gates of patch 07, which hold operands that C0 loads unused, stay
-outside them, covered by the patch's assertion and the side-by-side run.
+The two proofs of C1's netlist leave registers free, because the
+equivalence checker cannot pair a register with C0's across a clock gate
+that C0 lacks. Yosys and ABC stand in for the register-paired proof: every
+kit gate read as an enable, all 7,665 register bits of C1's RTL paired with
+C0's by name and cut, and each one's next state proved equal (`make
+c1-equiv-registers`, about four minutes, in CI). The lane stage gates of
+patch 07, which hold operands that C0 loads unused, stay outside every
+proof, covered by the patch's assertion and the side-by-side run.
 The SRAM views are typical only, so figures that involve them are
 estimates.
 
@@ -335,10 +339,12 @@ nets.
   rebuilt and signed off from a clean clone (r29), and the base's, B0's,
   B1's and C0's new hand-off SDCs come from `make handoff` and its stepping
   targets on the 1.3 databases.
-- C1 is proved equal to C0's RTL at the outputs and macro pins with
-  registers free, not register by register: the equivalence checker takes
-  each gate that C1 adds as a register without a partner, and a proof of the
-  whole netlist from reset was undecided at 20 minutes. Patch 07's narrowed
+- The equivalence checker proves C1's netlist against C0's RTL only at the
+  outputs and macro pins with registers free: it takes each gate that C1
+  adds as a register without a partner, and a proof of the whole netlist
+  from reset was undecided at 20 minutes. The register-by-register proof of
+  C1's RTL against C0's is Yosys's and ABC's (`make c1-equiv-registers`);
+  it reads the RTL's x constants as 0 in both designs. Patch 07's narrowed
   lane enables rest on its assertion and the side-by-side run.
 - The shift SDCs rely on `set_logic_dc` on pins, which OpenSTA and
   OpenROAD take; a timer that refuses it must read the kit's SEQ Liberty
