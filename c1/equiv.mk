@@ -107,6 +107,9 @@ define c1_register_proof
 	    yosys -q -l aig_$$view.log -p "read_json $$view.json; hierarchy -top $$view; proc; setundef -zero; opt_clean; \
 	      techmap; opt -fast; aigmap; opt_clean; stat; write_aiger -symbols $$view.aig" > /dev/null 2>&1 \
 	      || { echo "register proof: no AIG of $$view"; echo 1 > status; exit 0; }; \
+	    yosys-abc -c "read_aiger $$view.aig; print_stats" | grep -o "i/o = *[0-9]*/ *[0-9]*" > io_$$view; \
+	    cmp -s io io_$$view || { echo "register proof: the AIG of $$view has $$(cat io_$$view), not $$(cat io)"; \
+	      echo 1 > status; exit 0; }; \
 	  done; \
 	  timeout $$(($(C1_REG_PROOF_SECONDS) + 60)) yosys-abc -c "cec -T $(C1_REG_PROOF_SECONDS) gold.aig gate.aig" \
 	    > cec.log 2>&1; \

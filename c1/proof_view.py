@@ -353,7 +353,12 @@ def main():
         fail('the views differ in ports: ' + ', '.join(sorted(set(gold.ports) ^ set(gate.ports))[:20]))
     gold.write(f'{args.out}/gold.json', 'gold')
     gate.write(f'{args.out}/gate.json', 'gate')
-    print(f'proof_view: {len(gold.ports)} ports in each view')
+    inputs = sum(len(port['bits']) for port in gold.ports.values() if port['direction'] == 'input')
+    outputs = sum(len(port['bits']) for port in gold.ports.values() if port['direction'] == 'output')
+    # The AIG of each view must have exactly these inputs and outputs, so that no undriven net becomes an input
+    with open(f'{args.out}/io', 'w') as io:
+        io.write(f'i/o = {inputs}/ {outputs}\n')
+    print(f'proof_view: {len(gold.ports)} ports in each view, {inputs} input and {outputs} output bits')
 
 
 if __name__ == '__main__':

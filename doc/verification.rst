@@ -1063,8 +1063,10 @@ of their first word with every word's bits in order, and C1 as packed
 arrays, so those two are renamed for the pairing; the five unused words of
 C0's 16-word counter map (160 bits) have no partner and stay free inputs.
 The x constants that elaboration writes for unassigned branches are read as
-0 in both designs, so the proof holds for that choice of them. Any result
-other than equivalence, an undecided check included, fails.
+0 in both designs, so the proof holds for that choice of them. Each view's
+AIG must have exactly the view's 9,439 input and 8,774 output bits, so that
+no undriven net enters the check as an input. Any result other than
+equivalence, an undecided check included, fails.
 ``make c1-equiv-registers-bad`` runs the proof on the copy with queue entry
 1's gate opened by entry 0's write, and passes only when it fails on a bit
 of entry 1 (``d:u_pf_queue.entry[42]``). Sign-off's C1 configuration plants
