@@ -379,5 +379,5 @@ fault in them.
        the assertion of patch 07 under sign-off ``bench`` in run r28,
        sign-off ``mutants`` in run r28, ``make c1-equiv`` at the outputs
        and macro pins for every other change, and ``make
-       c1-equiv-registers`` register by register (added after release 1.4's
-       rebuild).
+       c1-equiv-registers`` register by register (added after commit
+       428bc3c, which the release 1.4 rebuild builds).

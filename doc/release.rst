@@ -27,9 +27,13 @@ Release Commit    Tag     Content
                           SDCs, C1 with C0's RTL clock-gated for power
 ======= ========= ======= ================================================
 
-Release 1.4 gets its commit and tag once ``make signoff`` has rebuilt and
-signed off all five steppings from a clean clone. Until then C1's figures
-come from run r28.
+Release 1.4 gets its commit and tag once all five steppings have been
+rebuilt and signed off from a clean clone of one commit. ``make signoff``
+on a fresh clone of 428bc3c rebuilt and signed off the base, B0, B1 and C0
+(runs r30 to r33, every recorded figure as in 1.3), but C0's views and C1's
+part did not run in the time a session leaves; C1 was rebuilt alone from a
+clean clone in run r29. Until the rebuild is complete C1's figures come from runs r28 and
+r29.
 
 The base layout is the same in every release: its RTL, constraints and
 layout scripts did not change, and each rebuild repeats every sign-off

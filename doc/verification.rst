@@ -1070,8 +1070,9 @@ equivalence, an undecided check included, fails.
 ``make c1-equiv-registers-bad`` runs the proof on the copy with queue entry
 1's gate opened by entry 0's write, and passes only when it fails on a bit
 of entry 1 (``d:u_pf_queue.entry[42]``). Sign-off's C1 configuration plants
-the same patch against this proof. The proof was added after release 1.4's
-rebuild; CI and ``make c1-own-checks`` run it.
+the same patch against this proof. The proof was added after commit 428bc3c,
+which the release 1.4 rebuild builds; CI and ``make c1-own-checks`` run
+it.
 
 Patch 07 adds ``in_valid |-> in_lookup`` to the replay lane, so that a match
 reaches a lane only while its input stage is open. Sign-off's bench check

@@ -28,3 +28,7 @@ r26,26e00fe,B1 in the release rebuild of v1.3; whole sign-off PASS under the rel
 r27,26e00fe,C0 in the release rebuild of v1.3; whole sign-off PASS under the release bars,0.063,0.000,0.008,0,0,10490,20969.1
 r28,6fe0c3b,C1 at 1.0 GHz for less power in the base's die: whole sign-off PASS with --record,0.038,0.000,0.006,0,0,10429,20969.1
 r29,d131c1b,C1 rebuilt alone from a clean clone; whole sign-off PASS under the release bars,0.038,0.000,0.006,0,0,10429,20969.1
+r30,428bc3c,release rebuild of 1.4 from a clean clone; base whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
+r31,428bc3c,B0 in the release rebuild of 1.4; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
+r32,428bc3c,B1 in the release rebuild of 1.4; whole sign-off PASS under the release bars,0.079,0.000,0.008,0,0,10418,20969.1
+r33,428bc3c,C0 in the release rebuild of 1.4; whole sign-off PASS under the release bars,0.063,0.000,0.008,0,0,10490,20969.1

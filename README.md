@@ -25,8 +25,12 @@ modes, budgets, die, pins, macros and three lanes, for less power. It also
 fixes the shift SDCs that every stepping hands off. The base, B0, B1 and C0
 are unchanged: their databases are those of release 1.3, and only their
 hand-off shift SDCs and the hand-off timing check change. The release
-rebuild of all five steppings from a clean clone has not been run yet (see
-Open), so 1.4 has no tag.
+rebuild from a fresh clone of 428bc3c, by the plain `make signoff`, signed
+off the base, B0, B1 and C0 again (runs r30 to r33) with every recorded
+figure repeated. The own checks of all four passed, and the view and
+hand-off timing checks of the base, B0 and B1 (`runs/r30_r33_release.rst`).
+C0's views and C1's part had not run when the session's time ran out, so
+1.4 has no tag yet (see Open).
 
 Run r28 (commit 6fe0c3b, `signoff run signoff/cianjur_pf_c1.toml
 --record`) gave **SIGNOFF PASS** for C1 against its own locked limits (29
@@ -40,10 +44,10 @@ folder (`make c1-signoff c1-handoff c1-check-handoff-timing
 c1-check-handoff-bad`): C1's netlist, DEF, database and SPEF came out
 byte-identical to r28's, sign-off under the release bars gave **SIGNOFF
 PASS** (30 checks, `record` 17 of 17, `faults` 19 of 19), and the own
-checks, proofs and hand-off checks passed. The record is
-`runs/r29_c1_rebuild.rst`. The record is
-`runs/r28_c1_signoff.rst`, and the measurement of C0 that chose the levers,
-committed before the first patch, is `runs/c1_power_plan.rst`.
+checks, proofs and hand-off checks passed (`runs/r29_c1_rebuild.rst`).
+The record of r28 is `runs/r28_c1_signoff.rst`, and the measurement of C0
+that chose the levers, committed before the first patch, is
+`runs/c1_power_plan.rst`.
 
 ![C1's placed cells by unit](runs/r28_c1_units.png)
 
@@ -74,7 +78,7 @@ schedule and places at a density of 0.78 instead of 0.62.
 | Wire length | | 315,515 um (C0 348,978 um) |
 | Fill to request, issue rate | 8 cycles, at least 99 per 100 | 8, 100 |
 | Scan | 8 `clk` chains, 1 `reg_clk` chain | 9 chains, shift check passed |
-| C0's function | cycle for cycle | the released bench, 200,915 cycles side by side with C0's RTL, two proofs against C0's RTL at the outputs and macro pins, and, added after the rebuild, a proof of every register of C1's RTL against C0's (`make c1-equiv-registers`) |
+| C0's function | cycle for cycle | the released bench, 200,915 cycles side by side with C0's RTL, two proofs against C0's RTL at the outputs and macro pins, and, added after commit 428bc3c, a proof of every register of C1's RTL against C0's (`make c1-equiv-registers`) |
 | Hand-off timing | within 10 ps of sign-off, the same checks timed | 8 of 8 SDCs within 0.05 ps, every timed check equal (`make c1-check-handoff-timing`) |
 
 The two proofs of C1's netlist leave registers free, because the
@@ -334,11 +338,16 @@ nets.
 
 ## Open
 
-- Release 1.4 has not been rebuilt from a clean clone as a whole. `make
-  signoff` now runs all five steppings (about four hours). C1 alone was
-  rebuilt and signed off from a clean clone (r29), and the base's, B0's,
-  B1's and C0's new hand-off SDCs come from `make handoff` and its stepping
-  targets on the 1.3 databases.
+- Release 1.4's rebuild is not complete. `make signoff` on a fresh clone
+  of 428bc3c signed off the base, B0, B1 and C0 with every recorded figure
+  repeated (r30 to r33), but the five steppings take about six and a half
+  hours in one command here, longer than a session leaves, and C0's views
+  and C1's part did not run. C1 was rebuilt alone from a clean clone of
+  d131c1b (r29), whose C1 sources differ from 428bc3c's only in the
+  patches' comment text. The release gets its tag once `make c0-handoff
+  c0-check-handoff-timing c0-check-handoff-bad c1-signoff c1-handoff
+  c1-check-handoff-timing c1-check-handoff-bad` has run from a clean clone
+  of the release commit.
 - The equivalence checker proves C1's netlist against C0's RTL only at the
   outputs and macro pins with registers free: it takes each gate that C1
   adds as a register without a partner, and a proof of the whole netlist
