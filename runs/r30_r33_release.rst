@@ -11,8 +11,8 @@ It started at 10:36 and ran synthesis and the base layout to GDS, the whole
 sign-off of the base (run r30), the own checks, the listed miss and its
 failing case, the workaround run and its failing case, and the base's
 hand-off views with their checks and failing cases. For B0 (run r31) and
-then B1 (run r32) it ran the metal-only change, the layer comparison and its
-failing cases, the synthesis of the patched RTL, the whole sign-off, the own
+then B1 (run r32) it ran the metal-only change, the layer comparison (with
+its failing cases for B0), the synthesis of the patched RTL, the whole sign-off, the own
 checks, the workaround run and the views with their timing check. For C0
 (run r33) it copied B1's RTL, synthesized it at 1.0 ns, laid it out to GDS,
 and ran the whole sign-off and the own checks, and at 16:10 it was writing
