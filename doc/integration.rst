@@ -225,9 +225,10 @@ half of the hold checks go untimed (7,222 of C0's 16,229). With it your timer
 times exactly the checks that sign-off times, and the hand-off timing checks
 compare both the worst slacks and the timed setup and hold checks with
 sign-off's. Expect one warning that the propagated 1 differs from the
-constraint's X for each of the 90 gates, and the 90 SE pins reported as
-unconstrained endpoints, because no path reaches them from the constant
-``scan_en``. If your timer refuses the line, read a copy of the kit's SEQ
+constraint's X for each clock gate (90 in the base, B0, B1 and C0, and 173
+in C1), and each gate's SE pin reported as an unconstrained endpoint,
+because no path reaches it from the constant ``scan_en``. If your timer
+refuses the line, read a copy of the kit's SEQ
 libraries with that condition removed from the clock gates' falling arc,
 which is what sign-off does.
 

@@ -274,7 +274,7 @@ Address Name              Access Reset     Fields
 ======= ================= ====== ========= ===================================
 
 Counters (RO/WC) are 32 bits, wrap, and clear on any write; a read does
-not clear them. With ``LANES`` = 3,
+not clear them. Bits outside the fields read 0. With ``LANES`` = 3,
 ``STATUS`` reads 0x00031000 during the init walk and 0x00031001 after it
 while all 16 credits are free.
 

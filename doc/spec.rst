@@ -237,7 +237,8 @@ in-flight comparison. Victim bits are not changed by a clear. A line is
 therefore held for at most two intervals, and for less when its way is
 cleared soon after its insert. A write of ``FILTER_AGE`` does not restart the
 timer, a value at or below the units already run ends the interval at the
-next multiple of 256 cycles, and 0 never clears. Units are counted also
+next multiple of 256 cycles, and 0 never clears. A write taken at the edge
+before a multiple of 256 cycles is used from the next multiple. Units are counted also
 while ``FILTER_AGE`` is 0, and the count stops at 255, so a value written after a long time at 0 ends the interval at the next
 multiple of 256 cycles. The reset value of 16
 (4,096 cycles, 4.6 us) is far shorter than a line's life in the L2, so a
@@ -254,7 +255,8 @@ count is at least 1; an issue takes one credit. A head that finds no credit
 stays at the head and is compared again in the next cycle. In a cycle with
 both an issue and a returned credit the count is unchanged. A credit that
 arrives while the count is 16 and no request takes one leaves the count at
-16 and sets ``STATUS.CREDIT_ERR``.
+16 and sets ``STATUS.CREDIT_ERR`` at the edge after the one at which it
+would have been added.
 
 Two named signals carry the decision and are kept through synthesis:
 ``issue`` drives ``pf_valid``, the credit decrement and the filter insert, and
@@ -279,7 +281,9 @@ An epoch is ``EPOCH`` times 256 cycles, timed from the release of
 ``rst_n``. At the end of each epoch every count returns to 0, and events in
 the epoch's last cycle count in the new one. A write of ``EPOCH`` does not
 restart the timer; a value below the time already run ends the epoch at the
-next multiple of 256 cycles. An ``EPOCH`` of 0 never ends one.
+next multiple of 256 cycles. A write taken at the edge before a multiple of
+256 cycles is used from the next multiple. An ``EPOCH`` of 0 never ends one.
+Units are counted also while ``EPOCH`` is 0, modulo 65,536.
 
 A new entry takes the lowest invalid entry, else the one of age 31. Two
 prefetch hits on one entry in one cycle add 2, and a prefetch hit on an
@@ -358,7 +362,12 @@ slot 0 first. An event that finds the queue full is dropped and counted in
 
 The lookups of the sampler and the learner are done in the retire stage, one
 edge ahead, so that the tracker's own loop holds only the record read, the
-two chain updates and the write.
+two chain updates and the write. A LOAD sampled at edge r sees the learner
+records written at or before edge r, the sampler counts after edge r and
+``HOT_THRESH`` after edge r. A miss allocation or prefetch hit sampled at
+edge e is counted from edge e + 1. The load's training event takes
+``CTRL.TRAIN_EN`` after edge r + 1 and enters the queue at edge r + 2, where
+free entries are counted before the engine takes an event out at that edge.
 
 Training
 --------
@@ -413,8 +422,9 @@ Clocks, resets and modes
 run on ``reg_clk``. The two clocks are asynchronous. Each domain has its own
 reset, asserted asynchronously at the pin and released through a two-flop
 synchronizer. Every other flop that has a reset value is reset synchronously
-from the synchronized reset, because the kit's scan flops have no asynchronous reset. Every clock
-gate's enable is forced on while its domain is in reset.
+from the synchronized reset, because the kit's scan flops have no asynchronous reset. The enable
+of every clock gate of a bank that has a reset value is forced on while its
+domain is in reset.
 
 Flops that hold only data (queue entries, the held register address and
 write data, the beat, the fill key and MSHR number, lane words and
@@ -459,7 +469,7 @@ which ``rst_n`` is low is a reset edge, and ``rst_n`` must meet setup and
 hold at that edge like the other inputs. One reset edge is a complete core
 reset, because every flop that has a reset value takes it at that edge,
 including the valid bit of every pipeline stage, lane stage and queue, and
-the clock gates are forced on for it. A core reset held for one edge
+every clock gate of a bank that has a reset value is forced on for it. A core reset held for one edge
 therefore has the same effect at every port and register as a reset held
 for many edges:
 
@@ -637,7 +647,7 @@ returns at the same edge is added, as the comparison with 0 did in the base.
 
 B0 also sets ``STATUS`` bit 2 (``QUEUE_OVFL_FLAG``) one edge after the
 registered queue-overflow event, as ``CREDIT_ERR`` is set from the credit
-error, so the flag is set two edges after the edge at which a line was
+error, so the flag is set one edge after the edge at which a line was
 dropped on a full queue. A write of 1 to bit 2 clears it, a write of 0 leaves
 it, and a core reset clears it. A registered overflow event at the edge of the
 clear wins, so the flag stays set. The flag is held in a spare
@@ -1036,11 +1046,11 @@ needs the whole match.
 
 A gate is forced open while its domain is in reset, so that the flops behind
 it take their reset values (Clocks, resets and modes). Patch 01 gives the
-clock-gate wrapper the parameter ``OPEN_IN_RESET``, 1 by default. A gate of a
-bank without a reset is built with 0 and opens only on its enable, so the
-bank holds through a reset as C0's enabled register does, and its enable
-multiplexer is removed. The queue entries, the training registers and the
-lane operands are such banks.
+clock-gate wrapper the parameter ``OPEN_IN_RESET``, 1 by default. The gates
+of the request queue's entries, the training engine's check and decision
+registers and the lane stages (30 gates) are built with 0 and open only on
+their enable, so these banks, which have no reset, hold through a reset as
+C0's enabled registers do, and their enable multiplexers are removed.
 
 Patch 07 is the only change after which a register can hold a value other
 than C0's. A closed lane stage keeps its operands where C0 loads values that
