@@ -10,8 +10,9 @@ define run_synthesis
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_OUT)/synth.log
 endef
 
-# Run the stock layout flow on the layout tool
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Run the stock layout flow on the layout tool, one step at a time, because its step targets name no order
+# among themselves and a parallel make would start them together
+LAYOUT_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_DIR)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
