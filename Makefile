@@ -49,7 +49,7 @@ LAYOUT_DONT_USE := $(PLATFORM_BARRED) $(NO_SCAN_TWIN) ICG*
 PRESERVE ?= u_pf_issue.issue u_pf_issue.pop u_pf_issue.credit_count* queue_overflow \
             u_reg_port.status_sel
 
-.PHONY: ci ci-signoff ci-early model-test all synth synth-units unit-count floorplan place ci-place check-floorplan check-floorplan-bad equiv \
+.PHONY: all synth synth-units unit-count floorplan place ci-place check-floorplan check-floorplan-bad equiv \
   image image-units clean FORCE cts route final handoff signoff signoff-timing
 all: ci-place check-floorplan-bad equiv image
 
@@ -354,22 +354,6 @@ clean:
 
 FORCE:
 
-# Continuous integration: the README's test command
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-CI_CHECKS      := lock,design,bench,coverage,mutants
-
-ci: model-test ci-signoff ci-place check-floorplan-bad equiv ci-early c1-equiv-registers
-	@echo "CI: every step passed"
-
-model-test:
-	$(PYTHON) model/test_model.py
-
-ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
-
-ci-early: $(FLOW_DIR)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early
-
 # Own sign-off scripts for what the sign-off command does not measure
 -include checks/checks.mk
 include eco/eco.mk
@@ -377,3 +361,67 @@ include eco/b1.mk
 include c0/c0.mk
 include c1/c1.mk
 include c1/measure.mk
+
+# Continuous integration: the README's test command, four steps at a time
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_CHECKS      := lock,design,bench,coverage,mutants
+CI_JOBS        := 4
+CI_LEVELS      := b0 b1 c0 c1
+CI_BAD         := ci-bad-c1-bench ci-bad-c0-early ci-bad-c1-early
+
+ci:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci-steps
+	@echo "CI: every step passed"
+
+ci-steps: model-test ci-signoff ci-c1-signoff ci-place check-floorplan-bad equiv ci-early \
+  $(addprefix ci-early-,$(CI_LEVELS)) c1-equiv-registers $(CI_BAD)
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+# Bench of the delivered stepping, whose runs include every B0 and B1 run, beside C0 on random traffic
+ci-c1-signoff: $(C1_DIR)/design.json $(C1_SIDE_COPY)
+	signoff run signoff/$(TOP)_c1.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_c1
+
+# Early constraint checks: the base on its placed DEF, every later level on its synthesized netlist
+ci-early: $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff/early
+
+ci-early-b0: $(B0_DIR)/synth/$(TOP).v
+ci-early-b1: $(B1_DIR)/synth/$(TOP).v
+ci-early-c0: c0-synth
+ci-early-c1: c1-synth
+
+$(addprefix ci-early-,$(CI_LEVELS)): ci-early-%:
+	signoff run signoff/$(TOP)_$*.toml --early $(BUILD)/$*/synth/$(TOP).v --out $(BUILD)/signoff/early_$*
+
+# Show the added steps failing in a copy of the project: C1's bench with B0's credit reserve planted at two,
+# and C0's and C1's early checks with a C0 constraint that matches no port
+CI_CASE_DIR := $(BUILD)/cases/ci
+
+define ci_case
+	rm -rf $(CI_CASE_DIR)/$(1) && mkdir -p $(CI_CASE_DIR)/$(1)/source $(CI_CASE_DIR)/$(1)/build
+	git ls-files -z | xargs -0 cp --parents -t $(CI_CASE_DIR)/$(1)/source
+	ln -s $(abspath $(CI_CASE_DIR)/$(1)/build) $(CI_CASE_DIR)/$(1)/source/build
+	patch -s -d $(CI_CASE_DIR)/$(1)/source -p1 < tests/cases/ci/$(2).patch
+	cd $(CI_CASE_DIR)/$(1)/source && $(MAKE) --no-print-directory $(3) > ../run.log 2>&1; test $$? -ne 0
+	grep -E "^(FAIL|ERROR)" $(CI_CASE_DIR)/$(1)/run.log
+	grep -q -E "$(4)" $(CI_CASE_DIR)/$(1)/run.log
+	@echo "ci-bad: $(firstword $(3)) fails with $(2).patch, as it must"
+endef
+
+ci-bad: $(CI_BAD)
+
+ci-bad-c1-bench:
+	$(call ci_case,c1_bench,b0_two_credits,ci-c1-signoff CI_CHECKS=bench,^FAIL +bench)
+
+ci-bad-c0-early:
+	$(call ci_case,c0_early,c0_unmatched_port,ci-early-c0,^FAIL +(sdc|constrained))
+
+ci-bad-c1-early:
+	$(call ci_case,c1_early,c0_unmatched_port,ci-early-c1,^FAIL +(sdc|constrained))
+
+.PHONY: ci ci-steps model-test ci-signoff ci-c1-signoff ci-early $(addprefix ci-early-,$(CI_LEVELS)) ci-bad $(CI_BAD)
