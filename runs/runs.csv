@@ -32,3 +32,4 @@ r30,428bc3c,release rebuild of 1.4 from a clean clone; base whole sign-off PASS,
 r31,428bc3c,B0 in the release rebuild of 1.4; whole sign-off PASS,0.079,0.000,0.008,0,0,10418,20969.1
 r32,428bc3c,B1 in the release rebuild of 1.4; whole sign-off PASS under the release bars,0.079,0.000,0.008,0,0,10418,20969.1
 r33,428bc3c,C0 in the release rebuild of 1.4; whole sign-off PASS under the release bars,0.063,0.000,0.008,0,0,10490,20969.1
+r34,8945f9a,CI from a clean clone in 369 s: base and C1 bench checks and every level's early constraint check passed; planted inputs failed,,,,,,,

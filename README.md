@@ -86,7 +86,7 @@ equivalence checker cannot pair a register with C0's across a clock gate
 that C0 lacks. Yosys and ABC stand in for the register-paired proof: every
 kit gate read as an enable, all 7,665 register bits of C1's RTL paired with
 C0's by name and cut, and each one's next state proved equal (`make
-c1-equiv-registers`, about four minutes, in CI). The lane stage gates of
+c1-equiv-registers`, in CI). The lane stage gates of
 patch 07, which hold operands that C0 loads unused, stay outside every
 proof, covered by the patch's assertion and the side-by-side run.
 The SRAM views are typical only, so figures that involve them are
@@ -401,7 +401,30 @@ nets.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table, run records, layout pictures, recorded sign-off figures |
 
-The test command is `make ci`, which `.ci/run` calls. `make all` builds the
+The test command is `make ci`, which `.ci/run` calls on an empty build
+folder. It runs the steps below, four at a time, and fails when any of them
+fails.
+
+| Step | Target | What runs |
+|---|---|---|
+| Reference model | `model-test` | the model's own tests |
+| Base bench | `ci-signoff` | `signoff run signoff/cianjur_pf.toml --only lock,design,bench,coverage,mutants` |
+| C1 bench | `ci-c1-signoff` | the same checks on `signoff/cianjur_pf_c1.toml`: C1's twelve runs, which include every B0 and B1 run, and C1's RTL beside C0's on random traffic |
+| Base placement | `ci-place`, `check-floorplan-bad` | synthesis, floorplan, scan and global placement of the base, the floorplan check, and the same check on a planted layout |
+| Base equivalence | `equiv` | the placed netlist against the RTL |
+| Early constraint checks | `ci-early`, `ci-early-b0`, `ci-early-b1`, `ci-early-c0`, `ci-early-c1` | `signoff run --early` on the base's placed DEF and on the synthesized netlists of B0, B1, C0 and C1, each with its own configuration and SDCs |
+| C1 against C0 | `c1-equiv-registers` | the register-paired proof of C1's RTL against C0's |
+| Planted inputs | `ci-bad` | C1's bench step with B0's credit reserve planted at two credits, and C0's and C1's early steps with a C0 constraint on a port that does not exist, each in a copy of the project; each step must fail |
+
+CI leaves out the bench checks of the B0, B1 and C0 configurations, because
+C1's runs include all of theirs and its side-by-side run holds C0's RTL to
+C1's at every port, and everything after global placement: gate-level runs,
+the clock tree, routing and the whole sign-off, which `make signoff` runs.
+The base's and B0's listed miss runs in `make listed-misses`. In run r34
+(commit 8945f9a, `runs/r34_ci_levels.rst`) CI passed in 369 s from a fresh
+clone, and each planted input failed its step.
+
+`make all` builds the
 design through placement, `make final` through routing and GDS, and
 `make handoff` the hand-off views. `make signoff` rebuilds the level from a
 clean checkout to GDS, runs the whole sign-off, the own checks and the
