@@ -412,7 +412,7 @@ fails.
 | C1 bench | `ci-c1-signoff` | the same checks on `signoff/cianjur_pf_c1.toml`: C1's twelve runs, which include every B0 and B1 run, and C1's RTL beside C0's on random traffic |
 | Base placement | `ci-place`, `check-floorplan-bad` | synthesis, floorplan, scan and global placement of the base, the floorplan check, and the same check on a planted layout |
 | Base equivalence | `equiv` | the placed netlist against the RTL |
-| Early constraint checks | `ci-early`, `ci-early-b0`, `ci-early-b1`, `ci-early-c0`, `ci-early-c1` | `signoff run --early` on the base's placed DEF and on the synthesized netlists of B0, B1, C0 and C1, each with its own configuration and SDCs |
+| Early constraint checks | `ci-early`, `ci-early-b0`, `ci-early-b1`, `ci-early-c0`, `ci-early-c1` | `signoff run --early` on the base's placed DEF and on the synthesized netlists of B0, B1, C0 and C1, each with its own configuration's SDCs |
 | C1 against C0 | `c1-equiv-registers` | the register-paired proof of C1's RTL against C0's |
 | Planted inputs | `ci-bad` | C1's bench step with B0's credit reserve planted at two credits, and C0's and C1's early steps with a C0 constraint on a port that does not exist, each in a copy of the project; each step must fail |
 
